@@ -1,0 +1,228 @@
+.. ===========================================================================
+.. microarchitecture.rst : core pipeline timing of sas_beamformer
+.. ===========================================================================
+
+=========================================
+Beamformer Core Microarchitecture
+=========================================
+
+1. Design
+=========
+
+The core of ``sas_beamformer`` is one sequencer, ``LANES`` pairs of a delay
+generator and a beam lane, a read network in front of the twelve stave
+memories, a configuration unit and the beam egress. Everything runs on
+``clk_core`` except the sample ingress. The sequencer owns the global stave
+counter (``stave_counter``, 0 to 11), decides in which counter cycle each
+beam starts, fetches the beam's two coefficient words and forms its second
+difference. The delay generator of the lane runs the recursion and presents
+one tap a cycle to the read network. The lane rotates the returned stave
+words by the carrier phase and accumulates them, and the egress queues the
+finished beams for the beam port.
+
+All cycle numbers below count from the cycle ``D`` in which the sequencer
+dispatches a beam to lane ``k``. In that cycle the counter equals ``k``.
+Every beam takes the same path, so the latencies change no interval between
+range samples.
+
+2. Beam Dispatch
+================
+
+The dispatch decision is combinational on registered state and is taken in
+every cycle in which the counter is below ``LANES``. The next beam in
+sequence goes when its range sample has been written (the synchronized write
+pointer differs from the sample's absolute pointer), the ping is active and
+the pointers have settled, fewer than 16 beams are outstanding, and no
+correction is awaited for it. The correction wait counts every cycle from the
+first one in which only the correction holds the beam back, and ends at the
+time-out register's value.
+
+The dispatch registers carry the beam to the lanes one cycle later. The
+following table gives the sequencer's part of a beam start.
+
+==========  ==================================================================
+Cycle       Event
+==========  ==================================================================
+D           Dispatch decision. Beam 0 of a range sample also samples ``M``,
+            ``M1`` and ``F(n)``; beam 0 of a block samples ``E``.
+D+1         Dispatch registers valid: beam, range sample, pointer, bound ``H``,
+            ``M + E`` and ``M1``.
+D+k+1       Focus word (address 2b+1) presented to the coefficient memory.
+D+k+2       Steering word (address 2b) presented.
+D+k+3       Focus word at the capture register.
+D+k+4       Steering word at the capture register; multiplier operands
+            registered.
+D+k+5       Second difference ``A = (C * F(n)) >>> 16`` registered.
+==========  ==================================================================
+
+The fetch slots are counter values ``2k + 1`` and ``2k + 2``. Counter 0 and
+every value from ``2 * LANES + 1`` upwards never fetch, so a coefficient
+write waits at most ``2 * LANES`` cycles for a free slot. The write is
+presented in the cycle after its grant, and the configuration unit holds the
+word still until then, because ``nav_ready`` stays low while a word waits.
+
+The focus scale ``F(n)`` is divided out one quotient bit a cycle (16 cycles)
+for the range sample whose beam 0 is next. A new division starts whenever
+that sample or ``R0`` has changed, and it ends long before beam 0 of the
+sample is dispatched.
+
+3. Delay Generator
+==================
+
+Each delay generator keeps the start values of the beam it was given apart
+from the recursion of the beam it is running, so consecutive beams on one
+lane overlap. The following table gives its stages for a beam dispatched in
+cycle ``D`` on lane ``k``.
+
+=============  ===============================================================
+Cycle          Register contents
+=============  ===============================================================
+D+2            Start context: tag, pointer, ``H``, ``M + E``, ``M1``.
+D+k+5          ``D0 + M + E`` and ``e0 = S + M1``.
+D+k+6          ``A``; start delay ``d0 = clamp(D0 + M + E, 0, 256 H)``.
+D+11           Recursion loaded: ``d(0)``, ``e(0)``, ``A``, ``256 H``.
+D+11+j         ``d(j)`` in the loop register, j = 0 to 11.
+D+12+j         Tap address ``{r, (p - (d(j) >> 8)) mod 256}``, copy of ``d(j)``.
+D+13+j         Phase ``theta(j)``.
+=============  ===============================================================
+
+The loop register closes through one adder and a select. The lower bound is
+the sign of ``d + e``. The upper bound is the sign of ``d + e + ~256H``,
+which is formed in carry-save form from the same register outputs, so both
+comparisons run in parallel with the sum. ``K`` is taken in the cycle of the
+first phase of each beam, and the beam tag is held from the last tap until
+the lane has finished the beam.
+
+4. Read Network
+===============
+
+In counter cycle ``t`` lane ``k`` presents its tap for column
+``(t - k) mod 12`` and the correlator presents its request for column
+``(t + 6) mod 12``. The network routes each request by the counter, so no
+port is ever shared, and an RTL assertion checks this in every cycle. The
+following table gives the path of a request presented in cycle ``t``.
+
+=======  ====================================================================
+Cycle    Stage
+=======  ====================================================================
+t        Request at the requester's output register.
+t+1      Channel register at the stave memory, then a hold delay cell.
+t+2      SRAM address latched at the start of the cycle; ``DOUT`` valid.
+t+3      Capture register of the stave memory wrapper.
+t+4      Return register of the requester (``READ_LATENCY`` = 4).
+=======  ====================================================================
+
+The return selects are decoded from the counter one cycle ahead, so every
+return mux sees registers only.
+
+5. Beam Lane
+============
+
+The lane receives the phase of stave ``j`` one cycle after its tap and the
+stave word ``READ_LATENCY`` cycles after it. With ``a = D + 12 + j`` the
+following table gives the stages.
+
+=======  ====================================================================
+Cycle    Register contents
+=======  ====================================================================
+a+1      ``theta(j)`` from the delay generator.
+a+2      ``theta(j)`` held.
+a+3      ``T(i)``, ``T(64 - i)`` from two quarter-wave tables, signs.
+a+4      ``sin``, ``cos`` (12-bit signed); stave word from the network.
+a+5      The four products ``x_i cos``, ``x_q sin``, ``x_q cos``, ``x_i sin``.
+a+6      ``y_i``, ``y_q`` (sums shifted by 11, 17 bits).
+a+7      24-bit accumulators, loaded at stave 0.
+=======  ====================================================================
+
+The beam result is valid for one cycle at ``D + 30``.
+
+6. Beam Egress
+==============
+
+The egress writes each result into a 16-entry FIFO at ``D + 31``. The output
+register takes the FIFO head at ``D + 32`` at the earliest, so with
+``beam_ready`` high a beam is transferred 33 cycles after its dispatch.
+``beam_valid`` and ``beam_data`` come straight from the output register, and
+``beam_ready`` drives only its load enable and the FIFO read. The sequencer
+counts a beam as outstanding from dispatch until one cycle after its
+transfer. At 4 lanes at most 12 beams are outstanding in steady state, so
+the limit of 16 acts only under backpressure.
+
+The output register is loaded in the following order of priority:
+
+* the next word of a status packet in progress;
+* a cut-short mark, once the output register is empty;
+* word 0 of a requested status packet, when the next beam word is beam 0 of
+  a range sample;
+* the FIFO head.
+
+The status fields are taken in the cycle in which word 0 is loaded, and
+words 1 to 3 are sent from a copy taken in the same cycle. A sample reset
+request empties the FIFO behind the output register. The mark carries the
+current ping number and the count of range samples of that ping whose 128
+words have all been transferred.
+
+7. Configuration
+================
+
+Navigation words are parsed in the cycle of their transfer. A fixed-length
+packet changes its registers only at its ``nav_last`` word with the right
+index. A coefficient word requests the write slot when its second half
+arrives, and the address advances at the grant. Malformed packets are
+counted one cycle after they are found. A word without ``nav_first`` outside
+a packet is dropped and not counted.
+
+8. Crossings and Ping Start
+===========================
+
+The sequencer synchronizes the write pointer and the ping request toggle, and
+drives the completed pointer as a registered Gray code. After a core reset
+and after a sample reset request ends, both are ignored for 8 cycles. A ping
+starts when the synchronized request differs from the answer toggle. The
+ping's base is the completed pointer, the next-ping registers are adopted,
+and ``E``, the block count and the correlator are cleared.
+
+A range sample is complete when its beam 127 enters the FIFO, which is after
+the last tap of every beam of the sample has returned. The completed pointer
+advances one cycle later.
+
+9. Clock Gates
+==============
+
+Each gate is a ``clock_gate`` wrapper with ``scan_enable`` on its test pin.
+A gated register only holds while its enable is low, and every enable covers
+each cycle in which the registers behind it load a value that is used. The
+following table lists the gates.
+
+===================  ======  ===============================================
+Unit                 Count   Enable
+===================  ======  ===============================================
+Delay generator      LANES   dispatch, pending start, recursion running,
+                             tap or phase valid, flush
+Beam lane            LANES   phase valid, any stage valid, result valid,
+                             flush
+FIFO entry           16      write into that entry
+===================  ======  ===============================================
+
+10. Implementation Values
+=========================
+
+The following table gives the values that the RTL fixes where the
+specification leaves the timing open.
+
+=========================================  ====================================
+Item                                       Value
+=========================================  ====================================
+Phase shift                                ``theta = ((d * K) >> 12) mod 256``
+``K`` of a beam                            value at the beam's first phase
+``R0`` of a range sample                   value when its ``F(n)`` is divided
+``M``, ``M1`` of a range sample            value at the dispatch of beam 0
+Dispatch to recursion load                 11 cycles
+Dispatch to beam transfer                  33 cycles, no backpressure
+Credit release after a transfer            1 cycle
+Sample completion after dispatch           32 cycles (beam 127)
+=========================================  ====================================
+
+The phase shift follows the units of the specification (``d`` with 8 and
+``K`` with 12 fractional bits, ``theta`` in 1/256 of a cycle). It is the
+package constant ``PHASE_SHIFT``.

@@ -1,0 +1,226 @@
+.. ===========================================================================
+.. testbench.rst : top-level testbench of sas_beamformer
+.. ===========================================================================
+
+=================================
+Beamformer Top-Level Testbench
+=================================
+
+1. Design
+=========
+
+``sas_beamformer_tb`` holds one instance of ``sas_beamformer`` (``dut``) and
+drives it only through its ports. It was written from the block
+specification, the Beamformer Interface Specification and the Beamformer
+Verification Plan, without reference to the RTL. A run reads one test case
+from ``tests/cases/NAME/`` with ``$readmemh``, drives the sample, navigation
+and reference streams from it, takes every word from the beam port and
+compares it with the words that the reference model expects. The last line of
+a passing run is ``BENCH PASS``. The first fault ends the run with a
+``BENCH FAIL`` line that names the word index and the expected and received
+words.
+
+The bench uses no DPI, writes no files and overrides no parameter. The test
+mode and scan inputs are held at zero.
+
+1.1 Clocks and reset
+--------------------
+
+The following table gives the clocks and the reset at the start of a run.
+
+================  ==========================================================
+Signal            Waveform
+================  ==========================================================
+``clk_core``      8.333 ns, or the period given by ``+period_ns``
+``clk_sample``    25.0 ns, first rising edge at 5.3 ns
+``rst_core_n``    low from 1 ns for 30 core cycles
+``rst_sample_n``  low from 1 ns for 12 sample cycles
+================  ==========================================================
+
+The two clocks are not harmonic (three core periods are 1 ps shorter than one
+sample period), so the sample edge drifts through the core cycle and passes
+every core edge several times in a long run. Both releases fall between
+clock edges. No output is judged before three edges of its clock have passed
+with the reset asserted, because a gate-level run starts from random state.
+The streams start eight core cycles after both resets have ended.
+
+2. Stimulus
+===========
+
+2.1 Wait fields
+---------------
+
+Every stimulus word is offered only once its wait field is met. A sample word
+waits until the stated number of navigation words have been accepted. A
+navigation or reference word waits until the stated number of sample words
+with ``sample_first`` have been accepted. Both counts run from the start of
+the run. Once offered, a word and its valid stay on the port until the
+transfer. Inputs change on the falling edge of their clock, so that a clock
+tree or a clock gate in the design never races the bench.
+
+2.2 Pacing
+----------
+
+The pacing is chosen by the run. In steady pacing every stream offers a word
+whenever its wait field allows, and ``beam_ready`` stays high.
+
+In random pacing every stream leaves its valid low for a cycle with a
+probability of 3/8, and ``beam_ready`` is high with a probability of 3/4. In
+addition ``beam_ready`` is held low for 6,000 core cycles once 256 words have
+been received, and for 2,500 cycles once two thirds of the expected words have
+been received. The generator is a 32-bit xorshift seeded from ``+seed``
+(default 1), so a run repeats exactly on any simulator.
+
+In phase pacing the last word of each range sample is held back until every
+earlier range sample has left the beam port, so the core waits for the write
+pointer when it arrives. The bench then stretches one low phase of
+``clk_sample`` by whole core periods, chosen so that the transfer falls on
+core cycle ``r mod 12`` for range sample ``r``. The bench cannot see the
+global stave counter. A counter that advances in every cycle differs from the
+bench's own cycle count by a constant, so covering the twelve residues of one
+covers those of the other.
+
+3. Runs
+=======
+
+Each run is selected by ``+test=NAME`` and reads the case of the same name.
+The following table gives the runs.
+
+===================  ========  ======  ==================================================
+Run                  Pacing    Reset   Purpose
+===================  ========  ======  ==================================================
+``workload``         steady    none    sustained traffic, range-sample interval, activity
+``stall_random``     random    none    long backpressure, random valid and ready
+``reset_core``       steady    core    core reset in mid-ping, then a new ping
+``reset_sample``     steady    sample  sample reset in mid-ping, cut-short mark
+``short_pings``      steady    none    pings without a reference, ping of 64n+6
+``ref_timeout``      steady    none    a window that never arrives, time-out to zero
+``nav_errors``       steady    core    malformed packets, core reset in a packet
+``lag_minus7``       steady    none    correlator finds lag -7 in every block
+``phases``           phase     none    write pointer at every stave counter phase
+``early_reference``  steady    none    window of the next ping held until it is due
+===================  ========  ======  ==================================================
+
+4. Checks
+=========
+
+4.1 Beam port
+-------------
+
+Words of type 00 (beam) and 10 (cut-short mark) are compared in order with
+``expect.hex``, all 64 bits. Words of type 01 are compared in order with
+``status.hex`` on the bits set in ``status_mask.hex``, and their word index
+(bits 61:60) must count 0 to 3. A word of type 11 fails the run.
+
+4.2 Port protocol
+-----------------
+
+The following table gives the checks made on the ports in every run.
+
+=========================================  ==================================================
+Check                                      Rule
+=========================================  ==================================================
+Held beam word                             While ``beam_valid`` is high and ``beam_ready``
+                                           low, both ``beam_valid`` and ``beam_data`` keep
+                                           their value at the next edge, also across a sample
+                                           reset
+Known outputs                              ``beam_valid``, ``nav_ready``, ``ref_ready`` and
+                                           ``sample_ready`` are never unknown, nor is
+                                           ``beam_data`` while ``beam_valid`` is high
+Core reset                                 ``nav_ready``, ``ref_ready`` and ``beam_valid`` are
+                                           low at every core edge while ``rst_core_n`` is low
+Sample reset                               ``sample_ready`` is low at every sample edge while
+                                           ``rst_sample_n`` is low
+Core reset seen from the sample port       ``sample_ready`` is low from the fourth sample edge
+                                           after ``rst_core_n`` falls until it rises
+Ping start                                 a word with ``sample_first`` is taken only when
+                                           every range sample written before it, except the
+                                           last, has sent its beam 127 (checked up to a
+                                           mid-run reset)
+=========================================  ==================================================
+
+The fourth edge allows for the two-stage synchronizer of the reset request and
+one register, because the specification fixes no latency for it. The ping
+start check follows from the handshake of the block specification, section
+4.3. Once the core has completed every written range sample, at most 16 beams
+are still on their way to the beam port, so only the last range sample can
+lack its beam 127.
+
+4.3 End of run
+--------------
+
+A run passes when every stimulus word has been accepted, every expected word
+and status word has been received, and no further word arrives in the next
+400 core cycles. It fails when no port transfers a word for 80,000 core cycles,
+or when the run exceeds 400,000 core cycles plus 2,500 for each range sample
+and each 128 expected words.
+
+5. Resets in Mid-Run
+====================
+
+The runs ``reset_core`` and ``nav_errors`` reset the core, and
+``reset_sample`` resets the sample domain. Lines 7 to 10 of ``case.hex`` split
+each stream into the part before the reset and the part after it. The reset
+is asserted 1.37 ns after a core edge once all of these hold:
+
+* every navigation word before line 9 has been accepted;
+* the status packets requested by those words have been received;
+* half of the words before line 7 have been received and the last beam word
+  was beam 30, or all of them have been received.
+
+``rst_core_n`` is then held low for 30 core cycles, or ``rst_sample_n`` for 12
+sample cycles. The following table gives how each stream goes on.
+
+==============  ==================================================  ==================================================
+Stream          Core reset                                          Sample reset
+==============  ==================================================  ==================================================
+Sample          word on offer is held, the rest of the part before  word on offer is held, the rest of the part before
+                line 8 follows without waits, and the part after    line 8 follows without waits, then the part after
+                it once the reset has ended                         it
+Navigation      part after line 9 is offered from the assertion     part after line 9 is offered once the reset has
+                                                                    ended
+Reference       word on offer is withdrawn, and the part after      word on offer is kept until accepted, the rest of
+                line 10 is offered from the assertion               the part before line 10 is dropped, and the part
+                                                                    after it is offered once the reset has ended
+Beam            ``beam_ready`` stays high                           ``beam_ready`` stays high
+==============  ==================================================  ==================================================
+
+Every port of the domain in reset therefore holds a valid word when its reset
+ends. The part after line 8 waits for the end of a core reset because the
+ingress sees the reset request only two sample edges later, and could
+otherwise take the new ``sample_first`` before its flush.
+
+Words received before a core reset, or before the cut-short mark that
+follows a sample reset, must equal the first words of ``expect.hex`` in order,
+but may stop short of line 7. The mark is checked for its type only, since its
+range-sample number depends on where the bench placed the reset. Words after
+it are compared from line 7 exactly.
+
+6. Figures
+==========
+
+The ``workload`` run prints two figures for sign-off. The following table
+gives them.
+
+===============================  ============================================================
+Line                             Value
+===============================  ============================================================
+``FIGURE range_sample_cycles``   largest number of core cycles between the transfers of beam
+                                 127 of consecutive range samples of one ping, counted from
+                                 the interval between range samples 3 and 4 of each ping
+``FIGURE lanes``                 ``LANES`` from line 6 of ``case.hex``
+===============================  ============================================================
+
+The run fails when the interval differs from line 5 of ``case.hex`` and that
+line is not zero. The ``phases`` run prints how many of the 12 core cycle
+residues the last sample words met, and fails when fewer than 12 were met in a
+case of at least 12 range samples.
+
+7. Limits
+=========
+
+Conflicts inside the block, such as two requesters on one stave memory read
+port, cannot be seen at the ports. They are covered by the assertion in the
+read network and by the bit-exact comparison. The position of a status packet
+among beam words is free in the interface, so only the order of status words
+among themselves is checked.
