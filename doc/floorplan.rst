@@ -190,14 +190,14 @@ pitch the block's TopMetal1 adds at most 0.2 mV.
 5. Placement
 ============
 
-Placement runs without timing weighting, because the scan flip-flops are
-not stitched until after global placement. The following table gives the
-settings.
+Global placement is timing driven and keeps the resizer's changes. The scan
+flip-flops are stitched only after it, so their shift paths do not weigh the
+nets. The following table gives the settings.
 
 =================================  ==========================================
 Setting                            Value
 =================================  ==========================================
-Target density                     0.55
+Target density                     0.55, timing driven
 Cell padding                       1 site on each side
 Signal layers                      Metal2 to Metal5, clocks the same
 Tracks, Metal1 to Metal5           0.48 um across, 0.42 um up
@@ -226,8 +226,8 @@ Chain      Clock         Ports
 
 No chain ends on the first stage of a synchronizer or on a reset
 synchronizer, since the scan output would then be a second load of that
-stage. A flip-flop whose D input starts in the other domain or at a port,
-or whose reset pin is a port, is moved away from the end of its chain.
+stage. A flip-flop whose D or reset input starts in the other domain or at
+a port is moved away from the end of its chain.
 
 7. Floorplan Check
 ==================

@@ -14,14 +14,22 @@ gds   = "build/flow/6_final.gds"
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The platform's copies of the single-port views give A_DOUT a max
+# capacitance of 64 aF, which no driver meets, so the kit's own views are named.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -33,6 +41,49 @@ sdc  = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Clock, reset and test ports in func
+# ---------------------------------------------------------------------------
+# The specification's port budgets name the four streams only; these ports
+# get the same driver and load so that every port is driven in every mode.
+[[timing.port]]
+name    = "clk_*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "rst_*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "test_mode"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "scan_enable"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 12.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 12.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings

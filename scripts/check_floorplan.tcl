@@ -1,0 +1,400 @@
+# =============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+source [file dirname [info script]]/../flow/scripts/load.tcl
+load_stage $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set failures 0
+proc judge {ok item detail} {
+    puts [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set stave_memories     [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set north_row          [concat [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]]
+set macros             [concat $stave_memories $north_row]
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+# Cells and macros over the core. The 52% target holds once the outline is
+# frozen (OUTLINE_FROZEN=1); before that only a sane range is required.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN)} {
+    set band {50.0 54.0}
+} else {
+    set band {35.0 70.0}
+}
+judge [expr {$utilization >= [lindex $band 0] && $utilization <= [lindex $band 1]}] utilization \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2), band %s%%" $utilization $cell_area $macro_area [join $band " to "]]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+judge [expr {[llength $stave_memories] == 12 && [llength $north_row] == 3}] macro_count \
+    "[llength $stave_memories] stave and [llength $north_row] north row memories"
+
+set bad_orient {}
+set outside {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MX}} {
+        lappend bad_orient "[$inst getName] [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+    if {![$inst isFixed]} {
+        lappend outside "[$inst getName] (not fixed)"
+    }
+}
+judge [expr {![llength $bad_orient]}] macro_orientation "N or FS only; [llength $bad_orient] others [lrange $bad_orient 0 3]"
+judge [expr {![llength $outside]}] macro_inside_core "[llength $outside] outside the core or not fixed [lrange $outside 0 3]"
+
+# A stave memory's pins lie on its south edge when upright (R0) and on its
+# north edge when flipped (MX). The pin edge must face another stave memory's
+# pin edge across a 140 um channel.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    return [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+}
+
+set unpaired {}
+foreach inst $stave_memories {
+    set box     [$inst getBBox]
+    set partner ""
+    foreach other $stave_memories {
+        if {$other eq $inst || [[$other getBBox] xMin] != [$box xMin]} {
+            continue
+        }
+        set channel [expr {abs([pin_edge $other] - [pin_edge $inst])}]
+        set facing  [expr {([$inst getOrient] eq "MX") == ([pin_edge $other] > [pin_edge $inst])}]
+        if {$facing && $channel >= 139.0 * $dbu && $channel <= 141.0 * $dbu} {
+            set partner [$other getName]
+        }
+    }
+    if {$partner eq ""} {
+        lappend unpaired [$inst getName]
+    }
+}
+judge [expr {![llength $unpaired]}] stave_pins_face_channel "[llength $unpaired] without a facing partner [lrange $unpaired 0 2]"
+
+set not_flush {}
+foreach inst $north_row {
+    if {[$inst getOrient] ne "R0" || abs([[$inst getBBox] yMax] - [$core yMax]) > $dbu} {
+        lappend not_flush [$inst getName]
+    }
+}
+judge [expr {![llength $not_flush]}] north_row_flush_upright "[llength $not_flush] not upright at the north edge [lrange $not_flush 0 2]"
+
+# -----------------------------------------------------------------------------
+# Halos
+# -----------------------------------------------------------------------------
+set halo [expr {40 * $dbu}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+judge [expr {![llength $intruders]}] macro_halo_40um "[llength $intruders] cells inside a halo [lrange $intruders 0 2]"
+
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+judge [expr {$unplaced == 0}] cells_placed "$unplaced unplaced instances"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+proc pin_side {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set sides {
+    sample_*    west
+    clk_*       west
+    rst_*       west
+    nav_*       north
+    ref_*       north
+    beam_*      east
+    test_mode   south
+    scan_*      south
+}
+
+set wrong_side {}
+set unmatched  {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![llength [$bterm getBPins]]} {
+        lappend wrong_side "$name unplaced"
+        continue
+    }
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    if {$expected eq ""} {
+        lappend unmatched $name
+    } elseif {[pin_side $bterm] ne $expected} {
+        lappend wrong_side "$name [pin_side $bterm]"
+    }
+}
+judge [expr {![llength $wrong_side] && ![llength $unmatched]}] pin_sides \
+    "[llength $wrong_side] on the wrong edge [lrange $wrong_side 0 3], [llength $unmatched] of no interface [lrange $unmatched 0 3]"
+
+set far {}
+foreach bterm [$block getBTerms] {
+    if {[string match clk_* [$bterm getName]] || [string match rst_* [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$box yMax] > [$die yMin] + 100 * $dbu} {
+            lappend far [$bterm getName]
+        }
+    }
+}
+judge [expr {![llength $far]}] clocks_resets_southwest "[llength $far] beyond 100 um of the southwest corner $far"
+
+set over_macro {}
+foreach bterm [$block getBTerms] {
+    if {![string match nav_* [$bterm getName]] && ![string match ref_* [$bterm getName]]} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach inst $north_row {
+        set keep [$inst getBBox]
+        if {[$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax]} {
+            lappend over_macro [$bterm getName]
+        }
+    }
+}
+judge [expr {![llength $over_macro]}] north_pins_over_gaps "[llength $over_macro] over a north row macro [lrange $over_macro 0 3]"
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 5} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+judge [expr {![llength $high_pins]}] signal_pin_layers "[llength $high_pins] signal pins above Metal5 [lrange $high_pins 0 3]"
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+judge [expr {[$block getMaxRoutingLayer] <= 5 && [$block getMaxLayerForClock] <= 5 && [$block getMaxRoutingLayer] > 0}] \
+    routing_layers "signals up to routing level [$block getMaxRoutingLayer], clocks up to [$block getMaxLayerForClock] (Metal5 is 5)"
+
+set high_wires {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
+            lappend high_wires [$net getName]
+            break
+        }
+    }
+}
+judge [expr {![llength $high_wires]}] signal_wires "[llength $high_wires] nets routed above Metal5"
+
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                dict set supply_layers [[$sbox getTechLayer] getName] 1
+            }
+        }
+    }
+}
+set stray [lsearch -all -inline -not -regexp [dict keys $supply_layers] {^(Metal1|Metal5|TopMetal1)$}]
+judge [expr {[dict size $supply_layers] && ![llength $stray]}] supply_layers \
+    "grid on [lsort [dict keys $supply_layers]], expected Metal1 rails, Metal5 and TopMetal1"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Each chain is traced from scan_in[N] through the scan data pins to
+# scan_out[N]. Chains 0 to 6 must hold only clk_core flops, chain 7 only
+# clk_sample flops, every scan flop must sit in one chain, and no chain may
+# end on a flop whose D or reset input starts in the other domain or at a
+# port.
+set domain [dict create]
+foreach clock {clk_core clk_sample} {
+    foreach cell [all_registers -cells -edge_triggered -rise_clock [get_clocks $clock]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            dict set domain [$inst getName] $clock
+            dict set sta_cell [$inst getName] $cell
+        }
+    }
+}
+
+# Nets reached from a net through buffers, which repair adds on chain wires.
+proc buffered_nets {net} {
+    set reached [list $net]
+    for {set index 0} {$index < [llength $reached]} {incr index} {
+        foreach iterm [[lindex $reached $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend reached [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $reached
+}
+
+proc scan_load {net} {
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return ""
+}
+
+proc may_end_chain {inst domain} {
+    set cell [dict get $::sta_cell [$inst getName]]
+    foreach pin_name {D RESET_B} {
+        foreach start [get_fanin -to [$cell find_pin $pin_name] -startpoints_only -flat -trace_arcs enabled] {
+            if {[$start is_top_level_port]} {
+                return 0
+            }
+            set register [[sta::sta_to_db_inst [$start instance]] getName]
+            if {[dict exists $::domain $register] && [dict get $::domain $register] ne $domain} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set in_chain [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set expected [expr {$chain == 7 ? "clk_sample" : "clk_core"}]
+    set net      [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out_net  [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set length   0
+    set foreign  {}
+    set last     ""
+    while {$net ne "NULL" && [set inst [scan_load $net]] ne ""} {
+        if {[dict exists $in_chain [$inst getName]]} {
+            break
+        }
+        dict set in_chain [$inst getName] $chain
+        if {![dict exists $domain [$inst getName]] || [dict get $domain [$inst getName]] ne $expected} {
+            lappend foreign [$inst getName]
+        }
+        set last $inst
+        set net  [[$inst findITerm Q] getNet]
+        incr length
+    }
+    set closed [expr {$last ne "" && $out_net in [buffered_nets $net]}]
+    set end_ok [expr {$last ne "" && [may_end_chain $last $expected]}]
+    judge [expr {$closed && $length > 0 && ![llength $foreign] && $end_ok}] "scan_chain_$chain" \
+        "$length flops on $expected, [llength $foreign] of another clock, [expr {$closed ? "reaches" : "does not reach"}] scan_out,\
+         [expr {$end_ok ? "end flop allowed" : "ends on a synchronizer or reset stage"}]"
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+judge [expr {$scan_flops > 0 && [dict size $in_chain] == $scan_flops}] scan_coverage \
+    "[dict size $in_chain] of $scan_flops scan flops in a chain"
+
+set plain 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+        incr plain
+    }
+}
+judge [expr {$plain == 0}] no_plain_flops "$plain flip-flops without scan"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
