@@ -61,6 +61,7 @@
       "+test=stall_random +seed=1",
       "+test=reset_core",
       "+test=reset_sample",
+      "+test=reset_sample +release=1",
       "+test=short_pings",
       "+test=ref_timeout",
       "+test=nav_errors",

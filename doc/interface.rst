@@ -67,6 +67,11 @@ a ping. The port accepts a word unless one of these holds:
 * the word belongs to range sample ``p`` and ``p - c > 16`` (window full);
 * the ingress pipeline is full.
 
+``sample_ready`` comes from a register and rises only for a word that was
+already offered in the previous cycle, so the port takes at most one word in
+every second cycle (20 million words per second). A range sample of 24 words
+then takes 1.2 us, against the 6.4 us of a range-sample interval at two lanes.
+
 After either reset the port accepts and discards every word until one with
 ``sample_first``. Discarded words are counted in status.
 

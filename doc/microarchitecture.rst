@@ -28,14 +28,21 @@ range samples.
 2. Beam Dispatch
 ================
 
-The dispatch decision is combinational on registered state and is taken in
-every cycle in which the counter is below ``LANES``. The next beam in
-sequence goes when its range sample has been written (the synchronized write
-pointer differs from the sample's absolute pointer), the ping is active and
-the pointers have settled, fewer than 16 beams are outstanding, and no
-correction is awaited for it. The correction wait counts every cycle from the
-first one in which only the correction holds the beam back, and ends at the
-time-out register's value.
+The dispatch decision is taken in every cycle in which the counter is below
+``LANES``. The next beam in sequence goes when its range sample has been
+written (the synchronized write pointer differs from the sample's absolute
+pointer), the ping is active and the pointers have settled, fewer than 16
+beams are outstanding, and no correction is awaited for it. Each of these
+conditions is a register, loaded one cycle ahead from the state that the
+current cycle leaves behind, so the decision is only a few gates deep. The
+pending correction alone is compared with the block just finished in the
+dispatch cycle itself, because it comes from the correlator's registers.
+
+The correction wait counts every cycle from the first one in which only the
+correction holds the beam back, and ends at the time-out register's value.
+The count is compared with that value one cycle ahead. Blocks without
+reference and late references are added to their status counters one cycle
+after the dispatch that finds them.
 
 The dispatch registers carry the beam to the lanes one cycle later. The
 following table gives the sequencer's part of a beam start.
@@ -52,8 +59,12 @@ D+k+2       Steering word (address 2b) presented.
 D+k+3       Focus word at the capture register.
 D+k+4       Steering word at the capture register; multiplier operands
             registered.
-D+k+5       Second difference ``A = (C * F(n)) >>> 16`` registered.
+D+k+5       Products of ``C`` with the low and the high byte of ``F(n)``.
+D+k+6       Second difference ``A = (C * F(n)) >>> 16`` registered.
 ==========  ==================================================================
+
+The delay generator of lane 3 holds ``A`` from ``D+10``, the cycle that
+loads its recursion, so four lanes leave no spare cycle here.
 
 The fetch slots are counter values ``2k + 1`` and ``2k + 2``. Counter 0 and
 every value from ``2 * LANES + 1`` upwards never fetch, so a coefficient
@@ -62,9 +73,9 @@ presented in the cycle after its grant, and the configuration unit holds the
 word still until then, because ``nav_ready`` stays low while a word waits.
 
 The focus scale ``F(n)`` is divided out one quotient bit a cycle (16 cycles)
-for the range sample whose beam 0 is next. A new division starts whenever
-that sample or ``R0`` has changed, and it ends long before beam 0 of the
-sample is dispatched.
+for the range sample whose beam 0 is next. A new division starts one cycle
+after that sample or ``R0`` has changed, and it ends long before beam 0 of
+the sample is dispatched.
 
 3. Delay Generator
 ==================
@@ -79,11 +90,14 @@ Cycle          Register contents
 =============  ===============================================================
 D+2            Start context: tag, pointer, ``H``, ``M + E``, ``M1``.
 D+k+5          ``D0 + M + E`` and ``e0 = S + M1``.
-D+k+6          ``A``; start delay ``d0 = clamp(D0 + M + E, 0, 256 H)``.
+D+k+6          Start delay ``d0 = clamp(D0 + M + E, 0, 256 H)``.
+D+k+7          ``A``.
+D+10           Load flag, decoded from the counter in the cycle before.
 D+11           Recursion loaded: ``d(0)``, ``e(0)``, ``A``, ``256 H``.
 D+11+j         ``d(j)`` in the loop register, j = 0 to 11.
 D+12+j         Tap address ``{r, (p - (d(j) >> 8)) mod 256}``, copy of ``d(j)``.
-D+13+j         Phase ``theta(j)``.
+D+13+j         Products of ``d(j)`` with the low and the high byte of ``K``.
+D+14+j         Phase ``theta(j)``.
 =============  ===============================================================
 
 The loop register closes through one adder and a select. The lower bound is
@@ -99,8 +113,11 @@ the lane has finished the beam.
 In counter cycle ``t`` lane ``k`` presents its tap for column
 ``(t - k) mod 12`` and the correlator presents its request for column
 ``(t + 6) mod 12``. The network routes each request by the counter, so no
-port is ever shared, and an RTL assertion checks this in every cycle. The
-following table gives the path of a request presented in cycle ``t``.
+port is ever shared, and an RTL assertion checks this in every cycle. Each
+channel holds a one-hot owner register, decoded from the counter one cycle
+ahead, so a request passes only an AND-OR gate on its way to the channel
+register. The following table gives the path of a request presented in cycle
+``t``.
 
 =======  ====================================================================
 Cycle    Stage
@@ -118,19 +135,21 @@ return mux sees registers only.
 5. Beam Lane
 ============
 
-The lane receives the phase of stave ``j`` one cycle after its tap and the
+The lane receives the phase of stave ``j`` two cycles after its tap and the
 stave word ``READ_LATENCY`` cycles after it. With ``a = D + 12 + j`` the
 following table gives the stages.
 
 =======  ====================================================================
 Cycle    Register contents
 =======  ====================================================================
-a+1      ``theta(j)`` from the delay generator.
-a+2      ``theta(j)`` held.
+a+2      ``theta(j)`` from the delay generator.
 a+3      ``T(i)``, ``T(64 - i)`` from two quarter-wave tables, signs.
 a+4      ``sin``, ``cos`` (12-bit signed); stave word from the network.
-a+5      The four products ``x_i cos``, ``x_q sin``, ``x_q cos``, ``x_i sin``.
-a+6      ``y_i``, ``y_q`` (sums shifted by 11, 17 bits).
+a+5      Eight half products: ``x_i`` and ``x_q`` times the high part
+         (bits 11:6, signed) and the low part (bits 5:0) of ``sin`` and
+         ``cos``.
+a+6      ``y_i``, ``y_q`` (sums of four half products, shifted by 11,
+         17 bits).
 a+7      24-bit accumulators, loaded at stave 0.
 =======  ====================================================================
 
@@ -142,11 +161,12 @@ The beam result is valid for one cycle at ``D + 30``.
 The egress writes each result into a 16-entry FIFO at ``D + 31``. The output
 register takes the FIFO head at ``D + 32`` at the earliest, so with
 ``beam_ready`` high a beam is transferred 33 cycles after its dispatch.
-``beam_valid`` and ``beam_data`` come straight from the output register, and
-``beam_ready`` drives only its load enable and the FIFO read. The sequencer
-counts a beam as outstanding from dispatch until one cycle after its
-transfer. At 4 lanes at most 12 beams are outstanding in steady state, so
-the limit of 16 acts only under backpressure.
+``beam_valid`` and ``beam_data`` come straight from the output register. The
+word to load next is chosen from registers alone, and ``beam_ready`` drives
+only the load enable and the FIFO read. The sequencer counts a beam as
+outstanding from dispatch until one cycle after its transfer. At 4 lanes at
+most 12 beams are outstanding in steady state, so the limit of 16 acts only
+under backpressure.
 
 The output register is loaded in the following order of priority:
 
@@ -156,23 +176,45 @@ The output register is loaded in the following order of priority:
   a range sample;
 * the FIFO head.
 
-The status fields are taken in the cycle in which word 0 is loaded, and
-words 1 to 3 are sent from a copy taken in the same cycle. A sample reset
-request empties the FIFO behind the output register. The mark carries the
-current ping number and the count of range samples of that ping whose 128
-words have all been transferred.
+The status fields are taken in the cycle in which word 0 is loaded, and words
+1 to 3 are sent from a copy taken in the same cycle. The copy is loaded in
+every cycle in which word 0 is on offer, so its last load is in the cycle that
+sends word 0. A sample reset request empties the FIFO behind the output
+register. The mark carries the current ping number and the count of range
+samples of that ping whose 128 words have all been transferred. That count
+is kept one cycle behind, from registered transfer events, and is brought up
+to date where the mark reads it, so ``beam_ready`` reaches no carry chain.
 
 7. Configuration
 ================
 
 Navigation words are parsed in the cycle of their transfer. A fixed-length
 packet changes its registers only at its ``nav_last`` word with the right
-index. A coefficient word requests the write slot when its second half
+index. The kind of the packet in progress is held one-hot from its first
+word, so those registers are enabled from registers and the port's control
+bits, never from a decode of ``nav_data``. A coefficient word requests the write slot when its second half
 arrives, and the address advances at the grant. Malformed packets are
 counted one cycle after they are found. A word without ``nav_first`` outside
 a packet is dropped and not counted.
 
-8. Crossings and Ping Start
+8. Correlator
+=============
+
+The correlator's read slot column ``(t + 6) mod 12`` is decoded from the
+counter one cycle ahead. The current words of a column are selected one
+stage before the reference word arrives, and the bank select of the
+reference read data is held in four copies, one for each 16-bit quarter.
+Neither changes a cycle of the correlation.
+
+A window header is judged from registered comparisons with the expected
+block, the ping number and the number of blocks with reference. A header is
+therefore judged at the earliest in the cycle after it reaches the head of
+the input buffer, and only while the correlator's block has not moved since
+the comparison. A bank that holds a block below the correlator's is freed one
+cycle after the correlator has passed it, and a dropped window is counted one
+cycle after it is dropped.
+
+9. Crossings and Ping Start
 ===========================
 
 The sequencer synchronizes the write pointer and the ping request toggle, and
@@ -186,8 +228,15 @@ A range sample is complete when its beam 127 enters the FIFO, which is after
 the last tap of every beam of the sample has returned. The completed pointer
 advances one cycle later.
 
-9. Clock Gates
-==============
+The synchronized sample reset request is registered again in every unit that
+it clears: the sequencer, each delay generator and lane, the correlator and
+the egress. All copies load the same settled synchronizer output, so every
+unit flushes in the same cycle, one cycle after that output, and no flush net
+spans the block. The copies carry a keep attribute, because synthesis would
+otherwise merge them into one register.
+
+10. Clock Gates
+===============
 
 Each gate is a ``clock_gate`` wrapper with ``scan_enable`` on its test pin.
 A gated register only holds while its enable is low, and every enable covers
@@ -204,7 +253,7 @@ Beam lane            LANES   phase valid, any stage valid, result valid,
 FIFO entry           16      write into that entry
 ===================  ======  ===============================================
 
-10. Implementation Values
+11. Implementation Values
 =========================
 
 The following table gives the values that the RTL fixes where the
@@ -221,6 +270,9 @@ Dispatch to recursion load                 11 cycles
 Dispatch to beam transfer                  33 cycles, no backpressure
 Credit release after a transfer            1 cycle
 Sample completion after dispatch           32 cycles (beam 127)
+Flush after the synchronized request       1 cycle
+Time-out comparison                        register value, one cycle ahead
+Header judging after it reaches the head   1 cycle at the earliest
 =========================================  ====================================
 
 The phase shift follows the units of the specification (``d`` with 8 and

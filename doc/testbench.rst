@@ -92,7 +92,7 @@ Run                  Pacing    Reset   Purpose
 ``workload``         steady    none    sustained traffic, range-sample interval, activity
 ``stall_random``     random    none    long backpressure, random valid and ready
 ``reset_core``       steady    core    core reset in mid-ping, then a new ping
-``reset_sample``     steady    sample  sample reset in mid-ping, cut-short mark
+``reset_sample``     steady    sample  sample reset on a held beam word, cut-short mark
 ``short_pings``      steady    none    pings without a reference, ping of 64n+6
 ``ref_timeout``      steady    none    a window that never arrives, time-out to zero
 ``nav_errors``       steady    core    malformed packets, core reset in a packet
@@ -100,6 +100,12 @@ Run                  Pacing    Reset   Purpose
 ``phases``           phase     none    write pointer at every stave counter phase
 ``early_reference``  steady    none    window of the next ping held until it is due
 ===================  ========  ======  ==================================================
+
+The run ``reset_sample`` is made twice, the second time with ``+release=1``.
+That option keeps ``beam_ready`` low for the given number of further core
+cycles after a sample reset has ended (default 0). The held word and the
+cut-short mark behind it then leave one cycle later, so a mark that depended
+on the parity of the cycle in which it is formed fails one of the two runs.
 
 4. Checks
 =========
@@ -111,6 +117,15 @@ Words of type 00 (beam) and 10 (cut-short mark) are compared in order with
 ``expect.hex``, all 64 bits. Words of type 01 are compared in order with
 ``status.hex`` on the bits set in ``status_mask.hex``, and their word index
 (bits 61:60) must count 0 to 3. A word of type 11 fails the run.
+
+The cut-short mark after a sample reset is not in ``expect.hex``, because its
+place depends on the reset. The bench forms its two fields from its own
+traffic instead. The ping number is the one carried by the last complete ping
+header (a two-word packet of type 0x01 ending on ``nav_last``) accepted before
+the first word of the ping in progress at the reset, or zero after a core
+reset with no header since. The range-sample number is the count of that
+ping's range samples whose beam 127 was received before the mark. A sample
+reset run without a mark fails.
 
 4.2 Port protocol
 -----------------
@@ -161,14 +176,20 @@ and each 128 expected words.
 The runs ``reset_core`` and ``nav_errors`` reset the core, and
 ``reset_sample`` resets the sample domain. Lines 7 to 10 of ``case.hex`` split
 each stream into the part before the reset and the part after it. The reset
-is asserted 1.37 ns after a core edge once all of these hold:
+is due once all of these hold:
 
 * every navigation word before line 9 has been accepted;
 * the status packets requested by those words have been received;
 * half of the words before line 7 have been received and the last beam word
   was beam 30, or all of them have been received.
 
-``rst_core_n`` is then held low for 30 core cycles, or ``rst_sample_n`` for 12
+A core reset is asserted 1.37 ns after the core edge at which they first
+hold. For a sample reset the bench first pulls ``beam_ready`` low and waits
+for a core edge at which ``beam_valid`` is high, so that the reset falls on a
+held beam word and the held-word check of section 4.2 runs across it. The
+reset is asserted 1.37 ns after that edge. If no word is held within 200 core
+cycles, the reset is asserted anyway and the run fails at its end.
+``rst_core_n`` is held low for 30 core cycles, or ``rst_sample_n`` for 12
 sample cycles. The following table gives how each stream goes on.
 
 ==============  ==================================================  ==================================================
@@ -182,7 +203,9 @@ Navigation      part after line 9 is offered from the assertion     part after l
 Reference       word on offer is withdrawn, and the part after      word on offer is kept until accepted, the rest of
                 line 10 is offered from the assertion               the part before line 10 is dropped, and the part
                                                                     after it is offered once the reset has ended
-Beam            ``beam_ready`` stays high                           ``beam_ready`` stays high
+Beam            ``beam_ready`` stays high                           ``beam_ready`` is low from the moment the reset is
+                                                                    due until the reset has ended, and for
+                                                                    ``+release`` core cycles more
 ==============  ==================================================  ==================================================
 
 Every port of the domain in reset therefore holds a valid word when its reset
@@ -192,9 +215,8 @@ otherwise take the new ``sample_first`` before its flush.
 
 Words received before a core reset, or before the cut-short mark that
 follows a sample reset, must equal the first words of ``expect.hex`` in order,
-but may stop short of line 7. The mark is checked for its type only, since its
-range-sample number depends on where the bench placed the reset. Words after
-it are compared from line 7 exactly.
+but may stop short of line 7. The mark is checked as section 4.1 describes.
+Words after it are compared from line 7 exactly.
 
 6. Figures
 ==========

@@ -290,18 +290,33 @@ def constant_lag(lag):
 def case_workload(lanes):
     case = Case("workload", lanes)
     first = Scene(1101, 250)
-    second = Scene(1102, 130, extent=256)
+    second = Scene(1102, 200, extent=256)
+    third = Scene(1103, 20)
     lags = {0: 3, 1: -2}
     lag_of_block = lambda block: lags.get(block, -2)
     setup(case, coefficient_set(1100, 48, 420, unused_every=7), 0x5A3C, 40, 589, -9, reserved=0x5A)
 
     case.packet(ping_header(0x0A10, False, 0))
     case.ping(first)
+
+    # Block 2 correlates against the first ping's own samples, which match
+    # nothing, so its peak rests on small differences between lags.
     case.packet(ping_header(0x0A11, True, 250))
     windows = [(0x0A11, block, window_words(second, block, 250, lag_of_block, 1110 + block))
-               for block in range(3)]
+               for block in range(2)]
+    windows.append((0x0A11, 2, window_words(first, 2, 250, constant_lag(0), 1112)))
     case.ping(second, windows)
-    case.finish(0x0A12, 130, 1120)
+
+    # Window 1 comes twice while both banks are taken, and the ping ends in
+    # block 0, so window 2 is still waiting when the next ping starts.
+    case.packet(ping_header(0x0A12, True, 200))
+    repeated = window_words(second, 1, 200, constant_lag(0), 1131)
+    windows = [(0x0A12, 0, window_words(second, 0, 200, constant_lag(0), 1130)),
+               (0x0A12, 1, repeated),
+               (0x0A12, 1, repeated),
+               (0x0A12, 2, window_words(second, 2, 200, constant_lag(0), 1132))]
+    case.ping(third, windows)
+    case.finish(0x0A13, 20, 1120)
 
     case.check_corrections(0x0A11, lags)
     case.interval = case.model.range_sample_interval()

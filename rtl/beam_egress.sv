@@ -10,7 +10,7 @@ module beam_egress
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_enable,
-  input  logic                   flush,
+  input  logic                   sample_reset_request,
   input  logic                   abandon,
   input  logic                   ping_start,
 
@@ -42,6 +42,20 @@ module beam_egress
   localparam logic [6:0] LAST_BEAM = 7'(BEAMS - 1);
 
   // ---------------------------------------------------------------------------
+  // Local flush
+  // ---------------------------------------------------------------------------
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end else begin
+      flush <= sample_reset_request;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Lane results
   // ---------------------------------------------------------------------------
   // Lanes finish in dispatch order and never two in one cycle.
@@ -63,12 +77,18 @@ module beam_egress
   logic [INDEX_BITS-1:0]       write_index;
   logic [FIFO_DEPTH-1:0]       read_select;
   logic [INDEX_BITS:0]         fill;
+  logic [INDEX_BITS:0]         fill_kept;
+  logic [INDEX_BITS:0]         fill_taken;
+  logic                        fill_nonzero;
   logic                        fifo_write;
   logic                        fifo_read;
   logic [FIFO_DEPTH-1:0][64:0] entry;
   logic [64:0]                 head;
 
-  assign fifo_write = incoming & ~flush;
+  assign fifo_write   = incoming & ~flush;
+  assign fill_kept    = fill + (INDEX_BITS+1)'(fifo_write);
+  assign fill_taken   = fill_kept - (INDEX_BITS+1)'(1);
+  assign fill_nonzero = fill != '0;
 
   // One-hot read select keeps the head mux shallow
   always_comb begin
@@ -118,7 +138,7 @@ module beam_egress
         if (fifo_read) begin
           read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
         end
-        fill <= fill + (INDEX_BITS+1)'(fifo_write) - (INDEX_BITS+1)'(fifo_read);
+        fill <= fifo_read ? fill_taken : fill_kept;
       end
     end
   end
@@ -143,27 +163,53 @@ module beam_egress
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
-  logic       status_pending;
-  logic [1:0] status_index;
-  logic       mark_pending;
-  logic       boundary;
-  logic       output_beam;
-  logic       output_last;
-  logic       output_ping_first;
-  logic       sent_started;
+  // The next word is chosen from registers alone, so beam_ready only enables
+  // the load of the output register and the FIFO read.
+  logic        status_pending;
+  logic [1:0]  status_index;
+  logic        mark_pending;
+  logic        boundary;
+  logic        output_beam;
+  logic        output_last;
+  logic        output_ping_first;
+  logic        sent_started;
   logic [15:0] sent_samples;
-  logic       load;
-  logic       load_status_next;
-  logic       load_mark;
-  logic       load_status_first;
-  logic       load_beam;
-  logic       transfer;
+  logic        select_status_next;
+  logic        select_mark;
+  logic        select_status_first;
+  logic        select_beam;
+  logic        offer;
+  logic [63:0] offer_data;
+  logic        load;
+  logic        load_status_first;
+  logic        load_beam;
+  logic        transfer;
+
+  assign select_status_next  = status_index != 2'd0;
+  assign select_mark         = ~select_status_next & mark_pending & ~beam_valid;
+  assign select_status_first = ~select_status_next & ~mark_pending & status_pending & boundary;
+  assign select_beam         = ~select_status_next & ~mark_pending & ~(status_pending & boundary) & fill_nonzero & ~flush;
+  assign offer               = select_status_next | select_mark | select_status_first | select_beam;
+
+  always_comb begin
+    if (select_status_next) begin
+      case (status_index)
+        2'd1    : offer_data = status_held_1;
+        2'd2    : offer_data = status_held_2;
+        default : offer_data = status_held_3;
+      endcase
+    end else if (select_mark) begin
+      offer_data = {2'b10, 30'd0, ping_number, sent_started ? sent_samples : 16'd0};
+    end else if (select_status_first) begin
+      offer_data = status_word_0;
+    end else begin
+      offer_data = head[63:0];
+    end
+  end
 
   assign load              = ~beam_valid | beam_ready;
-  assign load_status_next  = load & (status_index != 2'd0);
-  assign load_mark         = ~beam_valid & (status_index == 2'd0) & mark_pending;
-  assign load_status_first = load & (status_index == 2'd0) & ~mark_pending & status_pending & boundary;
-  assign load_beam         = load & (status_index == 2'd0) & ~mark_pending & ~(status_pending & boundary) & (fill != '0) & ~flush;
+  assign load_status_first = load & select_status_first;
+  assign load_beam         = load & select_beam;
   assign fifo_read         = load_beam;
   assign transfer          = beam_valid & beam_ready;
 
@@ -175,41 +221,33 @@ module beam_egress
       output_last       <= 1'b0;
       output_ping_first <= 1'b0;
       status_index      <= '0;
-      status_held_1     <= '0;
-      status_held_2     <= '0;
-      status_held_3     <= '0;
-    end else begin
-      if (load_status_next) begin
-        beam_valid   <= 1'b1;
-        output_beam  <= 1'b0;
-        status_index <= status_index + 2'd1;
-        case (status_index)
-          2'd1    : beam_data <= status_held_1;
-          2'd2    : beam_data <= status_held_2;
-          default : beam_data <= status_held_3;
-        endcase
-      end else if (load_mark) begin
-        beam_valid  <= 1'b1;
-        output_beam <= 1'b0;
-        beam_data   <= {2'b10, 30'd0, ping_number, sent_started ? sent_samples : 16'd0};
-      end else if (load_status_first) begin
-        beam_valid    <= 1'b1;
-        output_beam   <= 1'b0;
-        status_index  <= 2'd1;
-        beam_data     <= status_word_0;
-        status_held_1 <= status_now_1;
-        status_held_2 <= status_now_2;
-        status_held_3 <= status_now_3;
-      end else if (load_beam) begin
-        beam_valid        <= 1'b1;
-        output_beam       <= 1'b1;
+    end else if (load) begin
+      beam_valid  <= offer;
+      output_beam <= select_beam;
+      beam_data   <= offer ? offer_data : beam_data;
+      if (select_beam) begin
         output_last       <= head[54:48] == LAST_BEAM;
         output_ping_first <= head[64];
-        beam_data         <= head[63:0];
-      end else if (load) begin
-        beam_valid  <= 1'b0;
-        output_beam <= 1'b0;
       end
+      if (select_status_next) begin
+        status_index <= status_index + 2'd1;
+      end else if (select_status_first) begin
+        status_index <= 2'd1;
+      end
+    end
+  end
+
+  // Loaded in every cycle in which word 0 is on offer, so the last load is in
+  // the cycle that sends it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held_1 <= '0;
+      status_held_2 <= '0;
+      status_held_3 <= '0;
+    end else if (select_status_first) begin
+      status_held_1 <= status_now_1;
+      status_held_2 <= status_now_2;
+      status_held_3 <= status_now_3;
     end
   end
 
@@ -231,7 +269,7 @@ module beam_egress
 
       if (abandon) begin
         mark_pending <= 1'b1;
-      end else if (load_mark) begin
+      end else if (select_mark) begin
         mark_pending <= 1'b0;
       end
 
@@ -258,18 +296,41 @@ module beam_egress
     end
   end
 
+  // The count is kept one cycle behind, from registered transfer events, and
+  // brought up to date for the mark. A transfer then reaches no carry chain.
+  logic        sent_first;
+  logic        sent_last;
+  logic        ping_restarted;
+  logic        started_kept;
+  logic [15:0] samples_kept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_started <= 1'b0;
-      sent_samples <= '0;
-    end else if (ping_start) begin
-      sent_started <= 1'b0;
-    end else if (transfer && output_beam) begin
-      if (output_ping_first) begin
-        sent_started <= 1'b1;
-        sent_samples <= '0;
-      end else if (output_last) begin
-        sent_samples <= sent_samples + 16'd1;
+      sent_first     <= 1'b0;
+      sent_last      <= 1'b0;
+      ping_restarted <= 1'b0;
+      started_kept   <= 1'b0;
+      samples_kept   <= '0;
+    end else begin
+      sent_first     <= output_ping_first;
+      sent_last      <= output_last;
+      ping_restarted <= ping_start;
+      started_kept   <= sent_started;
+      samples_kept   <= sent_samples;
+    end
+  end
+
+  always_comb begin
+    sent_started = started_kept;
+    sent_samples = samples_kept;
+    if (ping_restarted) begin
+      sent_started = 1'b0;
+    end else if (beam_word_sent) begin
+      if (sent_first) begin
+        sent_started = 1'b1;
+        sent_samples = 16'(sent_last);
+      end else if (sent_last) begin
+        sent_samples = samples_kept + 16'd1;
       end
     end
   end

@@ -6,7 +6,7 @@ module beam_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
-  input  logic        flush,
+  input  logic        sample_reset_request,
 
   input  logic        phase_valid,
   input  logic        phase_first,
@@ -21,11 +21,25 @@ module beam_lane (
 );
 
   // Stage flags: valid, first stave, last stave
-  localparam int STAGES = 5;
+  localparam int STAGES = 4;
 
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_first;
   logic [STAGES-1:0] stage_last;
+
+  // ---------------------------------------------------------------------------
+  // Local flush
+  // ---------------------------------------------------------------------------
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end else begin
+      flush <= sample_reset_request;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -57,7 +71,6 @@ module beam_lane (
   // ---------------------------------------------------------------------------
   // Sine and cosine
   // ---------------------------------------------------------------------------
-  logic [7:0]  phase_held;
   logic [6:0]  sine_index;
   logic [6:0]  cosine_index;
   logic [10:0] sine_value;
@@ -70,8 +83,8 @@ module beam_lane (
   logic signed [11:0] cosine;
 
   // Odd quadrants swap T(i) and T(64 - i)
-  assign sine_index   = phase_held[6] ? 7'd64 - 7'(phase_held[5:0]) : 7'(phase_held[5:0]);
-  assign cosine_index = phase_held[6] ? 7'(phase_held[5:0]) : 7'd64 - 7'(phase_held[5:0]);
+  assign sine_index   = phase[6] ? 7'd64 - 7'(phase[5:0]) : 7'(phase[5:0]);
+  assign cosine_index = phase[6] ? 7'(phase[5:0]) : 7'd64 - 7'(phase[5:0]);
 
   sine_table sine_lookup (
     .index (sine_index),
@@ -85,7 +98,6 @@ module beam_lane (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_held       <= '0;
       sine_magnitude   <= '0;
       cosine_magnitude <= '0;
       sine_negative    <= 1'b0;
@@ -93,11 +105,10 @@ module beam_lane (
       sine             <= '0;
       cosine           <= '0;
     end else begin
-      phase_held       <= phase;
       sine_magnitude   <= sine_value;
       cosine_magnitude <= cosine_value;
-      sine_negative    <= phase_held[7];
-      cosine_negative  <= phase_held[7] ^ phase_held[6];
+      sine_negative    <= phase[7];
+      cosine_negative  <= phase[7] ^ phase[6];
       sine             <= sine_negative ? -12'(sine_magnitude) : 12'(sine_magnitude);
       cosine           <= cosine_negative ? -12'(cosine_magnitude) : 12'(cosine_magnitude);
     end
@@ -106,37 +117,62 @@ module beam_lane (
   // ---------------------------------------------------------------------------
   // Rotation by exp(-j theta)
   // ---------------------------------------------------------------------------
+  // Each product is kept as two halves, split at bit 6 of sin or cos, and the
+  // four halves of y_i and of y_q are summed in the next stage. Both stages
+  // then carry about half the depth of a whole multiply.
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
-  logic signed [27:0] product_i_cosine;
-  logic signed [27:0] product_q_sine;
-  logic signed [27:0] product_q_cosine;
-  logic signed [27:0] product_i_sine;
+  logic signed [5:0]  sine_high;
+  logic signed [6:0]  sine_low;
+  logic signed [5:0]  cosine_high;
+  logic signed [6:0]  cosine_low;
+
+  logic signed [21:0] i_cosine_high;
+  logic signed [21:0] i_cosine_low;
+  logic signed [21:0] q_sine_high;
+  logic signed [21:0] q_sine_low;
+  logic signed [21:0] q_cosine_high;
+  logic signed [21:0] q_cosine_low;
+  logic signed [21:0] i_sine_high;
+  logic signed [21:0] i_sine_low;
   logic signed [27:0] rotated_i_sum;
   logic signed [27:0] rotated_q_sum;
   logic signed [16:0] rotated_i;
   logic signed [16:0] rotated_q;
 
-  assign sample_i      = read_data[31:16];
-  assign sample_q      = read_data[15:0];
-  assign rotated_i_sum = product_i_cosine + product_q_sine;
-  assign rotated_q_sum = product_q_cosine - product_i_sine;
+  assign sample_i    = read_data[31:16];
+  assign sample_q    = read_data[15:0];
+  assign sine_high   = sine[11:6];
+  assign sine_low    = signed'({1'b0, sine[5:0]});
+  assign cosine_high = cosine[11:6];
+  assign cosine_low  = signed'({1'b0, cosine[5:0]});
+
+  assign rotated_i_sum = (28'(i_cosine_high) <<< 6) + 28'(i_cosine_low) + (28'(q_sine_high) <<< 6) + 28'(q_sine_low);
+  assign rotated_q_sum = (28'(q_cosine_high) <<< 6) + 28'(q_cosine_low) - (28'(i_sine_high) <<< 6) - 28'(i_sine_low);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_i_cosine <= '0;
-      product_q_sine   <= '0;
-      product_q_cosine <= '0;
-      product_i_sine   <= '0;
-      rotated_i        <= '0;
-      rotated_q        <= '0;
+      i_cosine_high <= '0;
+      i_cosine_low  <= '0;
+      q_sine_high   <= '0;
+      q_sine_low    <= '0;
+      q_cosine_high <= '0;
+      q_cosine_low  <= '0;
+      i_sine_high   <= '0;
+      i_sine_low    <= '0;
+      rotated_i     <= '0;
+      rotated_q     <= '0;
     end else begin
-      product_i_cosine <= sample_i * cosine;
-      product_q_sine   <= sample_q * sine;
-      product_q_cosine <= sample_q * cosine;
-      product_i_sine   <= sample_i * sine;
-      rotated_i        <= 17'(rotated_i_sum >>> 11);
-      rotated_q        <= 17'(rotated_q_sum >>> 11);
+      i_cosine_high <= sample_i * cosine_high;
+      i_cosine_low  <= sample_i * cosine_low;
+      q_sine_high   <= sample_q * sine_high;
+      q_sine_low    <= sample_q * sine_low;
+      q_cosine_high <= sample_q * cosine_high;
+      q_cosine_low  <= sample_q * cosine_low;
+      i_sine_high   <= sample_i * sine_high;
+      i_sine_low    <= sample_i * sine_low;
+      rotated_i     <= 17'(rotated_i_sum >>> 11);
+      rotated_q     <= 17'(rotated_q_sum >>> 11);
     end
   end
 

@@ -61,32 +61,49 @@ module configuration (
   // Packet decode
   // ---------------------------------------------------------------------------
   // Index 1 and 2 of a coefficient packet are the two halves of a word; the
-  // index goes back to 1 after each pair.
-  logic       in_packet;
-  logic [7:0] packet_type;
-  logic [1:0] word_index;
-  logic [7:0] word_type;
-  logic [1:0] index;
-  logic       known_type;
-  logic [1:0] final_index;
+  // index goes back to 1 after each pair. The type of a packet in progress is
+  // kept one-hot, so later words decode from registers and not from nav_data.
+  typedef struct packed {
+    logic header;
+    logic motion;
+    logic coefficients;
+    logic control;
+    logic status;
+  } packet_kind_t;
 
-  assign word_type  = nav_first ? nav_data[31:24] : packet_type;
+  logic         in_packet;
+  packet_kind_t packet_kind;
+  logic [1:0]   word_index;
+  packet_kind_t first_kind;
+  packet_kind_t word_kind;
+  logic [1:0]   index;
+  logic         known_type;
+  logic [1:0]   final_index;
+
+  assign first_kind.header       = nav_data[31:24] == TYPE_PING_HEADER;
+  assign first_kind.motion       = nav_data[31:24] == TYPE_MOTION;
+  assign first_kind.coefficients = nav_data[31:24] == TYPE_COEFFICIENTS;
+  assign first_kind.control      = nav_data[31:24] == TYPE_CONTROL;
+  assign first_kind.status       = nav_data[31:24] == TYPE_STATUS;
+
+  assign word_kind  = nav_first ? first_kind : packet_kind;
   assign index      = nav_first ? 2'd0 : word_index + 2'd1;
-  assign known_type = (word_type == TYPE_PING_HEADER) | (word_type == TYPE_MOTION) | (word_type == TYPE_COEFFICIENTS) | (word_type == TYPE_CONTROL) | (word_type == TYPE_STATUS);
+  assign known_type = |word_kind;
 
   always_comb begin
-    case (word_type)
-      TYPE_PING_HEADER : final_index = 2'd1;
-      TYPE_MOTION      : final_index = 2'd2;
-      TYPE_CONTROL     : final_index = 2'd2;
-      default          : final_index = 2'd0;
-    endcase
+    if (word_kind.header) begin
+      final_index = 2'd1;
+    end else if (word_kind.motion || word_kind.control) begin
+      final_index = 2'd2;
+    end else begin
+      final_index = 2'd0;
+    end
   end
 
   logic word_taken;
+  logic continuing;
   logic coefficient_high;
   logic coefficient_low;
-  logic fixed_complete;
   logic cut_short;
   logic overlong;
   logic malformed;
@@ -94,22 +111,22 @@ module configuration (
 
   // Words outside a packet are dropped without a count.
   assign word_taken       = transfer & (nav_first | in_packet);
-  assign coefficient_high = word_taken & (word_type == TYPE_COEFFICIENTS) & (index == 2'd1);
-  assign coefficient_low  = word_taken & (word_type == TYPE_COEFFICIENTS) & (index == 2'd2);
-  assign fixed_complete   = word_taken & known_type & (word_type != TYPE_COEFFICIENTS) & nav_last & (index == final_index);
-  assign cut_short        = nav_last & (word_type != TYPE_COEFFICIENTS) & (index < final_index);
-  assign overlong         = ~nav_first & (word_type != TYPE_COEFFICIENTS) & (word_index == final_index);
-  assign malformed        = word_taken & (~known_type | cut_short | overlong | (nav_last & (word_type == TYPE_COEFFICIENTS) & (index != 2'd2)));
+  assign continuing       = transfer & ~nav_first & in_packet;
+  assign coefficient_high = continuing & packet_kind.coefficients & (word_index == 2'd0);
+  assign coefficient_low  = continuing & packet_kind.coefficients & (word_index == 2'd1);
+  assign cut_short        = nav_last & ~word_kind.coefficients & (index < final_index);
+  assign overlong         = ~nav_first & ~word_kind.coefficients & (word_index == final_index);
+  assign malformed        = word_taken & (~known_type | cut_short | overlong | (nav_last & word_kind.coefficients & (index != 2'd2)));
   assign packet_continues = word_taken & known_type & ~nav_last & ~overlong;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet   <= 1'b0;
-      packet_type <= '0;
+      packet_kind <= '0;
       word_index  <= '0;
     end else if (transfer) begin
       if (nav_first) begin
-        packet_type <= nav_data[31:24];
+        packet_kind <= first_kind;
       end
       in_packet <= packet_continues;
       if (coefficient_low) begin
@@ -146,7 +163,18 @@ module configuration (
   // ---------------------------------------------------------------------------
   // Fixed-length packets
   // ---------------------------------------------------------------------------
+  // Only a status request can end on its first word. The others end on a
+  // later word, whose kind and index are registers.
   logic [31:0] held_word;
+  logic        header_complete;
+  logic        motion_complete;
+  logic        control_complete;
+  logic        status_complete;
+
+  assign header_complete  = continuing & packet_kind.header & nav_last & (word_index == 2'd0);
+  assign motion_complete  = continuing & packet_kind.motion & nav_last & (word_index == 2'd1);
+  assign control_complete = continuing & packet_kind.control & nav_last & (word_index == 2'd1);
+  assign status_complete  = transfer & nav_first & nav_last & first_kind.status;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,30 +189,30 @@ module configuration (
       timeout              <= 16'd16384;
       status_request       <= 1'b0;
     end else begin
-      if (word_taken && index == 2'd0 && word_type == TYPE_PING_HEADER) begin
+      if (transfer && nav_first && first_kind.header) begin
         held_word <= nav_data;
-      end else if (word_taken && index == 2'd1 && word_type != TYPE_COEFFICIENTS) begin
+      end else if (continuing && word_index == 2'd0 && !packet_kind.coefficients) begin
         held_word <= nav_data;
       end
 
-      if (fixed_complete && word_type == TYPE_PING_HEADER) begin
+      if (header_complete) begin
         next_ping_number     <= held_word[15:0];
         next_micronavigation <= held_word[16];
         next_previous_length <= nav_data[15:0];
       end
 
-      if (fixed_complete && word_type == TYPE_MOTION) begin
+      if (motion_complete) begin
         motion_offset <= held_word[17:0];
         motion_slope  <= nav_data[15:0];
       end
 
-      if (fixed_complete && word_type == TYPE_CONTROL) begin
+      if (control_complete) begin
         carrier_ratio <= held_word[31:16];
         focus_offset  <= held_word[15:0];
         timeout       <= nav_data[31:16];
       end
 
-      status_request <= fixed_complete & (word_type == TYPE_STATUS);
+      status_request <= status_complete;
     end
   end
 
@@ -205,7 +233,7 @@ module configuration (
         coefficient_write_request <= 1'b0;
       end
 
-      if (word_taken && index == 2'd0 && word_type == TYPE_COEFFICIENTS) begin
+      if (transfer && nav_first && first_kind.coefficients) begin
         coefficient_write_address <= nav_data[7:0];
       end else if (coefficient_write_grant) begin
         coefficient_write_address <= coefficient_write_address + 8'd1;

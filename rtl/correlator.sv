@@ -10,7 +10,7 @@ module correlator
   input  logic                    test_mode,
   input  logic                    scan_enable,
 
-  input  logic                    flush,
+  input  logic                    sample_reset_request,
   input  logic                    ping_start,
   input  logic [15:0]             ping_number,
   input  logic [10:0]             reference_blocks,
@@ -61,6 +61,20 @@ module correlator
     logic       first_sample;
     logic       last_sample;
   } step_tag_t;
+
+  // ---------------------------------------------------------------------------
+  // Local flush
+  // ---------------------------------------------------------------------------
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end else begin
+      flush <= sample_reset_request;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reference banks
@@ -185,7 +199,16 @@ module correlator
   logic [READ_LATENCY-1:0] request_delay;
   logic                    capture;
 
-  assign slot_column = (stave_counter >= 4'd6) ? stave_counter - 4'd6 : stave_counter + 4'd6;
+  // Column (t + 6) mod 12 of counter value t, decoded one cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_column <= 4'd6;
+    end else if (stave_counter >= 4'd5) begin
+      slot_column <= stave_counter - 4'd5;
+    end else begin
+      slot_column <= stave_counter + 4'd7;
+    end
+  end
 
   assign correlator_read_enable  = (phase == PHASE_FETCH) & ~requests_done & (slot_column == {1'b0, fetch_column});
   assign correlator_read_address = {fetch_row, sample_pointer[7:0]};
@@ -321,16 +344,26 @@ module correlator
 
   assign data_tag = reference_tag[BANK_LATENCY-1];
 
-  logic [3:0] row_zero_word;
-  logic [3:0] row_one_word;
+  // The current words of a column are picked one stage before the reference
+  // data arrive. They cannot move then, because captures end before compute.
+  step_tag_t   select_tag;
+  logic [3:0]  row_zero_word;
+  logic [3:0]  row_one_word;
+  logic [15:0] current_pair [2];
 
-  assign row_zero_word = {1'b0, data_tag.column};
+  assign select_tag    = reference_tag[BANK_LATENCY-2];
+  assign row_zero_word = {1'b0, select_tag.column};
   assign row_one_word  = row_zero_word + 4'd6;
 
-  assign current_i[0]   = current_word[row_zero_word][15:8];
-  assign current_q[0]   = current_word[row_zero_word][7:0];
-  assign current_i[1]   = current_word[row_one_word][15:8];
-  assign current_q[1]   = current_word[row_one_word][7:0];
+  always_ff @(posedge datapath_clock) begin
+    current_pair[0] <= current_word[row_zero_word];
+    current_pair[1] <= current_word[row_one_word];
+  end
+
+  assign current_i[0]   = current_pair[0][15:8];
+  assign current_q[0]   = current_pair[0][7:0];
+  assign current_i[1]   = current_pair[1][15:8];
+  assign current_q[1]   = current_pair[1][7:0];
   assign reference_i[0] = bank_read_data[63:56];
   assign reference_q[0] = bank_read_data[47:40];
   assign reference_i[1] = bank_read_data[31:24];
@@ -429,13 +462,15 @@ module correlator
       accumulator_real[lag]      <= accumulator_real[lag+1];
       accumulator_imaginary[lag] <= accumulator_imaginary[lag+1];
     end
-    accumulator_real[LAGS-1]      <= base_real + ACCUMULATOR_BITS'(lag_real);
-    accumulator_imaginary[LAGS-1] <= base_imaginary + ACCUMULATOR_BITS'(lag_imaginary);
+    accumulator_real[LAGS-1]      <= base_real + ACCUMULATOR_BITS'(partial_real) + ACCUMULATOR_BITS'(sum_real);
+    accumulator_imaginary[LAGS-1] <= base_imaginary + ACCUMULATOR_BITS'(partial_imaginary) + ACCUMULATOR_BITS'(sum_imaginary);
   end
 
   // ---------------------------------------------------------------------------
   // Peak search and pending correction
   // ---------------------------------------------------------------------------
+  logic                        negative_real;
+  logic                        negative_imaginary;
   logic [ACCUMULATOR_BITS-1:0] magnitude_real;
   logic [ACCUMULATOR_BITS-1:0] magnitude_imaginary;
   logic [ACCUMULATOR_BITS:0]   metric;
@@ -445,14 +480,16 @@ module correlator
   logic [4:0]                  peak_lag;
   logic [4:0]                  peak_offset;
 
-  assign magnitude_real      = accumulator_real[LAGS-1][ACCUMULATOR_BITS-1]
-                             ? -accumulator_real[LAGS-1] : accumulator_real[LAGS-1];
-  assign magnitude_imaginary = accumulator_imaginary[LAGS-1][ACCUMULATOR_BITS-1]
-                             ? -accumulator_imaginary[LAGS-1] : accumulator_imaginary[LAGS-1];
+  // |x| is x inverted plus one for a negative x, and both ones go into the
+  // same sum, so the metric needs a single carry chain.
+  assign negative_real       = accumulator_real[LAGS-1][ACCUMULATOR_BITS-1];
+  assign negative_imaginary  = accumulator_imaginary[LAGS-1][ACCUMULATOR_BITS-1];
+  assign magnitude_real      = accumulator_real[LAGS-1] ^ {ACCUMULATOR_BITS{negative_real}};
+  assign magnitude_imaginary = accumulator_imaginary[LAGS-1] ^ {ACCUMULATOR_BITS{negative_imaginary}};
 
   always_ff @(posedge clk) begin
     if (rotate_tag.valid && rotate_tag.last_sample) begin
-      metric <= {1'b0, magnitude_real} + {1'b0, magnitude_imaginary};
+      metric <= {1'b0, magnitude_real} + {1'b0, magnitude_imaginary} + (ACCUMULATOR_BITS+1)'(negative_real) + (ACCUMULATOR_BITS+1)'(negative_imaginary);
     end
   end
 

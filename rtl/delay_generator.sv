@@ -10,7 +10,7 @@ module delay_generator
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_enable,
-  input  logic        flush,
+  input  logic        sample_reset_request,
   input  logic [3:0]  stave_counter,
 
   input  logic        dispatch_valid,
@@ -38,10 +38,25 @@ module delay_generator
 );
 
   // The recursion of a beam dispatched in cycle D loads at D + 11, so its
-  // first tap is presented at D + 12, when the counter is back at LANE.
-  localparam logic [3:0] LOAD_COUNT = 4'((LANE + 10) % COLUMNS);
+  // first tap is presented at D + 12, when the counter is back at LANE. The
+  // load is decided one cycle earlier, at counter LANE + 9.
+  localparam logic [3:0] LOAD_COUNT = 4'((LANE + 9) % COLUMNS);
 
   localparam int LAST_STAVE = COLUMNS - 1;
+
+  // ---------------------------------------------------------------------------
+  // Local flush
+  // ---------------------------------------------------------------------------
+  logic flush;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end else begin
+      flush <= sample_reset_request;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -51,8 +66,9 @@ module delay_generator
   logic start_pending;
   logic running;
   logic copy_valid;
+  logic product_valid;
 
-  assign active = flush | dispatch_valid | start_pending | running | read_enable | copy_valid | phase_valid;
+  assign active = flush | dispatch_valid | start_pending | running | read_enable | copy_valid | product_valid | phase_valid;
 
   clock_gate generator_gate (
     .clk         (clk),
@@ -82,10 +98,11 @@ module delay_generator
   assign steering_delay      = steering_word[17:0];
   assign steering_difference = steering_word[33:18];
   assign start_limit         = {start_bound, 8'd0};
-  assign load                = start_pending & (stave_counter == LOAD_COUNT);
 
+  // A load is high only while start_pending keeps the gate open.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      load                    <= 1'b0;
       start_pending           <= 1'b0;
       start_tag               <= '0;
       start_pointer           <= '0;
@@ -97,6 +114,8 @@ module delay_generator
       start_difference        <= '0;
       start_delay             <= '0;
     end else begin
+      load <= ~flush & (dispatch_valid | start_pending) & (stave_counter == LOAD_COUNT);
+
       if (flush) begin
         start_pending <= 1'b0;
       end else if (dispatch_valid) begin
@@ -208,30 +227,43 @@ module delay_generator
   // ---------------------------------------------------------------------------
   // Tap and phase
   // ---------------------------------------------------------------------------
-  logic [15:0] phase_delay;
-  logic [15:0] phase_ratio;
-  logic        copy_first;
-  logic        copy_last;
-  logic        ratio_load;
-  logic [PHASE_SHIFT+7:0] phase_product;
+  // theta = (d * K) >> 12 takes two cycles, one for each byte of K. Only the
+  // low PHASE_SHIFT + 8 bits of d * K reach theta.
+  localparam int PRODUCT_BITS = PHASE_SHIFT + 8;
 
-  assign phase_product = (PHASE_SHIFT+8)'(phase_delay) * (PHASE_SHIFT+8)'(phase_ratio);
+  logic [15:0]             phase_delay;
+  logic [15:0]             phase_ratio;
+  logic                    copy_first;
+  logic                    copy_last;
+  logic                    ratio_load;
+  logic                    product_first;
+  logic                    product_last;
+  logic [PRODUCT_BITS-1:0] product_low;
+  logic [PRODUCT_BITS-9:0] product_high;
+  logic [PRODUCT_BITS-1:0] phase_product;
+
+  assign phase_product = product_low + {product_high, 8'd0};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_enable  <= 1'b0;
-      read_address <= '0;
-      copy_valid   <= 1'b0;
-      copy_first   <= 1'b0;
-      copy_last    <= 1'b0;
-      phase_delay  <= '0;
-      ratio_load   <= 1'b0;
-      phase_ratio  <= '0;
-      phase_valid  <= 1'b0;
-      phase_first  <= 1'b0;
-      phase_last   <= 1'b0;
-      phase        <= '0;
-      beam_tag     <= '0;
+      read_enable   <= 1'b0;
+      read_address  <= '0;
+      copy_valid    <= 1'b0;
+      copy_first    <= 1'b0;
+      copy_last     <= 1'b0;
+      phase_delay   <= '0;
+      ratio_load    <= 1'b0;
+      phase_ratio   <= '0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+      product_low   <= '0;
+      product_high  <= '0;
+      phase_valid   <= 1'b0;
+      phase_first   <= 1'b0;
+      phase_last    <= 1'b0;
+      phase         <= '0;
+      beam_tag      <= '0;
     end else begin
       read_enable  <= running & ~flush;
       read_address <= {tag[6], pointer - delay[15:8]};
@@ -246,10 +278,16 @@ module delay_generator
         phase_ratio <= carrier_ratio;
       end
 
-      phase_valid <= copy_valid & ~flush;
-      phase_first <= copy_first;
-      phase_last  <= copy_last;
-      phase       <= phase_product[PHASE_SHIFT+7:PHASE_SHIFT];
+      product_valid <= copy_valid & ~flush;
+      product_first <= copy_first;
+      product_last  <= copy_last;
+      product_low   <= PRODUCT_BITS'(phase_delay) * PRODUCT_BITS'(phase_ratio[7:0]);
+      product_high  <= (PRODUCT_BITS-8)'(phase_delay) * (PRODUCT_BITS-8)'(phase_ratio[15:8]);
+
+      phase_valid <= product_valid & ~flush;
+      phase_first <= product_first;
+      phase_last  <= product_last;
+      phase       <= phase_product[PRODUCT_BITS-1:PHASE_SHIFT];
 
       if (running && stave == 4'(LAST_STAVE)) begin
         beam_tag <= tag;

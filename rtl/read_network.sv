@@ -38,14 +38,30 @@ module read_network
   logic [COLUMNS-1:0] column_conflict;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_channel
+    logic [REQUESTERS-1:0] owner;
     logic [REQUESTERS-1:0] hit;
     logic [8:0]            address;
 
+    // Owner of the column in the next counter cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          owner[lane] <= (column + lane) % COLUMNS == 0;
+        end
+        owner[LANES] <= (column + 6) % COLUMNS == 0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          owner[lane] <= stave_counter == 4'((column + lane + COLUMNS - 1) % COLUMNS);
+        end
+        owner[LANES] <= stave_counter == 4'((column + 6 + COLUMNS - 1) % COLUMNS);
+      end
+    end
+
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        hit[lane] = lane_read_enable[lane] & (stave_counter == 4'((column + lane) % COLUMNS));
+        hit[lane] = lane_read_enable[lane] & owner[lane];
       end
-      hit[LANES] = correlator_read_enable & (stave_counter == 4'((column + 6) % COLUMNS));
+      hit[LANES] = correlator_read_enable & owner[LANES];
     end
 
     always_comb begin

@@ -101,27 +101,43 @@ module reference_receiver (
   logic        free_bank;
   logic        used_bank;
   logic [15:0] next_block;
-  logic [15:0] expected_block;
+  logic [15:0] following_block;
 
   assign next_block = current_block + 1'b1;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_status
-    assign bank_held[bank]     = (bank_state[bank] != BANK_FREE);
-    assign bank_stale[bank]    = bank_held[bank] & (bank_block[bank] < current_block);
-    assign holds_current[bank] = bank_held[bank] & (bank_block[bank] == current_block);
-    assign holds_next[bank]    = bank_held[bank] & (bank_block[bank] == next_block);
-  end
-
-  // The lowest block at or after the correlator's own that no bank holds
-  always_comb begin
-    if (!(|holds_current)) begin
-      expected_block = current_block;
-    end else if (!(|holds_next)) begin
-      expected_block = next_block;
+  // A registered copy of next_block for judging headers, which only happens
+  // while the correlator's block has not moved for a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      following_block <= 16'd1;
     end else begin
-      expected_block = current_block + 16'd2;
+      following_block <= next_block;
     end
   end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_status
+    assign bank_held[bank]     = (bank_state[bank] != BANK_FREE);
+    assign holds_current[bank] = bank_held[bank] & (bank_block[bank] == current_block);
+    assign holds_next[bank]    = bank_held[bank] & (bank_block[bank] == following_block);
+  end
+
+  // A stale bank is freed one cycle after the correlator has passed it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_stale <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_stale[bank] <= bank_held[bank] & (bank_block[bank] < current_block);
+      end
+    end
+  end
+
+  // The expected block is the lowest at or after the correlator's own that no
+  // bank holds, which is current_block plus 0, 1 or 2.
+  logic [1:0] expected_select;
+
+  assign expected_select[0] = ~(|holds_current);
+  assign expected_select[1] = (|holds_current) & ~(|holds_next);
 
   assign bank_free   = (bank_state[0] == BANK_FREE) | (bank_state[1] == BANK_FREE);
   assign free_bank   = (bank_state[0] != BANK_FREE);
@@ -186,16 +202,59 @@ module reference_receiver (
   assign header_ping   = head_data[31:16];
   assign header_block  = head_data[15:0];
   assign ping_distance = header_ping - ping_number;
-  assign same_ping     = (ping_distance == 16'd0);
-  assign older_ping    = ping_distance[15];
-  assign has_reference = (header_block < {5'd0, reference_blocks});
 
-  assign header_accept  = same_ping & has_reference & (header_block == expected_block) & bank_free;
-  assign header_discard = older_ping
-                        | (same_ping & ((header_block < expected_block) | ~has_reference));
+  // Header comparisons are registered and used one cycle later. They are
+  // fresh while the head word and the correlator's block have not moved since
+  // they were taken, and a ping start is never judged.
+  logic [2:0]  block_equal;
+  logic [2:0]  block_below;
+  logic        header_fresh;
+  logic [15:0] compared_block;
+  logic        expected_equal;
+  logic        expected_below;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      same_ping      <= 1'b0;
+      older_ping     <= 1'b0;
+      has_reference  <= 1'b0;
+      block_equal    <= '0;
+      block_below    <= '0;
+      header_fresh   <= 1'b0;
+      compared_block <= '0;
+    end else begin
+      same_ping      <= ping_distance == 16'd0;
+      older_ping     <= ping_distance[15];
+      has_reference  <= header_block < {5'd0, reference_blocks};
+      block_equal[0] <= header_block == current_block;
+      block_equal[1] <= header_block == next_block;
+      block_equal[2] <= header_block == current_block + 16'd2;
+      block_below[0] <= header_block < current_block;
+      block_below[1] <= header_block < next_block;
+      block_below[2] <= header_block < current_block + 16'd2;
+      header_fresh   <= ~head_free;
+      compared_block <= current_block;
+    end
+  end
+
+  always_comb begin
+    if (expected_select[0]) begin
+      expected_equal = block_equal[0];
+      expected_below = block_below[0];
+    end else if (expected_select[1]) begin
+      expected_equal = block_equal[1];
+      expected_below = block_below[1];
+    end else begin
+      expected_equal = block_equal[2];
+      expected_below = block_below[2];
+    end
+  end
+
+  assign header_accept  = same_ping & has_reference & expected_equal & bank_free;
+  assign header_discard = older_ping | (same_ping & (expected_below | ~has_reference));
 
   // Headers wait before the first ping, in a ping start cycle and during a flush
-  assign judge            = header & (window_mode == WINDOW_NONE) & ping_seen & ~ping_start & ~flush;
+  assign judge            = header & header_fresh & (compared_block == current_block) & (window_mode == WINDOW_NONE) & ping_seen & ~ping_start & ~flush;
   assign window_accepted  = judge & header_accept;
   assign window_discarded = judge & header_discard;
 
@@ -288,16 +347,21 @@ module reference_receiver (
   // ---------------------------------------------------------------------------
   // Discard counters
   // ---------------------------------------------------------------------------
+  // A dropped window is counted one cycle later, which keeps the header
+  // decision off the counter's carry chain.
   logic window_dropped;
+  logic window_drop_seen;
 
   assign window_dropped = window_cancel | (end_window & filling) | window_discarded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_drop_seen  <= 1'b0;
       discarded_windows <= '0;
       discarded_words   <= '0;
     end else begin
-      if (window_dropped) begin
+      window_drop_seen <= window_dropped;
+      if (window_drop_seen) begin
         discarded_windows <= discarded_windows + 1'b1;
       end
 
@@ -315,7 +379,8 @@ module reference_receiver (
   logic [8:0]  memory_address [2];
   logic [63:0] memory_data;
   logic [63:0] memory_read_data [2];
-  logic [2:0]  read_select;
+  logic [1:0]  read_select;
+  logic [3:0]  quarter_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,7 +406,24 @@ module reference_receiver (
       memory_data <= head_data;
     end
 
-    read_select <= {read_select[1:0], used_bank};
+    read_select <= {read_select[0], used_bank};
+  end
+
+  // The bank select of the read data is held in four copies, one for each
+  // 16-bit quarter, to keep its fanout off the correlator's products.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      quarter_select[quarter] <= read_select[1];
+    end
+
+    logic [15:0] quarter_zero;
+    logic [15:0] quarter_one;
+
+    assign quarter_zero = memory_read_data[0][16*quarter +: 16];
+    assign quarter_one  = memory_read_data[1][16*quarter +: 16];
+
+    assign bank_read_data[16*quarter +: 16] = quarter_select[quarter] ? quarter_one : quarter_zero;
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_memory
@@ -355,7 +437,5 @@ module reference_receiver (
       .test_mode    (test_mode)
     );
   end
-
-  assign bank_read_data = read_select[2] ? memory_read_data[1] : memory_read_data[0];
 
 endmodule

@@ -105,9 +105,12 @@ module sample_ingress
 
   // A first word waits at the port until the ping start handshake has ended,
   // so the next ping header cannot be released before the core adopts it.
+  // Ready is raised only for a word that was already held at the port in the
+  // previous cycle, so it comes from a register: the 11.3 ns budgets on both
+  // sides of the port leave no time for a path from sample_first.
   logic handshake_done;
 
-  assign sample_ready     = ready & ~core_reset_request & (~sample_first | handshake_done);
+  assign sample_ready     = ready & ~core_reset_request;
   assign accept           = sample_valid & sample_ready;
   assign head_free        = ~head_valid | head_pop;
   assign spare_valid_next = head_free ? 1'b0 : (spare_valid | accept);
@@ -122,7 +125,7 @@ module sample_ingress
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      ready       <= ~spare_valid_next;
+      ready       <= ~spare_valid_next & sample_valid & ~accept & (~sample_first | handshake_done);
       head_valid  <= head_free ? (spare_valid | accept) : 1'b1;
       spare_valid <= spare_valid_next;
     end

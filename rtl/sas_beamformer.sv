@@ -190,7 +190,6 @@ module sas_beamformer
   logic [7:0]              coefficient_address;
   logic [63:0]             coefficient_read_data;
   logic [3:0]              stave_counter;
-  logic                    flush;
   logic [LANES-1:0]        dispatch_valid;
   logic [6:0]              dispatch_beam;
   logic [6:0]              dispatch_sample;
@@ -245,7 +244,6 @@ module sas_beamformer
     .coefficient_address       (coefficient_address),
     .curvature                 (coefficient_read_data[15:0]),
     .stave_counter             (stave_counter),
-    .flush                     (flush),
     .dispatch_valid            (dispatch_valid),
     .dispatch_beam             (dispatch_beam),
     .dispatch_sample           (dispatch_sample),
@@ -307,47 +305,47 @@ module sas_beamformer
     logic [14:0] beam_tag;
 
     delay_generator #(.LANE(lane)) generator (
-      .clk                 (clk_core),
-      .rst_n               (core_rst_n),
-      .scan_enable         (scan_enable),
-      .flush               (flush),
-      .stave_counter       (stave_counter),
-      .dispatch_valid      (dispatch_valid[lane]),
-      .dispatch_beam       (dispatch_beam),
-      .dispatch_sample     (dispatch_sample),
-      .dispatch_ping_first (dispatch_ping_first),
-      .dispatch_pointer    (dispatch_pointer),
-      .dispatch_bound      (dispatch_bound),
-      .dispatch_offset     (dispatch_offset),
-      .dispatch_slope      (dispatch_slope),
-      .steering_valid      (steering_valid[lane]),
-      .steering_word       (coefficient_read_data[33:0]),
-      .scale_valid         (scale_valid[lane]),
-      .second_difference   (second_difference),
-      .carrier_ratio       (carrier_ratio),
-      .read_enable         (lane_read_enable[lane]),
-      .read_address        (lane_read_address[lane]),
-      .phase_valid         (phase_valid),
-      .phase_first         (phase_first),
-      .phase_last          (phase_last),
-      .phase               (phase),
-      .beam_tag            (beam_tag)
+      .clk                  (clk_core),
+      .rst_n                (core_rst_n),
+      .scan_enable          (scan_enable),
+      .sample_reset_request (sample_reset_request),
+      .stave_counter        (stave_counter),
+      .dispatch_valid       (dispatch_valid[lane]),
+      .dispatch_beam        (dispatch_beam),
+      .dispatch_sample      (dispatch_sample),
+      .dispatch_ping_first  (dispatch_ping_first),
+      .dispatch_pointer     (dispatch_pointer),
+      .dispatch_bound       (dispatch_bound),
+      .dispatch_offset      (dispatch_offset),
+      .dispatch_slope       (dispatch_slope),
+      .steering_valid       (steering_valid[lane]),
+      .steering_word        (coefficient_read_data[33:0]),
+      .scale_valid          (scale_valid[lane]),
+      .second_difference    (second_difference),
+      .carrier_ratio        (carrier_ratio),
+      .read_enable          (lane_read_enable[lane]),
+      .read_address         (lane_read_address[lane]),
+      .phase_valid          (phase_valid),
+      .phase_first          (phase_first),
+      .phase_last           (phase_last),
+      .phase                (phase),
+      .beam_tag             (beam_tag)
     );
 
     beam_lane lane_unit (
-      .clk               (clk_core),
-      .rst_n             (core_rst_n),
-      .scan_enable       (scan_enable),
-      .flush             (flush),
-      .phase_valid       (phase_valid),
-      .phase_first       (phase_first),
-      .phase_last        (phase_last),
-      .phase             (phase),
-      .beam_tag          (beam_tag),
-      .read_data         (lane_read_data[lane]),
-      .result_valid      (result_valid[lane]),
-      .result_ping_first (result_ping_first[lane]),
-      .result_word       (result_word[lane])
+      .clk                  (clk_core),
+      .rst_n                (core_rst_n),
+      .scan_enable          (scan_enable),
+      .sample_reset_request (sample_reset_request),
+      .phase_valid          (phase_valid),
+      .phase_first          (phase_first),
+      .phase_last           (phase_last),
+      .phase                (phase),
+      .beam_tag             (beam_tag),
+      .read_data            (lane_read_data[lane]),
+      .result_valid         (result_valid[lane]),
+      .result_ping_first    (result_ping_first[lane]),
+      .result_word          (result_word[lane])
     );
   end
 
@@ -380,7 +378,7 @@ module sas_beamformer
     .rst_n                   (core_rst_n),
     .test_mode               (test_mode),
     .scan_enable             (scan_enable),
-    .flush                   (flush),
+    .sample_reset_request    (sample_reset_request),
     .ping_start              (ping_start),
     .ping_number             (ping_number),
     .reference_blocks        (reference_blocks),
@@ -412,7 +410,7 @@ module sas_beamformer
     .clk                       (clk_core),
     .rst_n                     (core_rst_n),
     .scan_enable               (scan_enable),
-    .flush                     (flush),
+    .sample_reset_request      (sample_reset_request),
     .abandon                   (abandon),
     .ping_start                (ping_start),
     .result_valid              (result_valid),

@@ -33,7 +33,6 @@ module sequencer
   input  logic [15:0]             curvature,
 
   output logic [3:0]              stave_counter,
-  output logic                    flush,
   output logic [LANES-1:0]        dispatch_valid,
   output logic [6:0]              dispatch_beam,
   output logic [6:0]              dispatch_sample,
@@ -88,21 +87,36 @@ module sequencer
   // ---------------------------------------------------------------------------
   // Flush and settle
   // ---------------------------------------------------------------------------
-  // The sample domain's pointer and toggle are ignored for SETTLE_CYCLES after
-  // any flush, until a cleared Gray value has passed the synchronizer.
+  // Every unit registers the synchronized request on its own, so all of them
+  // flush in the same cycle without one net spanning the block. Synthesis
+  // must not merge the copies.
+  logic       flush;
   logic       flush_seen;
   logic [3:0] settle_count;
+  logic       pointer_valid_next;
 
-  assign flush         = sample_reset_request;
-  assign abandon       = flush & ~flush_seen & ping_active;
-  assign pointer_valid = settle_count == 4'd0;
-
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_seen   <= 1'b0;
-      settle_count <= 4'(SETTLE_CYCLES);
+      flush <= 1'b1;
     end else begin
-      flush_seen <= flush;
+      flush <= sample_reset_request;
+    end
+  end
+
+  assign abandon            = flush & ~flush_seen & ping_active;
+  assign pointer_valid_next = ~flush & (settle_count <= 4'd1);
+
+  // The sample domain's pointer and toggle are ignored for SETTLE_CYCLES after
+  // any flush, until a cleared Gray value has passed the synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen    <= 1'b0;
+      settle_count  <= 4'(SETTLE_CYCLES);
+      pointer_valid <= 1'b0;
+    end else begin
+      flush_seen    <= flush;
+      pointer_valid <= pointer_valid_next;
       if (flush) begin
         settle_count <= 4'(SETTLE_CYCLES);
       end else if (settle_count != 4'd0) begin
@@ -186,6 +200,10 @@ module sequencer
   // ---------------------------------------------------------------------------
   // Dispatch conditions
   // ---------------------------------------------------------------------------
+  // Every condition is a register loaded one cycle ahead from the state that
+  // the current cycle leaves behind, so a dispatch is a few gates deep. The
+  // correction alone is compared in the cycle it is used, because it comes
+  // from the correlator's registers.
   logic [15:0]             next_sample;
   logic [6:0]              next_beam;
   logic [POINTER_BITS-1:0] next_pointer;
@@ -195,49 +213,136 @@ module sequencer
 
   logic                    slot;
   logic [LANE_BITS-1:0]    slot_lane;
-  logic                    sample_written;
-  logic                    credit;
-  logic                    block_start;
-  logic [9:0]              previous_block;
-  logic                    has_reference;
-  logic                    correction_ready;
-  logic                    timed_out;
   logic                    eligible;
+  logic                    block_start;
+  logic                    has_reference;
+  logic [9:0]              finished_block;
+  logic                    timed_out;
+  logic                    correction_ready;
   logic                    dispatch;
   logic                    last_beam;
+  logic                    sample_step;
 
-  assign slot             = stave_counter < 4'(LANES);
   assign slot_lane        = stave_counter[LANE_BITS-1:0];
-  assign sample_written   = write_pointer != next_pointer;
-  assign credit           = outstanding < 5'(FIFO_DEPTH);
-  assign block_start      = (next_beam == 7'd0) & (next_sample[5:0] == 6'd0) & (next_sample[15:6] != 10'd0);
-  assign previous_block   = next_sample[15:6] - 10'd1;
-  assign has_reference    = block_start & (11'(previous_block) < reference_blocks);
-  assign correction_ready = correction_valid & (correction_block == 16'(previous_block));
-  assign timed_out        = waiting & (wait_count >= timeout);
-  assign eligible         = ping_active & ~flush & pointer_valid & sample_written & credit;
+  assign correction_ready = correction_valid & (correction_block == 16'(finished_block));
   assign dispatch         = slot & eligible & (~has_reference | correction_ready | timed_out);
   assign last_beam        = next_beam == 7'(BEAMS - 1);
+  assign sample_step      = dispatch & last_beam;
+
+  // State left behind by this cycle, formed for a dispatch and for none, so
+  // that the dispatch only selects between the two.
+  logic                    ping_active_next;
+  logic                    written_same;
+  logic                    written_step;
+  logic                    written_start;
+  logic                    written_if_dispatch;
+  logic                    written_if_idle;
+  logic [4:0]              outstanding_up;
+  logic [4:0]              outstanding_down;
+  logic [4:0]              outstanding_if_dispatch;
+  logic [4:0]              outstanding_if_idle;
+  logic [4:0]              outstanding_next;
+  logic                    eligible_if_dispatch;
+  logic                    eligible_if_idle;
+  logic                    block_ends;
+  logic                    block_ends_referenced;
+
+  assign ping_active_next = ~flush & (start_now | ping_active);
+  assign written_same     = write_binary != next_pointer;
+  assign written_step     = write_binary != next_pointer + POINTER_BITS'(1);
+  assign written_start    = write_binary != completed_pointer;
+
+  always_comb begin
+    if (flush) begin
+      written_if_dispatch = 1'b0;
+      written_if_idle     = 1'b0;
+    end else if (start_now) begin
+      written_if_dispatch = written_start;
+      written_if_idle     = written_start;
+    end else begin
+      written_if_dispatch = last_beam ? written_step : written_same;
+      written_if_idle     = written_same;
+    end
+  end
+
+  assign outstanding_up   = outstanding + 5'd1;
+  assign outstanding_down = outstanding - 5'd1;
+
+  always_comb begin
+    if (flush) begin
+      outstanding_if_dispatch = 5'(beam_word_held);
+      outstanding_if_idle     = 5'(beam_word_held);
+    end else if (beam_word_sent) begin
+      outstanding_if_dispatch = outstanding;
+      outstanding_if_idle     = outstanding_down;
+    end else begin
+      outstanding_if_dispatch = outstanding_up;
+      outstanding_if_idle     = outstanding;
+    end
+  end
+
+  assign outstanding_next     = dispatch ? outstanding_if_dispatch : outstanding_if_idle;
+  assign eligible_if_dispatch = written_if_dispatch & ~outstanding_if_dispatch[4];
+  assign eligible_if_idle     = written_if_idle & ~outstanding_if_idle[4];
+
+  // The last beam of the last range sample of a block, so the next beam
+  // starts block next_sample[15:6] + 1
+  assign block_ends            = (next_sample[5:0] == 6'h3f) & (next_sample[15:6] != 10'h3ff);
+  assign block_ends_referenced = block_ends & (11'(next_sample[15:6]) < reference_blocks);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot           <= 1'b1;
+      eligible       <= 1'b0;
+      block_start    <= 1'b0;
+      has_reference  <= 1'b0;
+      finished_block <= '0;
+    end else begin
+      slot     <= (stave_counter == 4'(COLUMNS - 1)) | (stave_counter < 4'(LANES - 1));
+      eligible <= ~sample_reset_request & ping_active_next & pointer_valid_next & (dispatch ? eligible_if_dispatch : eligible_if_idle);
+
+      if (flush || start_now) begin
+        block_start   <= 1'b0;
+        has_reference <= 1'b0;
+      end else if (dispatch) begin
+        block_start   <= last_beam & block_ends;
+        has_reference <= last_beam & block_ends_referenced;
+      end
+
+      if (sample_step) begin
+        finished_block <= next_sample[15:6];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Correction wait
   // ---------------------------------------------------------------------------
   // The wait starts in the first cycle in which the block's first beam could
-  // go but for its correction, and then runs on regardless.
+  // go but for its correction, and then runs on regardless. The time-out is
+  // judged one cycle ahead against the register's current value.
+  logic [16:0] wait_count_step;
+
+  assign wait_count_step = 17'(wait_count) + 17'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting    <= 1'b0;
       wait_count <= '0;
+      timed_out  <= 1'b0;
     end else if (flush || start_now || dispatch || !has_reference) begin
       waiting    <= 1'b0;
       wait_count <= '0;
+      timed_out  <= 1'b0;
     end else if (waiting) begin
-      if (wait_count < timeout) begin
-        wait_count <= wait_count + 16'd1;
+      if (!timed_out) begin
+        wait_count <= wait_count_step[15:0];
       end
+      timed_out <= timed_out | (wait_count_step >= 17'(timeout));
     end else if (eligible && !correction_ready) begin
       waiting    <= 1'b1;
       wait_count <= 16'd1;
+      timed_out  <= (timeout <= 16'd1);
     end
   end
 
@@ -245,7 +350,8 @@ module sequencer
   // Focus scale
   // ---------------------------------------------------------------------------
   // F(n) is divided out ahead of beam 0 of range sample n, one quotient bit a
-  // cycle, and is redone whenever n or R0 moves.
+  // cycle, and is redone whenever n or R0 moves. The target is registered, so
+  // a division starts one cycle after the move.
   logic [16:0] focus_target;
   logic [16:0] focus_divisor;
   logic [15:0] focus_scale;
@@ -257,9 +363,16 @@ module sequencer
   logic [18:0] remainder_doubled;
   logic [18:0] remainder_reduced;
 
-  assign focus_target      = 17'(next_sample) + 17'(next_beam != 7'd0) + 17'(focus_offset);
   assign remainder_doubled = {divider_remainder, 1'b0};
   assign remainder_reduced = remainder_doubled - 19'(divider_divisor);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      focus_target <= '0;
+    end else begin
+      focus_target <= 17'(next_sample) + 17'(next_beam != 7'd0) + 17'(focus_offset);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,34 +479,53 @@ module sequencer
   // ---------------------------------------------------------------------------
   // Applied correction
   // ---------------------------------------------------------------------------
+  // The status counters add their events one cycle after the dispatch, so
+  // the dispatch decision stays off their carry chains.
   logic signed [17:0] correction;
+  logic               block_first;
+  logic               count_without_reference;
+  logic               count_late;
+
+  assign block_first = dispatch & (next_beam == 7'd0) & block_start & ~start_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction               <= '0;
-      lane_block               <= '0;
-      correction_taken         <= 1'b0;
-      late_references          <= '0;
-      blocks_without_reference <= '0;
+      correction              <= '0;
+      lane_block              <= '0;
+      correction_taken        <= 1'b0;
+      count_without_reference <= 1'b0;
+      count_late              <= 1'b0;
     end else begin
-      correction_taken <= 1'b0;
+      correction_taken        <= 1'b0;
+      count_without_reference <= block_first & ~has_reference;
+      count_late              <= block_first & has_reference & timed_out;
       if (start_now) begin
         correction <= '0;
         lane_block <= '0;
       end else if (dispatch && next_beam == 7'd0) begin
         lane_block <= 16'(next_sample[15:6]);
         if (block_start) begin
-          if (!has_reference) begin
-            correction               <= '0;
-            blocks_without_reference <= blocks_without_reference + 16'd1;
-          end else if (timed_out) begin
-            correction      <= '0;
-            late_references <= late_references + 16'd1;
+          if (!has_reference || timed_out) begin
+            correction <= '0;
           end else begin
             correction       <= correction_value;
             correction_taken <= 1'b1;
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_references          <= '0;
+      blocks_without_reference <= '0;
+    end else begin
+      if (count_without_reference) begin
+        blocks_without_reference <= blocks_without_reference + 16'd1;
+      end
+      if (count_late) begin
+        late_references <= late_references + 16'd1;
       end
     end
   end
@@ -485,24 +617,33 @@ module sequencer
   // ---------------------------------------------------------------------------
   // Second difference
   // ---------------------------------------------------------------------------
-  // One multiplier serves every beam start: A = (C * F(n)) >>> 16.
+  // One multiplier serves every beam start: A = (C * F(n)) >>> 16. It takes two
+  // cycles, one for each byte of F(n), which lane 3 can still afford before
+  // its recursion loads.
   logic signed [15:0] scale_curvature;
   logic [15:0]        scale_focus;
   logic [LANES-1:0]   scale_tag;
-  logic signed [32:0] scale_product;
+  logic [LANES-1:0]   product_tag;
+  logic signed [23:0] product_low;
+  logic signed [23:0] product_high;
+  logic signed [31:0] scale_product;
 
-  assign scale_product = 33'(scale_curvature) * 33'(signed'({1'b0, scale_focus}));
+  assign scale_product = (32'(product_high) <<< 8) + 32'(product_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_curvature   <= '0;
       scale_focus       <= '0;
       scale_tag         <= '0;
+      product_tag       <= '0;
+      product_low       <= '0;
+      product_high      <= '0;
       scale_valid       <= '0;
       second_difference <= '0;
     end else begin
       scale_tag   <= focus_tag_data;
-      scale_valid <= scale_tag;
+      product_tag <= scale_tag;
+      scale_valid <= product_tag;
       if (|focus_tag_data) begin
         scale_curvature <= curvature;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -511,6 +652,8 @@ module sequencer
           end
         end
       end
+      product_low       <= scale_curvature * signed'({1'b0, scale_focus[7:0]});
+      product_high      <= scale_curvature * signed'({1'b0, scale_focus[15:8]});
       second_difference <= scale_product[31:16];
     end
   end
@@ -530,11 +673,7 @@ module sequencer
     end else begin
       completed_pointer      <= completed_next;
       completed_pointer_gray <= completed_next ^ (completed_next >> 1);
-      if (flush) begin
-        outstanding <= 5'(beam_word_held);
-      end else begin
-        outstanding <= outstanding + 5'(dispatch) - 5'(beam_word_sent);
-      end
+      outstanding            <= outstanding_next;
     end
   end
 

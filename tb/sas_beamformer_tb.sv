@@ -105,6 +105,7 @@ module sas_beamformer_tb;
   string   test_name      = "";
   string   case_dir       = "";
   int      seed           = 1;
+  int      release_delay  = 0;
   real     core_period_ns = 8.333;
   pacing_t pacing         = PACE_STEADY;
   reset_t  reset_kind     = RESET_NONE;
@@ -169,6 +170,10 @@ module sas_beamformer_tb;
       fail("no +test=NAME given");
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("release=%d", release_delay));
+    if (release_delay < 0 || release_delay > 1000) begin
+      fail($sformatf("release delay %0d out of range", release_delay));
+    end
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (core_period_ns < 1.0) begin
       fail($sformatf("core period %f ns out of range", core_period_ns));
@@ -308,16 +313,30 @@ module sas_beamformer_tb;
     #1.0 stimulus_enabled = 1'b1;
   end
 
+  // Ping in progress, for the cut-short mark
+  logic [15:0] next_ping_number  = '0;
+  logic [15:0] ping_number       = '0;
+  int          ping_first_range  = 0;
+  logic [15:0] reset_ping_number = '0;
+  int          reset_ping_range  = 0;
+  logic        header_open       = 1'b0;
+  logic [15:0] header_number     = '0;
+  logic        mark_seen         = 1'b0;
+
   // Mid-run reset: the ports of the domain in reset get their next segment at
   // once, the other domain's ports only once the reset has ended.
   logic reset_triggered = 1'b0;
   logic reset_asserted  = 1'b0;
   logic reset_ended     = 1'b0;
+  logic reset_held_word = 1'b0;
 
   initial begin
     wait (reset_triggered);
     #1.37;
-    reset_asserted = 1'b1;
+    reset_asserted    = 1'b1;
+    reset_held_word   = beam_valid === 1'b1 && beam_ready === 1'b0;
+    reset_ping_number = ping_number;
+    reset_ping_range  = ping_first_range;
     if (reset_kind == RESET_CORE) begin
       rst_core_n = 1'b0;
       repeat (RESET_CORE_CYCLES) @(posedge clk_core);
@@ -335,6 +354,8 @@ module sas_beamformer_tb;
 
   always @(negedge rst_core_n) begin
     core_reset_event = 1'b1;
+    next_ping_number = '0;
+    header_open      = 1'b0;
   end
 
   // ==========================================================================
@@ -411,6 +432,8 @@ module sas_beamformer_tb;
         end
         first_accepted++;
         ping_position = 0;
+        ping_number      = next_ping_number;
+        ping_first_range = ranges_written;
       end
       if (phase_pending) begin
         phases_seen[core_cycle % 12] = 1'b1;
@@ -473,6 +496,9 @@ module sas_beamformer_tb;
   logic [31:0] beam_random      = 32'h1;
   longint      stall_until      = 0;
   int          stalls_done      = 0;
+  logic        reset_stalling   = 1'b0;
+  longint      reset_stall_from = 0;
+  longint      release_cycle    = 0;
 
   logic        post_phase       = 1'b0;
   int          pre_index        = 0;
@@ -513,7 +539,10 @@ module sas_beamformer_tb;
         && (word[63:62] == 2'b10 || pre_index == expect_resume)) begin
       post_phase = 1'b1;
       post_index = expect_resume;
-      if (word[63:62] == 2'b10) return;
+      if (word[63:62] == 2'b10) begin
+        check_mark(word);
+        return;
+      end
     end
     if (reset_kind != RESET_NONE && !post_phase) begin
       if (pre_index >= expect_resume) begin
@@ -536,6 +565,35 @@ module sas_beamformer_tb;
         fail($sformatf("word %0d: expected %016h received %016h", post_index, expected, word));
       end
       post_index++;
+    end
+  endtask
+
+  // Ping and lowest range sample not completely sent
+  task automatic check_mark(input logic [63:0] word);
+    int sent;
+
+    sent = completed_samples - reset_ping_range;
+    if (sent < 0) begin
+      sent = 0;
+    end
+    mark_seen = 1'b1;
+    if (word[31:16] != reset_ping_number || word[15:0] != 16'(sent)) begin
+      fail($sformatf("cut-short mark: expected ping %04h range sample %0d, received %016h",
+                     reset_ping_number, sent, word));
+    end
+  endtask
+
+  // A ping header counts only as exactly two words, the second on nav_last
+  task automatic track_ping_header(input logic first, input logic last, input logic [31:0] data);
+    if (first) begin
+      header_open   = !last && data[31:24] == 8'h01;
+      header_number = data[15:0];
+    end
+    else if (header_open) begin
+      header_open = 1'b0;
+      if (last) begin
+        next_ping_number = header_number;
+      end
     end
   endtask
 
@@ -642,6 +700,7 @@ module sas_beamformer_tb;
 
     // navigation port
     if (nav_valid && nav_ready && stimulus_enabled) begin
+      track_ping_header(nav_first, nav_last, nav_data);
       nav_accepted++;
       nav_index++;
       nav_offering = 1'b0;
@@ -690,12 +749,31 @@ module sas_beamformer_tb;
       end
       ready_next = stimulus_enabled && core_cycle >= stall_until && beam_random[1:0] != 2'b00;
     end
+    if (reset_stalling && !reset_ended) begin
+      release_cycle = core_cycle + 1 + release_delay;
+    end
+    if (reset_stalling && core_cycle < release_cycle) begin
+      ready_next = 1'b0;
+    end
 
     // mid-run reset
-    if (reset_kind != RESET_NONE && !reset_triggered && stimulus_enabled
+    if (reset_kind != RESET_NONE && !reset_triggered && !reset_stalling && stimulus_enabled
         && nav_index >= nav_resume && status_index >= status_before_reset
         && (pre_index >= expect_resume
             || (pre_index >= reset_target && last_beam == 7'd30))) begin
+      if (reset_kind == RESET_SAMPLE) begin
+        reset_stalling   = 1'b1;
+        reset_stall_from = core_cycle;
+      end
+      else begin
+        reset_triggered = 1'b1;
+      end
+    end
+
+    // A sample reset falls on a held beam word, which must then survive it.
+    // After 200 cycles without a word the reset goes ahead and the run fails.
+    if (reset_stalling && !reset_triggered
+        && ((beam_valid && !beam_ready) || core_cycle - reset_stall_from > 200)) begin
       reset_triggered = 1'b1;
     end
 
@@ -745,6 +823,12 @@ module sas_beamformer_tb;
 
     if (reset_kind != RESET_NONE && !reset_asserted) begin
       fail("the reset was never applied");
+    end
+    if (reset_kind == RESET_SAMPLE && !reset_held_word) begin
+      fail("the sample reset did not fall while a beam word was held");
+    end
+    if (reset_kind == RESET_SAMPLE && !mark_seen) begin
+      fail("no cut-short mark after the sample reset");
     end
     if (pacing == PACE_PHASES) begin
       covered = $countones(phases_seen);
