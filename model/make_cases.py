@@ -462,7 +462,14 @@ def case_phases(lanes):
     setup(case, coefficient_set(1900, 30, 280), 0x3300, 64, 77, 1)
     case.packet(ping_header(0x1200, False, 0))
     case.ping(Scene(1901, 40))
-    case.finish(0x1201, 40, 1920)
+
+    # Short pings, so that ping starts meet the stave counter at many phases
+    previous = 40
+    for index in range(13):
+        case.packet(ping_header(0x1201 + index, False, previous))
+        case.ping(Scene(1930 + index, 2))
+        previous = 2
+    case.finish(0x1201 + 13, previous, 1920)
     return case
 
 

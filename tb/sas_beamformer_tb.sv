@@ -260,6 +260,7 @@ module sas_beamformer_tb;
   real core_high_ns   = 4.166;
   real core_low_ns    = 4.167;
   int  sample_stretch = 0;
+  int  first_words_offered = 0;
 
   initial begin
     wait (setup_done);
@@ -457,6 +458,12 @@ module sas_beamformer_tb;
       allowed = leftover || int'(sample_word[48:33]) <= nav_accepted;
       if (pacing == PACE_RANDOM && sample_random[2:0] < 3) begin
         allowed = 1'b0;
+      end
+      // Ping starts are moved by a different number of core cycles each time,
+      // so that they meet the stave counter at every phase.
+      if (pacing == PACE_PHASES && sample_word[32] && allowed) begin
+        sample_stretch = first_words_offered % 12;
+        first_words_offered++;
       end
       if (pacing == PACE_PHASES && is_range_end(sample_word)) begin
         if (completed_samples < last_words_sent) begin
