@@ -58,6 +58,12 @@ the run. Once offered, a word and its valid stay on the port until the
 transfer. Inputs change on the falling edge of their clock, so that a clock
 tree or a clock gate in the design never races the bench.
 
+While a valid is low, the other inputs of its port carry values from a
+separate xorshift generator, ``sample_first``, ``nav_first``, ``nav_last`` and
+``ref_first`` included. The interface specification gives these inputs a
+meaning only in a transfer, so a block that reads a flag without its valid
+fails a run.
+
 2.2 Pacing
 ----------
 
@@ -80,6 +86,16 @@ global stave counter. A counter that advances in every cycle differs from the
 bench's own cycle count by a constant, so covering the twelve residues of one
 covers those of the other.
 
+Ping starts are placed in the same way. A word with ``sample_first`` is held
+back until every range sample written before it has sent its beam 127, and
+for 12 core cycles more, so that the completed pointer has reached the
+ingress. The handshake then begins as soon as the word is offered. The
+stretch before the offer is 12 to 23 core periods, chosen so that the word of
+ping start ``i`` (counted from the start of the run) is first seen on core
+cycle ``i mod 12``. Without this the core completes the previous ping on the
+same stave counter phase every time, because the sample period is almost
+exactly three core periods, and every ping starts on that phase.
+
 3. Runs
 =======
 
@@ -97,7 +113,8 @@ Run                  Pacing    Reset   Purpose
 ``ref_timeout``      steady    none    a window that never arrives, time-out to zero
 ``nav_errors``       steady    core    malformed packets, core reset in a packet
 ``lag_minus7``       steady    none    correlator finds lag -7 in every block
-``phases``           phase     none    write pointer at every stave counter phase
+``phases``           phase     none    write pointer and ping start at every stave
+                                       counter phase
 ``early_reference``  steady    none    window of the next ping held until it is due
 ===================  ========  ======  ==================================================
 
@@ -196,8 +213,9 @@ sample cycles. The following table gives how each stream goes on.
 Stream          Core reset                                          Sample reset
 ==============  ==================================================  ==================================================
 Sample          word on offer is held, the rest of the part before  word on offer is held, the rest of the part before
-                line 8 follows without waits, and the part after    line 8 follows without waits, then the part after
-                it once the reset has ended                         it
+                line 8 follows with one idle cycle after each       line 8 follows with one idle cycle after each
+                word, and the part after it once the reset has      word, then the part after it
+                ended
 Navigation      part after line 9 is offered from the assertion     part after line 9 is offered once the reset has
                                                                     ended
 Reference       word on offer is withdrawn, and the part after      word on offer is kept until accepted, the rest of
@@ -212,6 +230,13 @@ Every port of the domain in reset therefore holds a valid word when its reset
 ends. The part after line 8 waits for the end of a core reset because the
 ingress sees the reset request only two sample edges later, and could
 otherwise take the new ``sample_first`` before its flush.
+
+The words before line 8 are the rest of the cut ping, which the ingress must
+discard until the next ``sample_first``. The idle cycle after each of them
+puts a random ``sample_first`` on the port with ``sample_valid`` low (section
+2.1), and the block must go on discarding. A block that took the flag as a
+ping start would write the rest of the cut ping and then wait for its
+completion, which never comes.
 
 Words received before a core reset, or before the cut-short mark that
 follows a sample reset, must equal the first words of ``expect.hex`` in order,
@@ -236,7 +261,9 @@ Line                             Value
 The run fails when the interval differs from line 5 of ``case.hex`` and that
 line is not zero. The ``phases`` run prints how many of the 12 core cycle
 residues the last sample words met, and fails when fewer than 12 were met in a
-case of at least 12 range samples.
+case of at least 12 range samples. It prints the same for the first words of
+the pings, taken at their transfer, and fails when fewer than 12 were met in a
+case of at least 12 ping starts.
 
 7. Limits
 =========
@@ -246,3 +273,27 @@ port, cannot be seen at the ports. They are covered by the assertion in the
 read network and by the bit-exact comparison. The position of a status packet
 among beam words is free in the interface, so only the order of status words
 among themselves is checked.
+
+Some faults in the control logic change nothing that the ports show, so no
+run can catch them. The following table gives the ones that the mutant check
+of sign-off leaves, with the reason.
+
+=====================================  =====================================================
+Fault                                  Why the ports do not show it
+=====================================  =====================================================
+First stage of the core's copy of      The core's flush ends one cycle early after a core
+the sample reset not reset             reset. No ping is active then, and the ingress stays
+                                       in its own flush and settle for longer.
+Stave read enable not reset            The enable falls at the first core edge in reset
+                                       instead of at once. The one extra read is of no use
+                                       to any unit after the reset.
+Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data is taken
+                                       only in cycles in which the bank is read on purpose.
+Correction taken at a block without    The pending correction is cleared early. Its block
+reference or after a time-out          number can no longer match a later block boundary,
+                                       so it is never applied.
+Pointer valid for one more cycle at    In simulation the synchronized pointers and counts
+the start of a flush                   already hold their cleared values then, so the copy
+                                       taken is the same. Only a synchronizer that resolves
+                                       late would show it.
+=====================================  =====================================================

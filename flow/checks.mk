@@ -6,7 +6,9 @@
 
 # The database is not a prerequisite, so a check never starts a flow stage.
 # A missing database fails the check.
-SCAN_ODB ?= $(FLOW_DIR)/3_place.odb
+SCAN_ODB ?= $(if $(CHECK_ODB),$(CHECK_ODB),$(FLOW_DIR)/3_place.odb)
+
+PROJECT_CHECKS += check-scan check-reset
 
 check-scan:
 	scripts/scan_shift.sh $(SCAN_ODB)

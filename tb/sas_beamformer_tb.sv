@@ -260,7 +260,6 @@ module sas_beamformer_tb;
   real core_high_ns   = 4.166;
   real core_low_ns    = 4.167;
   int  sample_stretch = 0;
-  int  first_words_offered = 0;
 
   initial begin
     wait (setup_done);
@@ -366,6 +365,7 @@ module sas_beamformer_tb;
   int     nav_accepted      = 0;
   int     first_accepted    = 0;
   int     completed_samples = 0;
+  longint completed_cycle   = 0;
   longint last_progress     = 0;
 
   // ==========================================================================
@@ -382,6 +382,11 @@ module sas_beamformer_tb;
   logic [31:0] sample_random    = 32'h1;
   logic [11:0] phases_seen      = '0;
   logic        phase_pending    = 1'b0;
+  logic [11:0] start_phases     = '0;
+  logic        start_pending    = 1'b0;
+  int          starts_placed    = 0;
+  logic        sample_pause     = 1'b0;
+  logic [31:0] idle_random      = 32'h1;
 
   function automatic logic sample_gate_open();
     if (reset_kind == RESET_NONE || sample_index != sample_resume) return 1'b1;
@@ -396,6 +401,7 @@ module sas_beamformer_tb;
   initial begin
     wait (setup_done);
     sample_random = next_random(32'h9e37_79b9 ^ seed);
+    idle_random   = next_random(32'h1656_67b1 ^ seed);
   end
 
   always @(posedge clk_sample) begin
@@ -441,6 +447,13 @@ module sas_beamformer_tb;
         phase_pending = 1'b0;
         last_words_sent++;
       end
+      if (start_pending && sample_first) begin
+        start_phases[core_cycle % 12] = 1'b1;
+        start_pending = 1'b0;
+      end
+      // Each leftover word of a cut ping is followed by one idle cycle, so the
+      // noise on sample_first reaches the ingress while it is discarding.
+      sample_pause = reset_asserted && sample_index < sample_resume;
       ping_position++;
       if (ping_position % 24 == 0) begin
         ranges_written++;
@@ -452,18 +465,30 @@ module sas_beamformer_tb;
 
     // next word
     sample_random = next_random(sample_random);
-    if (stimulus_enabled && !sample_offering && sample_index < sample_count && sample_gate_open()) begin
+    if (sample_pause) begin
+      sample_pause = 1'b0;
+    end
+    else if (stimulus_enabled && !sample_offering && sample_index < sample_count
+             && sample_gate_open()) begin
       sample_word = sample_words[sample_index];
       leftover = reset_asserted && sample_index < sample_resume;
       allowed = leftover || int'(sample_word[48:33]) <= nav_accepted;
       if (pacing == PACE_RANDOM && sample_random[2:0] < 3) begin
         allowed = 1'b0;
       end
-      // Ping starts are moved by a different number of core cycles each time,
-      // so that they meet the stave counter at every phase.
+      // A first word waits until the previous ping has left the beam port and
+      // its completed pointer has had 12 core cycles to reach the ingress, so
+      // the handshake starts as soon as the word is seen. The stretch then puts
+      // ping start i on core cycle residue i mod 12.
       if (pacing == PACE_PHASES && sample_word[32] && allowed) begin
-        sample_stretch = first_words_offered % 12;
-        first_words_offered++;
+        if (completed_samples < ranges_written || core_cycle < completed_cycle + 12) begin
+          allowed = 1'b0;
+        end
+        else begin
+          sample_stretch = 12 + int'((24 + starts_placed % 12 - (core_cycle + 3) % 12) % 12);
+          starts_placed++;
+          start_pending = 1'b1;
+        end
       end
       if (pacing == PACE_PHASES && is_range_end(sample_word)) begin
         if (completed_samples < last_words_sent) begin
@@ -478,10 +503,13 @@ module sas_beamformer_tb;
     end
   end
 
+  // Every input but valid carries noise while the port is idle, because only
+  // a transfer may change the state behind a port.
   always @(negedge clk_sample) begin
+    idle_random  = next_random(idle_random);
     sample_valid = sample_offering;
-    sample_first = sample_offering ? sample_word[32] : 1'b0;
-    sample_data  = sample_offering ? sample_word[31:0] : 32'h0;
+    sample_first = sample_offering ? sample_word[32] : idle_random[7];
+    sample_data  = sample_offering ? sample_word[31:0] : next_random(idle_random ^ 32'h5bd1_e995);
   end
 
   // ==========================================================================
@@ -500,6 +528,7 @@ module sas_beamformer_tb;
   logic        ref_restarted    = 1'b0;
 
   logic        ready_next       = 1'b0;
+  logic [31:0] core_idle_random = 32'h1;
   logic [31:0] beam_random      = 32'h1;
   longint      stall_until      = 0;
   int          stalls_done      = 0;
@@ -527,9 +556,10 @@ module sas_beamformer_tb;
 
   initial begin
     wait (setup_done);
-    nav_random  = next_random(32'h85eb_ca6b ^ seed);
-    ref_random  = next_random(32'hc2b2_ae35 ^ seed);
-    beam_random = next_random(32'h27d4_eb2f ^ seed);
+    nav_random       = next_random(32'h85eb_ca6b ^ seed);
+    ref_random       = next_random(32'hc2b2_ae35 ^ seed);
+    beam_random      = next_random(32'h27d4_eb2f ^ seed);
+    core_idle_random = next_random(32'hd6e8_feb8 ^ seed);
   end
 
   function automatic logic core_gate_open(input int index, input int resume);
@@ -697,6 +727,7 @@ module sas_beamformer_tb;
           last_beam = beam_data[54:48];
           if (beam_data[54:48] == 7'd127) begin
             completed_samples++;
+            completed_cycle = core_cycle;
           end
           if (!reset_asserted) begin
             measure_interval(beam_data);
@@ -802,14 +833,19 @@ module sas_beamformer_tb;
     end
   end
 
+  // Noise while idle, as on the sample port
   always @(negedge clk_core) begin
+    logic [63:0] noise;
+
+    core_idle_random = next_random(core_idle_random);
+    noise = {core_idle_random, next_random(core_idle_random ^ 32'h94d0_49bb)};
     nav_valid  = nav_offering;
-    nav_first  = nav_offering ? nav_word[33] : 1'b0;
-    nav_last   = nav_offering ? nav_word[32] : 1'b0;
-    nav_data   = nav_offering ? nav_word[31:0] : 32'h0;
+    nav_first  = nav_offering ? nav_word[33] : noise[3];
+    nav_last   = nav_offering ? nav_word[32] : noise[11];
+    nav_data   = nav_offering ? nav_word[31:0] : noise[63:32];
     ref_valid  = ref_offering;
-    ref_first  = ref_offering ? ref_word[64] : 1'b0;
-    ref_data   = ref_offering ? ref_word[63:0] : 64'h0;
+    ref_first  = ref_offering ? ref_word[64] : noise[19];
+    ref_data   = ref_offering ? ref_word[63:0] : noise;
     beam_ready = ready_next;
   end
 
@@ -817,12 +853,13 @@ module sas_beamformer_tb;
   // End of run
   // ==========================================================================
 
+  // Two calls, because Verilator takes a concatenated format for a value
   function automatic string progress_report(input string reason);
-    return $sformatf({"%s: sample %0d/%0d nav %0d/%0d ref %0d/%0d words %0d+%0d/%0d",
-                      " status %0d/%0d reset %b"},
-                     reason, sample_index, sample_count, nav_index, nav_count,
-                     ref_index, ref_count, pre_index, post_index, expect_count,
-                     status_index, status_count, reset_asserted);
+    string streams;
+    streams = $sformatf("%s: sample %0d/%0d nav %0d/%0d ref %0d/%0d", reason, sample_index,
+                        sample_count, nav_index, nav_count, ref_index, ref_count);
+    return $sformatf("%s words %0d+%0d/%0d status %0d/%0d reset %b", streams, pre_index,
+                     post_index, expect_count, status_index, status_count, reset_asserted);
   endfunction
 
   task automatic finish_run();
@@ -842,6 +879,11 @@ module sas_beamformer_tb;
       $display("phases covered %0d of 12 (%0d range samples)", covered, last_words_sent);
       if (covered < 12 && covered < last_words_sent) begin
         fail("last sample words did not meet every core cycle phase");
+      end
+      covered = $countones(start_phases);
+      $display("ping start phases covered %0d of 12 (%0d ping starts)", covered, starts_placed);
+      if (covered < 12 && covered < starts_placed) begin
+        fail("first words did not meet every core cycle phase");
       end
     end
     if (test_name == "workload") begin

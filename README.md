@@ -37,7 +37,7 @@ measured result, with the run that gave it.
 | Static IR drop | <= 3% per rail | open: not yet run | |
 | Testbench on RTL | all runs pass | 15 of 15 | signoff bench, c1b72a7 |
 | Coverage | 90% lines and branches | passed | signoff coverage, c1b72a7 |
-| Mutants | 85% all, 70% control | 26 of 30 all, 13 of 20 control | signoff mutants, c1b72a7 |
+| Mutants | 85% all, 70% control | 26 of 30 all, 15 of 20 control | signoff mutants, build/signoff_g2 run on the bench of the commit after c1b72a7 |
 
 ## Closed and open
 
