@@ -120,24 +120,30 @@ Metal5      0.15
 ==========  ==========
 
 Metal2 carries the pin access of every row and is kept the least loaded.
-Global routing must end without overflow, or the stage stops. Hold is then
-repaired again on the global routes with a margin of 0.05 ns, because the
-routed clock wires move the gated subtrees against each other. Setup is not
-repaired there, since it reads worse on global routes than once extracted.
-Antennas are
-repaired on the global routes with ``sg13g2_antennanp`` diodes, up to five
-rounds at a ratio margin of 30%. Fill cells (``sg13g2_fill_1`` to
-``_8``, no decap) are placed before detailed routing. The detailed router
-runs on exactly 8 threads, because its result depends on the thread count.
+Global routing must end without overflow, or the stage stops. Slew,
+capacitance, fanout (at most 8), setup and hold are then repaired again on
+the global routes, with margins of 20% and 0.05 ns. The routed clock wires
+move the gated subtrees against each other, and the nets from the read
+network hub to the stave channels run about a millimetre, which the
+placement estimate understates.
+
+Antennas are repaired on the global routes with ``sg13g2_antennanp``
+diodes, up to five rounds at a ratio margin of 30%. The detailed router runs
+on exactly 8 threads, because its result depends on the thread count. Nets
+that still break the antenna rule after detailed routing get diodes in up to
+three further rounds at a margin of 10%, each followed by another detailed
+route. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap) are placed last.
 
 4. Final Views
 ==============
 
 The final stage writes the database, DEF and netlist, then extracts
-parasitics with the platform's OpenRCX rules. These rules hold one corner,
-so every corner's SPEF carries the same nominal parasitics. Each Liberty
-model is written in an openroad session that loads that corner alone, from
-an SDC without ``set_driving_cell``. The following table lists the files.
+parasitics with the platform's OpenRCX rules. These rules are nominal only,
+so the typical SPEF carries the extracted values and the slow and fast files
+scale the capacitance by 1.12 and 0.88, as sign-off does for its maximum and
+minimum RC corners. Each Liberty model is written in an openroad session
+that loads that corner alone, from an SDC without ``set_driving_cell``. The
+following table lists the files.
 
 =====================================  =========================================
 File                                   Content
@@ -181,4 +187,5 @@ the stages whose sources changed. ``make signoff`` builds every stage to
 the GDS and the hand-off views, runs ``signoff run
 signoff/sas_beamformer.toml``, ``scripts/check_floorplan.tcl`` on the final
 database and ``scripts/clock_report.tcl`` on the extracted parasitics, and
-fails at the end if any of them failed.
+fails at the end if any of them failed. Further checks join it as make
+targets added to ``PROJECT_CHECKS``.

@@ -1,0 +1,27 @@
+# =============================================================================
+# handoff_liberty.tcl : block timing model of one corner
+# =============================================================================
+
+# One corner per session: with several loaded, the fast model takes the slow
+# clock-to-output and hides hold misses at the chip level.
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+
+set corner      $::env(HANDOFF_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set libraries   [dict get [dict create \
+    slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+
+define_corners $corner
+foreach library $libraries {
+    read_liberty -corner $corner $library
+}
+read_db $flow_dir/6_final.odb
+
+# The hand-off SDC has no set_driving_cell, which the model would otherwise
+# fold into every input arc.
+read_sdc $handoff_dir/sas_beamformer_func.sdc
+read_spef -corner $corner $handoff_dir/sas_beamformer_$corner.spef
+
+write_timing_model -library_name sas_beamformer_$corner -cell_name sas_beamformer \
+    $handoff_dir/sas_beamformer_$corner.lib
