@@ -53,4 +53,4 @@ include flow/flow.mk
 include flow/checks.mk
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

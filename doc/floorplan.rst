@@ -206,7 +206,14 @@ Timing corner for reports          slow, 1.08 V, 125 C, with 5% derates
 
 Synthesis buffers are removed before placement, by name, so that the hold
 delay cells of the SRAM wrappers stay. Synthesis leaves one tie cell of each
-kind, which is split so that no tie cell drives more than eight pins.
+kind, which is split so that no tie cell drives more than eight pins. Each
+new tie cell (``NAME_partN``) drives a net named ``NAME_partN_net``, because
+a SPEF reader takes the nodes of a net that shares an instance's name for
+that instance's pins, and sign-off then found no parasitics on 275 tie nets.
+
+The fanout limit of 8 from the Liberty files is set on the design before
+the electrical repair after placement, as it is before the repair on the
+global routes.
 
 6. Scan
 =======
@@ -232,16 +239,19 @@ a port is moved away from the end of its chain.
 7. Floorplan Check
 ==================
 
-``scripts/check_floorplan.tcl`` holds the placed database to this document
-(``make check-floorplan``). It fails on any of the items in the following
-table.
+``scripts/check_floorplan.tcl`` holds the placed or the routed database to
+this document (``make check-floorplan``, ``CHECK_ODB`` names another
+database). It fails on any of the items in the following table, and when
+the database cannot be read.
 
 =========================  ===================================================
 Item                       Rule
 =========================  ===================================================
 Utilization                cells and macros over the core within 50% to 54%
                            once the outline is frozen (``OUTLINE_FROZEN=1``),
-                           within 35% to 70% before
+                           within 35% to 70% before. Fill, decap and tap
+                           cells (LEF class ``CORE SPACER`` or
+                           ``CORE WELLTAP``) are not counted.
 Macros                     12 stave and 3 north row memories, inside the
                            core, fixed, in N or FS only
 Stave pin edges            each faces another stave memory's pin edge across
@@ -252,12 +262,13 @@ Pin sides                  every signal port on its interface's edge, clocks
                            and resets within 100 um of the southwest corner,
                            ``nav_*`` and ``ref_*`` pins over the gaps of the
                            north row
-Layers                     signal pins and wires on Metal5 or below, routing
-                           layers limited to Metal5, supply wires on Metal1,
-                           Metal5 and TopMetal1 only
+Layers                     signal pins and routed wires on Metal5 or below,
+                           routing layers limited to Metal5, supply wires on
+                           Metal1, Metal5 and TopMetal1 only
 Scan chains                each chain traced from its scan input to its scan
-                           output, on one clock, chain 7 on clk_sample, every
-                           scan flip-flop in a chain, no chain ending on a
+                           output through buffers and delay cells, on one
+                           clock, chain 7 on clk_sample, every scan
+                           flip-flop in a chain, no chain ending on a
                            synchronizer or reset stage, no flip-flop without
                            scan
 =========================  ===================================================

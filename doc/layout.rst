@@ -29,7 +29,8 @@ Buffers                           ``sg13g2_buf_2``, ``_4``, ``_8``, ``_16``
 Root buffer                       ``sg13g2_buf_16``
 Leaf clusters                     at most 8 sinks
 Distance between buffers          200 um
-Wire estimate                     Metal4 resistance and capacitance
+Obstruction awareness             off
+Wire estimate                     Metal4, capacitance as in section 2.1
 Non-default rule                  none while building
 ================================  ==========================================
 
@@ -40,17 +41,38 @@ drive 16 or 32 loads. A subtree root that still drives more than 8 loads is
 split into slices of at most 8 with one extra buffer each, so every load of
 that net gains the same level.
 
+Obstruction awareness is off because the builder otherwise moves the branch
+points that fall over the stave array out into the north band. The registers
+of the south channels then hang on leaf wires of about 1 mm and arrive up to
+0.25 ns after every other sink. Without it, a branch point over a macro is
+legalized into the nearest rows, which lie in the channels. In the placement
+estimate of trial run ``j`` this took the skew of ``clk_core`` from 0.97 to
+0.71 ns and the latest arrival from 3.23 to 2.98 ns. Routed and extracted,
+run ``j`` read 3.120 ns of insertion delay and 0.819 ns of skew at the slow
+corner, against 3.260 and 0.886 ns for the same netlist built with
+obstruction awareness, so both figures still miss their limits. A branch
+buffer can still be legalized into the channel next to the one that holds
+its loads, which leaves a leaf wire of about 600 um.
+
 1.2 SRAM clock pins
 -------------------
 
 The tree builder puts macros on a tree of their own, which clocks them ahead
 of the registers that they exchange data with. The SRAM clock pins are
-therefore taken off before the tree is built. Each is then driven by its own
-copy of a leaf buffer, fed from the same parent net. That leaf is the one
-that clocks most registers of the same memory wrapper, or else the nearest
-one whose parent drives fewer than 8 loads. The copy is sized down, to
-``sg13g2_buf_4`` at the least, while the macro leads the mean of its
-wrapper's registers on the same clock by more than 50 ps at the slow corner.
+therefore taken off before the tree is built. Once it is built, each pin
+joins the leaf net that clocks most registers of its own memory wrapper,
+among the wrapper's leaves that drive fewer than 8 loads. The macro is then
+clocked with its capture registers.
+
+A pin whose wrapper has no such leaf gets its own copy of a leaf buffer, fed
+from the same parent net: a wrapper leaf whose parent drives fewer than 8
+loads, or else the nearest leaf. The copy is sized down, to ``sg13g2_buf_4``
+at the least, while the macro leads the mean of its wrapper's registers on
+the same clock by more than 50 ps at the slow corner. In trial run ``j``
+this applied only to the 12 write ports on ``clk_sample``, whose wrappers
+hold no ``clk_sample`` register. In run ``d`` the parents of every
+``g_stave[9]`` leaf already drove 8 loads, and the copy of a leaf of another
+branch clocked the macro 0.37 ns ahead of its registers.
 
 1.3 Upper tree
 --------------
@@ -83,14 +105,51 @@ The script reads the extracted SPEF files of the hand-off when
 fails on any miss, and when the database, a corner's SPEF or any sink's
 arrival is missing. The limits can be tightened through
 ``CLOCK_LIMIT_INSERTION``, ``CLOCK_LIMIT_SKEW`` and ``CLOCK_LIMIT_SRAM_LEAD``.
+For each corner it also lists the five earliest and the five latest sinks
+with their place, which shows where the tree is out of balance.
 
 2. Timing Repair
 ================
+
+2.1 Wire estimate
+-----------------
+
+Sign-off extracts with the platform's nominal OpenRCX rules and scales the
+capacitance by 1.12 for its slow corner and by 0.88 for its fast corner. The
+clock tree and routing stages estimate wires the same way, with their own
+capacitance per layer for each corner. The nominal values were fitted by
+least squares to the 3,968 signal nets of at least 200 um in the extracted
+typical SPEF of run ``d``, against the wire length on each layer in its DEF.
+The following table gives them in fF/um.
+
+=========  ==========  =============  ============  ============
+Layer      Platform    Fitted         Slow (1.12)   Fast (0.88)
+=========  ==========  =============  ============  ============
+Metal2     0.169       0.154          0.172         0.136
+Metal3     0.183       0.153          0.171         0.135
+Metal4     0.166       0.158          0.177         0.139
+Metal5     0.086       0.186          0.208         0.164
+=========  ==========  =============  ============  ============
+
+The platform's Metal5 value is less than half of the extracted one. The read
+network's nets from the hub to the stave channels run about a millimetre,
+mostly on Metal5. Nets longer than 800 um were estimated at a median of 0.80
+of their extracted capacitance. Repair on those estimates left 4.1 ns of
+slew and 0.58 ns of setup slack missing at sign-off in run ``d``. Resistance
+stays at the platform's values. The placement estimate of signal wires takes
+the mean of Metal2 and Metal3, and the clock estimate Metal4, each for its
+corner.
+
+2.2 Functional repair
+---------------------
 
 After the tree is built, ``::clock_tree_built`` is set and the functional
 SDC is read again, so that the port budgets count from the mean arrival of
 the built tree. Setup and hold are then repaired with both corners loaded,
 with margins of 0.05 ns (setup) and 0.08 ns (hold).
+
+2.3 Shift repair
+----------------
 
 Shift paths are repaired in a session of their own with ``shift.sdc``,
 because ``func.sdc`` holds ``scan_enable`` at 0. The resizer's hold repair
@@ -102,6 +161,13 @@ alone, in up to four rounds, until every scan data pin has 0.08 ns of hold
 slack. Functional ``D`` pins that miss in shift mode are listed in
 ``cts_shift_hold.rpt`` and left alone, since ``scan_enable`` does not
 select them.
+
+The crossings into the synchronizer first stages keep the bound of
+``func.sdc`` in ``shift.sdc`` too (8.0 ns, ``-ignore_clock_latency``) and
+have no hold check there, because the tester's two clocks have no phase
+relation that the design relies on. Without it, the first stages of the
+write pointer synchronizer missed hold in shift mode by up to 0.39 ns at
+sign-off in run ``d``.
 
 3. Routing
 ==========
@@ -122,7 +188,8 @@ Metal5      0.15
 Metal2 carries the pin access of every row and is kept the least loaded.
 Global routing must end without overflow, or the stage stops. Slew,
 capacitance, fanout (at most 8), setup and hold are then repaired again on
-the global routes, with margins of 20% and 0.05 ns. The routed clock wires
+the global routes, on the estimate of section 2.1, with margins of 20% (slew
+and capacitance), 0.1 ns (setup) and 0.08 ns (hold). The routed clock wires
 move the gated subtrees against each other, and the nets from the read
 network hub to the stave channels run about a millimetre, which the
 placement estimate understates.
@@ -183,8 +250,9 @@ Target            Script                            Writes
 
 A stage depends on the md5 sums of its scripts and constraints rather than
 on their dates, so a fresh checkout next to a kept ``build/`` reruns only
-the stages whose sources changed. ``make signoff`` builds every stage to
-the GDS and the hand-off views, runs ``signoff run
+the stages whose sources changed. ``make clean`` removes ``build/flow``,
+``build/signoff`` and ``build/handoff``. ``make signoff`` builds every stage
+to the GDS and the hand-off views, runs ``signoff run
 signoff/sas_beamformer.toml``, ``scripts/check_floorplan.tcl`` on the final
 database and ``scripts/clock_report.tcl`` on the extracted parasitics, and
 fails at the end if any of them failed. Further checks join it as make

@@ -41,10 +41,17 @@ set macros             [concat $stave_memories $north_row]
 # -----------------------------------------------------------------------------
 # Cells and macros over the core. The 52% target holds once the outline is
 # frozen (OUTLINE_FROZEN=1); before that only a sane range is required.
+# Fill, decap and tap cells (LEF class CORE SPACER or WELLTAP) take up the
+# free rows of a routed database and are not counted.
 set cell_area  0.0
 set macro_area 0.0
+set filler     0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        incr filler
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -59,7 +66,8 @@ if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN)} {
     set band {35.0 70.0}
 }
 judge [expr {$utilization >= [lindex $band 0] && $utilization <= [lindex $band 1]}] utilization \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2), band %s%%" $utilization $cell_area $macro_area [join $band " to "]]
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, %d fill cells left out), band %s%%" \
+        $utilization $cell_area $macro_area $filler [join $band " to "]]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -247,7 +255,25 @@ judge [expr {![llength $high_pins]}] signal_pin_layers "[llength $high_pins] sig
 judge [expr {[$block getMaxRoutingLayer] <= 5 && [$block getMaxLayerForClock] <= 5 && [$block getMaxRoutingLayer] > 0}] \
     routing_layers "signals up to routing level [$block getMaxRoutingLayer], clocks up to [$block getMaxLayerForClock] (Metal5 is 5)"
 
+# Routing levels that a detailed-routed wire reaches, read path by path.
+# A placed database has no wires and passes.
+proc wire_levels {wire} {
+    set levels {}
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        dict set levels [[odb::dbWirePath_layer_get $path] getRoutingLevel] 1
+        while {[odb::dbWirePathItr_getNextShape $paths $shape]} {
+            dict set levels [[odb::dbWirePathShape_layer_get $shape] getRoutingLevel] 1
+        }
+    }
+    return [dict keys $levels]
+}
+
 set high_wires {}
+set routed     0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -256,14 +282,13 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} {
-            lappend high_wires [$net getName]
-            break
-        }
+    incr routed
+    if {[tcl::mathfunc::max 0 {*}[wire_levels $wire]] > 5} {
+        lappend high_wires [$net getName]
     }
 }
-judge [expr {![llength $high_wires]}] signal_wires "[llength $high_wires] nets routed above Metal5"
+judge [expr {![llength $high_wires]}] signal_wires \
+    "[llength $high_wires] of $routed routed nets above Metal5 [lrange $high_wires 0 3]"
 
 set supply_layers {}
 foreach net [$block getNets] {
@@ -301,13 +326,15 @@ foreach clock {clk_core clk_sample} {
     }
 }
 
-# Nets reached from a net through buffers, which repair adds on chain wires.
+# Nets reached from a net through buffers and delay cells, which repair and
+# the shift hold fix add on chain wires.
 proc buffered_nets {net} {
     set reached [list $net]
     for {set index 0} {$index < [llength $reached]} {incr index} {
         foreach iterm [[lindex $reached $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend reached [$output getNet]

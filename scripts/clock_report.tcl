@@ -94,6 +94,12 @@ proc arrival_at {pin corner} {
     return [expr {$latest * 1e9}]
 }
 
+set sink_pins [dict create]
+foreach pin $sinks {
+    dict set sink_pins [get_full_name $pin] $pin
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
 sta::worst_slack_cmd max
 
 # -----------------------------------------------------------------------------
@@ -121,6 +127,16 @@ foreach corner $corners {
         [format "%.3f ns (earliest %.3f), limit %.2f" $latest $earliest [dict get $limits insertion]]
     judge [expr {$skew <= [dict get $limits skew]}] "skew/$corner" \
         [format "%.3f ns, limit %.2f" $skew [dict get $limits skew]]
+
+    # earliest and latest sinks with their place
+    set ordered [lsort -real -stride 2 -index 1 $arrival]
+    foreach {label first last} {early 0 9 late end-9 end} {
+        foreach {name time} [lrange $ordered $first $last] {
+            lassign [[sta::sta_to_db_inst [[dict get $sink_pins $name] instance]] getLocation] x y
+            puts [format "       %-5s %7.3f ns  x %7.1f y %7.1f  %s" $label $time \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
+        }
+    }
 
     # SRAM lead against the mean of the registers in its own wrapper
     set worst_lead ""

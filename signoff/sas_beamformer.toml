@@ -92,7 +92,7 @@ load_ff   = 10
 scheme = "reset"
 from   = ["rst_core_n", "rst_sample_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, released through a two-flop synchronizer in each domain"
+reason = "asynchronous reset ports, released through a two-flop synchronizer in their own domain and sent to the other domain as a request through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,11 +103,6 @@ reason = "Gray-coded pointers and counters, one bit changes per step"
 scheme = "synchroniser"
 from   = ["*ping_request*", "*ping_answer*"]
 reason = "ping start handshake toggles"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_core_n", "rst_sample_n"]
-reason = "reset requests into the other domain, synchronized on both edges"
 
 # ---------------------------------------------------------------------------
 # Scan inserted by the flow

@@ -70,3 +70,30 @@ set_output_delay {*}$core_clock -min 0.0  $core_outputs
 set resets [get_ports {rst_core_n rst_sample_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+# The tester drives both clock ports, with no phase relation between them that
+# the design relies on, and the synchronizer first stages take their scan
+# input in this mode. Each crossing therefore keeps the functional bound below
+# one core period and has no hold check between the two clocks, as in func.sdc.
+# The start is named by its clock, because synthesis merges the top bit of a
+# Gray register with the binary count that it is formed from.
+proc bound_crossing {from_clock to_pattern} {
+    set to [get_pins $to_pattern]
+    if {![llength $to]} {
+        error "crossing from $from_clock: no synchronizer matches $to_pattern"
+    }
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from_clock] -to $to
+    set_false_path -hold -from [get_clocks $from_clock] -to $to
+}
+
+# write pointer, ping request and discarded word count into the core
+bound_crossing clk_sample {*write_pointer_sync.first_stage*/D}
+bound_crossing clk_sample {*ping_request_sync.first_stage*/D}
+bound_crossing clk_sample {*discarded_sync.first_stage*/D}
+
+# completed pointer and ping answer into the ingress
+bound_crossing clk_core {*completed_sync.first_stage*/D}
+bound_crossing clk_core {*answer_sync.first_stage*/D}

@@ -12,10 +12,29 @@ foreach cell $::env(DONT_USE_CELLS) {
     set_dont_use [get_lib_cells */$cell]
 }
 
+# -----------------------------------------------------------------------------
+# Wire estimate at sign-off's RC corners
+# -----------------------------------------------------------------------------
+# Sign-off extracts with the platform's nominal rules and scales capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one, so the estimate does
+# the same. The nominal capacitance per layer (pF/um) was fitted to the
+# extracted nets of clock and route trial run d. The platform's Metal5 value
+# (8.6e-5) is less than half of it, which hid the slew and setup misses on
+# the read network's long nets. Resistance is the platform's.
+set layer_resistance  {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+set layer_capacitance {Metal2 1.54e-4    Metal3 1.53e-4    Metal4 1.58e-4    Metal5 1.86e-4}
+
 # The upper tree is routed on Metal4 and Metal5, so clock wires are estimated
 # with Metal4 rather than the platform's mix of lower layers, which is about
 # four times as resistive and made the builder over-buffer the trunk.
-set_wire_rc -clock -layer Metal4
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    dict for {layer resistance} $layer_resistance {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {[dict get $layer_capacitance $layer] * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock  -layer Metal4
+}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -47,6 +66,12 @@ foreach inst [$block getInsts] {
 # and the extra levels cost less than the wire they replace. The tree is
 # built without non-default rules, which repair_timing cannot handle
 # (ODB-0445), and the rules are set afterwards.
+#
+# Obstruction awareness is turned off. With it, the builder moved the branch
+# points that fall over the stave array out into the north band, and the
+# registers of the south channels hung on leaf wires of about 1 mm, up to
+# 0.25 ns behind every other sink. Branch points over a macro are legalized
+# into the nearest rows instead, which lie in the channels.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
@@ -56,6 +81,7 @@ clock_tree_synthesis \
     -sink_clustering_size        8 \
     -distance_between_buffers    200 \
     -apply_ndr                   none \
+    -no_obstruction_aware \
     -repair_clock_nets
 
 # Clock nets from both ports down through buffers and clock gates.
@@ -89,11 +115,15 @@ proc clock_nets_below {net} {
 # -----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # -----------------------------------------------------------------------------
-# Each SRAM clock pin gets its own copy of a leaf buffer of its clock, fed
-# from the same parent net: the leaf that clocks most registers of the same
-# memory wrapper, or else the nearest one. The copy is sized further down.
-# A net never takes the name of an instance, since a SPEF reader then takes
-# its nodes (NAME:1) for instance pins.
+# An SRAM clock pin joins the leaf net that clocks most registers of its own
+# memory wrapper, where that leaf has room below the fanout limit of 8. In
+# trial run d the parents of every g_stave[9] leaf drove 8 loads, and a copy
+# of a leaf of another branch clocked the macro 0.37 ns ahead of its
+# registers. A pin whose wrapper leaves are all full gets its own copy of a
+# leaf buffer, fed from the same parent net: a wrapper leaf when its parent
+# has room, or else the nearest leaf. The copy is sized further down. A net
+# never takes the name of an instance, since a SPEF reader then takes its
+# nodes (NAME:1) for instance pins.
 proc leaf_buffers_of {root_net} {
     set leaves {}
     set nets   [list $root_net]
@@ -139,6 +169,7 @@ proc load_count {net} {
 }
 
 set sram_buffers {}
+set sram_on_leaves 0
 set index 0
 foreach entry $sram_clock_pins {
     lassign $entry iterm net_name
@@ -147,19 +178,29 @@ foreach entry $sram_clock_pins {
     set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     set wrapper [join [lrange [split [[$iterm getInst] getName] .] 0 end-1] .]
+    set own_leaves {}
     set candidates {}
     foreach leaf [leaf_buffers_of [$block findNet $net_name]] {
-        if {[load_count [[$leaf findITerm A] getNet]] >= 8} {
-            continue
-        }
+        set leaf_net [[$leaf findITerm X] getNet]
         set own 0
-        foreach load [[[$leaf findITerm X] getNet] getITerms] {
+        foreach load [$leaf_net getITerms] {
             if {[string first "$wrapper." [[$load getInst] getName]] == 0} {
                 incr own
             }
         }
+        if {$own && [load_count $leaf_net] < 8} {
+            lappend own_leaves [list $own $leaf_net]
+        }
+        if {[load_count [[$leaf findITerm A] getNet]] >= 8} {
+            continue
+        }
         lassign [$leaf getLocation] x y
         lappend candidates [list $own [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+    }
+    if {[llength $own_leaves]} {
+        $iterm connect [lindex [lsort -integer -decreasing -index 0 $own_leaves] 0 1]
+        incr sram_on_leaves
+        continue
     }
     if {![llength $candidates]} {
         error "no leaf buffer of $net_name can take [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -178,7 +219,7 @@ foreach entry $sram_clock_pins {
     lappend sram_buffers [list $buffer $iterm $net_name]
     incr index
 }
-puts "SRAM clock pins hung on the register tree: [llength $sram_buffers]"
+puts "SRAM clock pins on a wrapper leaf: $sram_on_leaves, on a copied leaf buffer: [llength $sram_buffers]"
 
 # -----------------------------------------------------------------------------
 # Fanout limit on the tree

@@ -55,6 +55,8 @@ if {[llength $synthesis_buffers]} {
 # Synthesis leaves one tie cell of each kind for the whole block. Each is
 # split so that a tie cell drives at most eight pins, neighbours by name,
 # as in the memory wrappers; repair_tie_fanout would give every pin its own.
+# The new net is named apart from its cell, because a SPEF reader takes the
+# nodes of a net named like an instance (NAME:1) for that instance's pins.
 proc split_ties {master_name pin_name} {
     set master [[ord::get_db] findMaster $master_name]
     foreach inst [$::block getInsts] {
@@ -72,7 +74,7 @@ proc split_ties {master_name pin_name} {
         for {set first 8} {$first < [llength $loads]} {incr first 8} {
             set name      "[$inst getName]_part[expr {$first / 8}]"
             set new_inst  [odb::dbInst_create $::block $master $name]
-            set new_net   [odb::dbNet_create $::block $name]
+            set new_net   [odb::dbNet_create $::block ${name}_net]
             [$new_inst findITerm $pin_name] connect $new_net
             foreach load [lrange $loads $first [expr {$first + 7}]] {
                 set iterm [lindex $load 1]

@@ -32,6 +32,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 # scan enable, which drives every scan flop, unbuffered.
 unset_case_analysis [get_ports {test_mode scan_enable}]
 
+# The Liberty fanout limit of 8 reaches repair_design only when it is set on
+# the design.
+set_max_fanout 8 [current_design]
+
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20

@@ -11,6 +11,26 @@ foreach cell $::env(DONT_USE_CELLS) {
 }
 
 # -----------------------------------------------------------------------------
+# Wire estimate at sign-off's RC corners
+# -----------------------------------------------------------------------------
+# As in cts.tcl: nominal capacitance per layer (pF/um) fitted to the extracted
+# nets of trial run d, scaled by 1.12 at the slow and 0.88 at the fast corner
+# as sign-off scales its extraction, and the platform's resistance. Repair on
+# the platform's values left the read network 0.58 ns short of setup and
+# 4.1 ns of slew at sign-off, because its Metal5 capacitance is less than
+# half the extracted one.
+set layer_resistance  {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+set layer_capacitance {Metal2 1.54e-4    Metal3 1.53e-4    Metal4 1.58e-4    Metal5 1.86e-4}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    dict for {layer resistance} $layer_resistance {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {[dict get $layer_capacitance $layer] * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock  -layer Metal4
+}
+
+# -----------------------------------------------------------------------------
 # Layers
 # -----------------------------------------------------------------------------
 # Signals stay on Metal5 and below. The clock range applies to non-leaf
@@ -48,8 +68,8 @@ global_route -start_incremental
 # the design.
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold  -hold_margin 0.05
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold  -hold_margin 0.08
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 
