@@ -21,19 +21,22 @@ Stave memories, 12 x 685.49 x 219.77 um     1.808 mm2
 Reference memories, 2 x 784.48 x 191.34 um  0.300 mm2
 Coefficient memory, 784.48 x 118.78 um      0.093 mm2
 Macros                                      2.201 mm2
-Standard cells after scan, tree, repair     0.85 mm2 (plan estimate)
-Core at 52%                                 5.868 mm2
-Core at 1.5:1                               2,966.7 x 1,977.8 um
-Core, on the site and row grid              2,970.24 x 1,980.72 um
-Sites and rows                              6,188 sites of 0.48 um, 524 rows of 3.78 um
+Standard cells after scan, tree, repair     0.897 mm2 (run F1)
+Core at 52%                                 5.958 mm2
+Core at 1.5:1                               2,989.5 x 1,993.0 um
+Core, on the site and row grid              2,989.44 x 1,992.06 um
+Sites and rows                              6,228 sites of 0.48 um, 527 rows of 3.78 um
 Die margin, x and y                         10.08 um and 11.34 um
-Die                                         2,990.40 x 2,003.40 um
+Die                                         3,009.60 x 2,014.74 um
 ==========================================  ================================
 
 The block has no power ring, so the die margin holds only the signal pins.
 The margins are whole numbers of tracks (0.48 um across, 0.42 um up) and the
 lower one is a whole number of rows, so rows and tracks line up with the
-die. The outline is fixed at RTL freeze from the measured cell area.
+die. The outline was frozen at RTL freeze from the cell area measured after
+the clock tree and repair of run F1 (896,907 um2), for 52.0% utilization.
+The earlier outline of the plan's estimate, 2,970.24 by 1,980.72 um, was
+used up to run F1.
 
 2. Regions and Macros
 =====================
@@ -248,10 +251,12 @@ the database cannot be read.
 Item                       Rule
 =========================  ===================================================
 Utilization                cells and macros over the core within 50% to 54%
-                           once the outline is frozen (``OUTLINE_FROZEN=1``),
-                           within 35% to 70% before. Fill, decap and tap
-                           cells (LEF class ``CORE SPACER`` or
-                           ``CORE WELLTAP``) are not counted.
+                           (35% to 70% with ``OUTLINE_FROZEN=0``, for trials
+                           of another outline). Fill, decap and tap cells
+                           (LEF class ``CORE SPACER`` or ``CORE WELLTAP``)
+                           are not counted.
+Outline                    core 2,989.44 by 1,992.06 um, aspect 1.5 to 1
+                           within 0.01
 Macros                     12 stave and 3 north row memories, inside the
                            core, fixed, in N or FS only
 Stave pin edges            each faces another stave memory's pin edge across

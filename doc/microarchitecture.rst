@@ -113,11 +113,12 @@ the lane has finished the beam.
 In counter cycle ``t`` lane ``k`` presents its tap for column
 ``(t - k) mod 12`` and the correlator presents its request for column
 ``(t + 6) mod 12``. The network routes each request by the counter, so no
-port is ever shared, and an RTL assertion checks this in every cycle. Each
-channel holds a one-hot owner register, decoded from the counter one cycle
-ahead, so a request passes only an AND-OR gate on its way to the channel
-register. The following table gives the path of a request presented in cycle
-``t``.
+port is ever shared, and an RTL assertion checks this in every cycle. The
+network registers one 12-bit decode of the counter, one cycle ahead, and
+each channel's owners are bits of it, so a request passes only an AND-OR
+gate on its way to the channel register. The decode clears on reset, which
+leaves no owner in the first cycle, when no requester can read. The
+following table gives the path of a request presented in cycle ``t``.
 
 =======  ====================================================================
 Cycle    Stage
@@ -129,8 +130,10 @@ t+3      Capture register of the stave memory wrapper.
 t+4      Return register of the requester (``READ_LATENCY`` = 4).
 =======  ====================================================================
 
-The return selects are decoded from the counter one cycle ahead, so every
-return mux sees registers only.
+The return selects are bits of the same decode, so every return mux sees
+registers only. Separate owner and select registers for each channel would
+hold 72 copies of 12 values, which synthesis merges and the RTL comparison
+cannot pair.
 
 5. Beam Lane
 ============
@@ -201,10 +204,11 @@ a packet is dropped and not counted.
 =============
 
 The correlator's read slot column ``(t + 6) mod 12`` is decoded from the
-counter one cycle ahead. The current words of a column are selected one
-stage before the reference word arrives, and the bank select of the
-reference read data is held in four copies, one for each 16-bit quarter.
-Neither changes a cycle of the correlation.
+counter one cycle ahead. Its bit 0 is counter bit 0, because the column has
+the parity of ``t``, and only bits 3 to 1 are registered. The current words
+of a column are selected one stage before the reference word arrives, and
+the bank select of the reference read data is held in four copies, one for
+each 16-bit quarter. Neither changes a cycle of the correlation.
 
 A window header is judged from registered comparisons with the expected
 block, the ping number and the number of blocks with reference. A header is

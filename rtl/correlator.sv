@@ -191,6 +191,8 @@ module correlator
   // Current sample fetch through the read slot
   // ---------------------------------------------------------------------------
   // Twelve words, row 0 then row 1, columns 0 to 5 in slot order
+  logic [3:0]              slot_column_next;
+  logic [3:1]              slot_column_upper;
   logic [3:0]              slot_column;
   logic                    fetch_row;
   logic [2:0]              fetch_column;
@@ -199,16 +201,21 @@ module correlator
   logic [READ_LATENCY-1:0] request_delay;
   logic                    capture;
 
-  // Column (t + 6) mod 12 of counter value t, decoded one cycle ahead
+  // Column (t + 6) mod 12 of counter value t, decoded one cycle ahead. Bit 0
+  // is counter bit 0, because the column has the parity of t. A separate flop
+  // for it is merged into the counter bit by synthesis, and the survivor then
+  // pairs with the wrong register in the RTL comparison.
+  assign slot_column_next = (stave_counter >= 4'd5) ? stave_counter - 4'd5 : stave_counter + 4'd7;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_column <= 4'd6;
-    end else if (stave_counter >= 4'd5) begin
-      slot_column <= stave_counter - 4'd5;
+      slot_column_upper <= 3'd3;
     end else begin
-      slot_column <= stave_counter + 4'd7;
+      slot_column_upper <= slot_column_next[3:1];
     end
   end
+
+  assign slot_column = {slot_column_upper, stave_counter[0]};
 
   assign correlator_read_enable  = (phase == PHASE_FETCH) & ~requests_done & (slot_column == {1'b0, fetch_column});
   assign correlator_read_address = {fetch_row, sample_pointer[7:0]};

@@ -31,6 +31,26 @@ module read_network
   localparam int CAPTURE_DELAY = READ_LATENCY - 1;
 
   // ---------------------------------------------------------------------------
+  // Counter decode
+  // ---------------------------------------------------------------------------
+  // Bit v is set in the cycle after the counter held v. Every owner and return
+  // select is one of these bits. Copies kept per channel are merged by
+  // synthesis, and the RTL comparison then cannot pair the survivors. The
+  // decode clears on reset, so no column has an owner in the first cycle,
+  // in which no requester can read.
+  logic [COLUMNS-1:0] counter_decode;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_decode <= '0;
+    end else begin
+      for (int value = 0; value < COLUMNS; value++) begin
+        counter_decode[value] <= stave_counter == 4'(value);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Channel registers
   // ---------------------------------------------------------------------------
   // In counter cycle t lane k owns column (t - k) mod 12 and the correlator
@@ -42,19 +62,12 @@ module read_network
     logic [REQUESTERS-1:0] hit;
     logic [8:0]            address;
 
-    // Owner of the column in the next counter cycle
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          owner[lane] <= (column + lane) % COLUMNS == 0;
-        end
-        owner[LANES] <= (column + 6) % COLUMNS == 0;
-      end else begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          owner[lane] <= stave_counter == 4'((column + lane + COLUMNS - 1) % COLUMNS);
-        end
-        owner[LANES] <= stave_counter == 4'((column + 6 + COLUMNS - 1) % COLUMNS);
+    // Owner of the column in this counter cycle
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        owner[lane] = counter_decode[(column + lane + COLUMNS - 1) % COLUMNS];
       end
+      owner[LANES] = counter_decode[(column + 6 + COLUMNS - 1) % COLUMNS];
     end
 
     always_comb begin
@@ -110,19 +123,10 @@ module read_network
     localparam int OFFSET = (requester < LANES) ? requester : 6;
 
     logic [COLUMNS-1:0] select;
-    logic [COLUMNS-1:0] select_next;
 
     always_comb begin
       for (int column = 0; column < COLUMNS; column++) begin
-        select_next[column] = stave_counter == 4'((column + OFFSET + CAPTURE_DELAY - 1) % COLUMNS);
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        select <= '0;
-      end else begin
-        select <= select_next;
+        select[column] = counter_decode[(column + OFFSET + CAPTURE_DELAY - 1) % COLUMNS];
       end
     end
 

@@ -39,8 +39,9 @@ set macros             [concat $stave_memories $north_row]
 # -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
-# Cells and macros over the core. The 52% target holds once the outline is
-# frozen (OUTLINE_FROZEN=1); before that only a sane range is required.
+# Cells and macros over the core. The outline is frozen, so the 52% target
+# holds within two points; OUTLINE_FROZEN=0 relaxes it to a sane range for
+# trials of another outline.
 # Fill, decap and tap cells (LEF class CORE SPACER or WELLTAP) take up the
 # free rows of a routed database and are not counted.
 set cell_area  0.0
@@ -60,7 +61,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN)} {
+set frozen [expr {![info exists ::env(OUTLINE_FROZEN)] || $::env(OUTLINE_FROZEN)}]
+if {$frozen} {
     set band {50.0 54.0}
 } else {
     set band {35.0 70.0}
@@ -68,6 +70,17 @@ if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN)} {
 judge [expr {$utilization >= [lindex $band 0] && $utilization <= [lindex $band 1]}] utilization \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, %d fill cells left out), band %s%%" \
         $utilization $cell_area $macro_area $filler [join $band " to "]]
+
+# Outline
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+judge [expr {abs($aspect - 1.5) <= 0.01}] aspect_ratio \
+    [format "core %.2f by %.2f um, %.4f to 1 (1.5 to 1 within 0.01)" $core_width $core_height $aspect]
+if {$frozen} {
+    judge [expr {abs($core_width - 2989.44) < 0.01 && abs($core_height - 1992.06) < 0.01}] outline \
+        [format "core %.2f by %.2f um, frozen at 2989.44 by 1992.06 um" $core_width $core_height]
+}
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -11,12 +11,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# 6,188 sites by 524 rows. The margins hold the pins and keep the core on the
-# row and track grid (rows start on a multiple of 3.78 um).
+# Frozen at RTL freeze: 6,228 sites by 527 rows, 52% of the core for the cell
+# area measured after the tree and repair. The margins hold the pins and keep
+# the core on the row and track grid (rows start on a multiple of 3.78 um).
 set margin_x    10.08
 set margin_y    11.34
-set core_width  2970.24
-set core_height 1980.72
+set core_width  2989.44
+set core_height 1992.06
 set core_left   $margin_x
 set core_bottom $margin_y
 set core_right  [expr {$margin_x + $core_width}]
