@@ -18,8 +18,21 @@ P1     7d9e0fa+    first floorplan     placement      -5.172    -2,211.9    n/a 
 P2     7d9e0fa+    timing-driven GP    placement      -0.659    -10.3       n/a      n/a        n/a    770,897     ``p1_first_placement.rst``
 P3     c1b72a7-    RTL restructured    placement      -0.576    -0.576      n/a      n/a        n/a    783,124     ``p3_rtl_restructure.rst``
 P4     c1b72a7     registered ready    placement      +0.133    0.000       n/a      n/a        n/a    785,350     ``p4_registered_ready.rst``
+d      c1b72a7-    trial to GDS        GDS, part of   -0.582    -5.417      -0.067   0          0      n/a         ``clock_route_trial.rst``
+                                       sign-off
+F1     c1b72a7     first full pass     sign-off       +0.258    0.000       -0.084   0          0      896,907     ``f1_first_full_pass.rst``
+j      c1b72a7     margins, clocks     part of        +0.301    0.000       -0.004   0          0      898,273     ``margin_clock_trial.rst``
+                                       sign-off
+P5     0242ff3     RTL and outline     placement      +0.158    0.000       n/a      n/a        n/a    790,249     ``runs.rst`` (this table)
+                   frozen
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted RTL edits of the day on top; ``c1b72a7-``
 is the tree just before that commit, without the registered ``sample_ready``.
-S1's area is the synthesized cell area at two lanes.
+S1's area is the synthesized cell area at two lanes. From run d on, setup and
+hold are sign-off's (or the flow's with sign-off's extraction scaling) at
+the slow and fast corners, and DRC counts the router's markers; run F1's
+KLayout DRC and LVS also passed. Run P5 is the placement of the frozen RTL
+on the frozen outline (core 2,989.44 by 1,992.06 um), made by the CI flow
+in a clean checkout; its loop slack is +2.238 ns and its utilization 50.2%
+before the tree and repair.
