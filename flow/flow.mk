@@ -171,11 +171,15 @@ PROJECT_CHECKS += check-floorplan check-clock
 
 SIGNOFF_FAILED = $(FLOW_DIR)/signoff_failed.txt
 
+# The checks judge the database that signoff judged: a source edited during
+# the run must not rebuild it under them.
+SIGNOFF_HOLD = -o $(FLOW_DIR)/6_final.odb $(addprefix -o ,$(HANDOFF_VIEWS))
+
 signoff: $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/sas_beamformer.toml || echo signoff >> $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || echo $$check >> $(SIGNOFF_FAILED); \
+	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every check passed"
