@@ -77,7 +77,44 @@ and failed only a configuration entry that matched nothing (since removed),
 and rtl reported 934 of 6,416 registers whose next state differs from the
 RTL, clustered at the modulo-12 stave counter.
 
-4. Clock Tree
+The checks that passed printed, among others:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1074 s
+   PASS  drc          3 of 3 items passed, 2797 s
+   PASS  routing      6 of 6 items passed, 494 s
+   PASS  grid         7 of 7 items passed, 203 s
+   PASS  sdc          23 of 23 items passed, 458 s
+   PASS  constrained  19 of 19 items passed, 433 s
+   PASS  ir           2 of 2 items passed, 498 s      (renamed copy)
+   PASS  power        4 of 4 items passed, 335 s      (renamed copy)
+
+Setup passed at the slow, typical and fast corners in both modes, so the
+port budgets hold for setup; the only port-path miss is the hold of
+``ref_first`` at the fast corner.
+
+4. Project Checks
+=================
+
+The check loop of ``make signoff`` began to rebuild the layout, because a
+flow script had been edited during the sign-off run, and was stopped. The
+loop now holds the judged database. The four checks were then run by hand
+on a copy of F1's database (``build/f1_keep/``).
+
+=================  ==========================================================
+Check              Result
+=================  ==========================================================
+floorplan          every item passes but the outline, since F1 predates the
+                   frozen outline; utilization 52.7%, 156,201 fill cells
+                   left out
+clock              insertion 3.260 ns and skew 0.886 ns at slow (fail),
+                   1.580 and 0.465 ns at fast; SRAM lead 0.093 ns
+scan shift         8 chains traced, 6,240 of 6,240 scan flops on chains
+reset X check      no control output unknown after reset (RTL)
+=================  ==========================================================
+
+5. Clock Tree
 =============
 
 The tree builder rooted the core tree at the sink centre, reached from the
@@ -85,7 +122,7 @@ pin by a buffered trunk, not at the pin as planned. The flow's report read
 2.15 to 3.26 ns of insertion delay at the slow corner, 1.11 ns of skew, with
 the latest sinks at the capture registers in the stave channels.
 
-5. Next
+6. Next
 =======
 
 Trial run ``j`` (``runs/margin_clock_trial.rst``) fixed the tie names, the
