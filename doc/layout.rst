@@ -20,6 +20,22 @@ and each gate drives one buffer, the root of its own subtree. ``clk_sample``
 reaches about 300 ingress registers and the 12 write ports of the stave
 memories.
 
+The core tree is built in two levels. A trunk of ``sg13g2_buf_16``
+repeaters, at most about 1.2 mm apart and placed by script, runs from the
+``clk_core`` pin up the ingress strip and along both stave channels, the
+north band and on into the east region. It ends in 16 taps: thirds of each
+channel and of the north band, three in the east region, one for the
+ingress strip and three for the clock gates. Every load is moved to the tap
+of its region, and the tree builder then builds a subtree under each tap,
+each gated net and ``clk_sample`` (``clock_tree_synthesis -clk_nets``).
+Early taps and early clock gates are then delayed with ``sg13g2_buf_2``
+buffers, matched on the sum of their slow and fast arrivals, since matching
+the slow corner alone left 0.76 ns of skew at the fast one. The trunk
+replaced a tree that the builder rooted at the sink centre and reached from
+the pin through a 0.96 ns trunk of its own; its coordinates follow the
+floorplan and change with it (runs/trunk_clock_trial.rst). The text below
+describes the subtrees.
+
 The tree builder is given the settings in the following table.
 
 ================================  ==========================================

@@ -60,29 +60,7 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Clock tree synthesis
 # -----------------------------------------------------------------------------
-# Clusters of at most 8 sinks, because the Liberty fanout limit of 8 binds
-# clock nets as well. Buffers every 200 um rather than every millimetre: at
-# 1,000 um the builder left unbuffered branch points driving 16 or 32 loads,
-# and the extra levels cost less than the wire they replace. The tree is
-# built without non-default rules, which repair_timing cannot handle
-# (ODB-0445), and the rules are set afterwards.
-#
-# Obstruction awareness is turned off. With it, the builder moved the branch
-# points that fall over the stave array out into the north band, and the
-# registers of the south channels hung on leaf wires of about 1 mm, up to
-# 0.25 ns behind every other sink. Branch points over a macro are legalized
-# into the nearest rows instead, which lie in the channels.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-clock_tree_synthesis \
-    -root_buf                    sg13g2_buf_16 \
-    -buf_list                    $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size        8 \
-    -distance_between_buffers    200 \
-    -apply_ndr                   none \
-    -no_obstruction_aware \
-    -repair_clock_nets
+source [file dirname [info script]]/cts_trunk.tcl
 
 # Clock nets from both ports down through buffers and clock gates.
 proc clock_nets_below {net} {
@@ -342,6 +320,8 @@ foreach entry $sram_buffers {
 }
 close $balance
 estimate_parasitics -placement
+
+balance_taps
 
 report_clock_latency -clocks clk_core -scenes [get_scenes slow] > $reports_dir/cts_latency.rpt
 report_checks -path_delay max -scenes [get_scenes slow] -format end -group_path_count 5 >> $reports_dir/cts_latency.rpt
