@@ -26,6 +26,8 @@ j      c1b72a7     margins, clocks     part of        +0.301    0.000       -0.0
 P5     0242ff3     RTL and outline     placement      +0.158    0.000       n/a      n/a        n/a    790,249     ``runs.rst`` (this table)
                    frozen
 l      c1b72a7     pin-rooted tree     clock tree     +0.074    n/a         n/a      n/a        n/a    n/a         ``trunk_clock_trial.rst``
+F2     0242ff3     frozen RTL and      sign-off but   +0.180    0.000       -0.042   0          0      901,926     ``f2_frozen_pass.rst``
+                   outline             DRC
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted RTL edits of the day on top; ``c1b72a7-``
