@@ -49,8 +49,8 @@ SRAM clock lead, slow (ns)                 0.093            0.022
 
 On F2 these checks passed: lock, design, bench, size, placement, grid,
 macros, routing, antenna, corners, sdc, constrained, exceptions,
-parasitics, clocks, structure, equiv, crossings, gatesim, power, IR and
-rtl. The rtl comparison, which failed on F1 from two register merges,
+parasitics, clocks, structure, equiv, crossings, gatesim, power, IR, LVS
+(12 of 12) and rtl. The rtl comparison, which failed on F1 from two register merges,
 passes on the frozen RTL:
 
 .. code-block:: text

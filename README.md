@@ -21,7 +21,7 @@ The block is **not signed off**. Two full passes reached GDS. Run F1
 (RTL c1b72a7) ran every sign-off check, and DRC and LVS passed. Run F2, the
 frozen RTL on the frozen outline (commit 0242ff3), ran every check but DRC,
 coverage and mutants: setup is met at every corner in both modes, and the
-logic, gate-level, power and IR checks pass. What is still missed stands
+logic, gate-level, power, IR and LVS checks pass. What is still missed stands
 in `signoff/pending` with its figure: the core clock insertion delay and
 skew at the slow corner, fast-corner hold on 3 endpoints and slew on 4 pins.
 The pin-rooted clock trunk that should close the clock figures is in the
@@ -48,7 +48,7 @@ the run that gave it. Run records are in `runs/`.
 | Static IR drop | <= 3% per rail | passed (fed along the TopMetal1 pins); F1: 0.13% | F2, 0242ff3 |
 | Power on the workload | none | 69.1 mW | F1 copy, c1b72a7 |
 | DRC | clean | passed (3 of 3); not run on F2 | F1, c1b72a7 |
-| LVS | clean | passed (12 of 12) | F1, c1b72a7 |
+| LVS | clean | passed (12 of 12) | F2, 0242ff3 |
 | Equivalence, RTL comparison, gate-level simulation | pass | pass | F2, 0242ff3 |
 | Testbench on RTL | every run passes | 15 of 15 | 0242ff3 |
 | Coverage | 90% lines and branches | passed | CI run in a clean checkout, 0242ff3 |
