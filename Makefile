@@ -50,6 +50,7 @@ ci:
 # Implementation flow
 # ---------------------------------------------------------------------------
 include flow/flow.mk
+include flow/handoff.mk
 include flow/checks.mk
 
 clean:

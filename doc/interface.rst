@@ -248,4 +248,6 @@ Ping start and beams in flight   The ingress waits until every written sample is
                                  ping start never meets a beam in flight.
 Sample reset and offered word    The offered beam word stays until accepted; queued beam words
                                  behind it are removed and a cut-short mark follows.
+Time-out and correction ready    The time-out wins when both fall in one cycle (block
+                                 specification, section 2.5); zero is loaded.
 ===============================  =====================================================================

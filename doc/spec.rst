@@ -226,7 +226,7 @@ the lag with the largest metric wins; on a tie the lower lag wins. The
 block's correction is ``E(k) = 256 * l`` and becomes pending, tagged with
 ``k``.
 
-The applied correction ``E`` is cleared at every ping start, so block 0 of
+The applied correction ``E`` is cleared by a core reset and at every ping start, so block 0 of
 every ping uses zero. It is loaded
 when beam 0 of the first range sample of block ``k + 1`` is dispatched:
 
@@ -239,7 +239,11 @@ when beam 0 of the first range sample of block ``k + 1`` is dispatched:
   reference. The correlator then abandons block ``k``.
 
 The wait for the correction starts in the first cycle in which that beam is
-next in sequence and every other dispatch condition holds. Each delay
+next in sequence and every other dispatch condition holds. With a time-out of
+``T`` (0 acts as 1), a correction that is ready in one of the ``T - 1``
+cycles after that first cycle is used. In the ``T``-th cycle after it the
+time-out has expired, and it wins over a correction that becomes ready in
+that same cycle. Each delay
 generator latches ``E`` at beam start, so beams in flight keep their own
 value. In sustained traffic the correlator runs up to 16 samples ahead of the
 lanes and the wait costs no cycles.

@@ -17,43 +17,48 @@ FLOW_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 flow_stage = QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) \
              RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) FLOW_DIR=$(CURDIR)/$(FLOW_DIR)
 
-.PHONY: synth floorplan place early check-floorplan check-clock cts route final gds handoff signoff FORCE
+.PHONY: synth floorplan place early check-floorplan check-clock cts route final gds handoff signoff
 
 # -----------------------------------------------------------------------------
 # Content stamps
 # -----------------------------------------------------------------------------
 # A stage depends on the md5 sums of its sources rather than on the files, so
-# that a fresh checkout with new dates does not rebuild a kept build/. The
-# stamp is rewritten only when a sum changes.
+# that a fresh checkout with new dates does not rebuild a kept build/. Stamps
+# are brought up to date while the makefile is read, and a stamp is rewritten
+# only when a sum changes, so make -n shows exactly the stages that will run.
 STAMPS = $(FLOW_DIR)/stamps
 
 define content_stamp
-$(STAMPS)/$(1).md5: FORCE
-	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(if $(shell mkdir -p $(STAMPS) && md5sum $(2) > $(STAMPS)/$(1).md5.new \
+         && { cmp -s $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5 && rm $(STAMPS)/$(1).md5.new \
+              || mv $(STAMPS)/$(1).md5.new $(STAMPS)/$(1).md5; } && echo done),,\
+     $(error content stamp $(1): a source file is missing))
 endef
 
 STAGE_COMMON = flow/config.mk flow/scripts/load.tcl flow/constraints/func.sdc
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/constraints/func.sdc))
-$(eval $(call content_stamp,floorplan,$(STAGE_COMMON) flow/scripts/floorplan.tcl))
-$(eval $(call content_stamp,pins,$(STAGE_COMMON) flow/scripts/pins.tcl))
-$(eval $(call content_stamp,scan,$(STAGE_COMMON) flow/scripts/scan_replace.tcl))
-$(eval $(call content_stamp,pdn,$(STAGE_COMMON) flow/scripts/pdn.tcl))
-$(eval $(call content_stamp,place,$(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/reports.tcl))
-$(eval $(call content_stamp,cts,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/cts.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_shift.tcl))
-$(eval $(call content_stamp,route,$(STAGE_COMMON) flow/scripts/route.tcl))
-$(eval $(call content_stamp,detail_route,$(STAGE_COMMON) flow/scripts/detail_route.tcl))
-$(eval $(call content_stamp,final,$(STAGE_COMMON) flow/scripts/finish.tcl))
-$(eval $(call content_stamp,handoff,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/handoff_liberty.tcl))
+$(call content_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/constraints/func.sdc)
+$(call content_stamp,floorplan,$(STAGE_COMMON) flow/scripts/floorplan.tcl)
+$(call content_stamp,pins,$(STAGE_COMMON) flow/scripts/pins.tcl)
+$(call content_stamp,scan,$(STAGE_COMMON) flow/scripts/scan_replace.tcl)
+$(call content_stamp,pdn,$(STAGE_COMMON) flow/scripts/pdn.tcl)
+$(call content_stamp,place,$(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/reports.tcl)
+$(call content_stamp,cts,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/cts.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_shift.tcl)
+$(call content_stamp,route,$(STAGE_COMMON) flow/scripts/route.tcl)
+$(call content_stamp,detail_route,$(STAGE_COMMON) flow/scripts/detail_route.tcl)
+$(call content_stamp,final,$(STAGE_COMMON) flow/scripts/finish.tcl)
+$(call content_stamp,handoff,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/handoff_liberty.tcl)
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 synth: $(FLOW_DIR)/1_synth.v
 
+# ORFS decides by file dates alone, so an RTL file edited while an earlier
+# synthesis ran, or a changed file list, left its netlist standing. Its
+# results go first, and the content stamp alone decides.
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.md5
+	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
@@ -125,25 +130,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	rm -f $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	cp $(FLOW_RESULTS)/6_final.gds $@
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-# Netlist, LEF and SPEF come from the final stage. The SDC files lose their
-# set_driving_cell, and each Liberty model is written in a session of its own.
-HANDOFF_CORNERS = slow typ fast
-HANDOFF_VIEWS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sas_beamformer_$(corner).lib)
-
-handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/6_final.gds
-
-$(HANDOFF_DIR)/sas_beamformer_%.sdc: $(STAMPS)/handoff.md5
-	mkdir -p $(@D)
-	sed '/^set_driving_cell/d' flow/constraints/$*.sdc > $@
-
-$(HANDOFF_DIR)/sas_beamformer_%.lib: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/sas_beamformer_func.sdc \
-                                     $(HANDOFF_DIR)/sas_beamformer_shift.sdc
-	$(call flow_stage,flow/scripts/handoff_liberty.tcl) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	    HANDOFF_CORNER=$* RUN_LOG_NAME_STEM=handoff_$*
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -84,3 +84,16 @@ max = 800
 figure = "range_sample_overhead_cycles"
 value = "bench_range_sample_cycles - 1536 / bench_lanes"
 max = 24
+
+# Outline frozen at RTL freeze: 52% utilization of a 1.5:1 core,
+# die 3,009.60 by 2,014.74 um
+[[goal]]
+figure = "die_area_um2"
+min = 6063000
+max = 6064100
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
