@@ -23,5 +23,7 @@ read_db $flow_dir/6_final.odb
 read_sdc $handoff_dir/sas_beamformer_func.sdc
 read_spef -corner $corner $handoff_dir/sas_beamformer_$corner.spef
 
+# The model leaves the SDC's derates out and keeps the latest clock-to-output
+# arc only, so it reads more slack than the flat block at its ports.
 write_timing_model -library_name sas_beamformer_$corner -cell_name sas_beamformer \
     $handoff_dir/sas_beamformer_$corner.lib

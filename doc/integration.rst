@@ -1,0 +1,313 @@
+.. ===========================================================================
+.. integration.rst : integration notes for the chip, sas_beamformer
+.. ===========================================================================
+
+=====================================================
+Sonar Line Beamformer Front End: Integration Notes
+=====================================================
+
+1. Revisions
+============
+
+``sas_beamformer`` is a flat hard block in IHP SG13G2 of 3,009.60 by
+2,014.74 um with 15 SRAM macros, a 120 MHz core clock and an asynchronous
+40 MHz sample clock. It is delivered in two revisions. Both have the cell
+name ``sas_beamformer``, the same outline, the same pins in the same order
+and the same supply pins, so a chip reads either without a change to its own
+netlist or floorplan. The following table gives the revisions.
+
+=========  ==============================================  =======================
+Revision   Content                                         Views
+=========  ==============================================  =======================
+base       the committed RTL, built by ``make`` to          ``build/handoff/``
+           ``build/flow/6_final.odb``
+clamp      the base's routed database changed by the        ``build/eco/handoff/``
+           functional ECO script, ``build/eco/flow/``
+=========  ==============================================  =======================
+
+The clamp revision limits the micronavigation correction that enters the
+delay recursion to a limit set in the reserved 8-bit field of the control
+packet (word 2, bits 15:8) and sets the reserved status flag (status word 3,
+bit 0) when the limit acts. In the base revision the field is ignored and the
+flag reads zero.
+
+The chip chooses a revision by the folder whose GDS, LEF, Liberty, netlist,
+SPEF and SDC files it reads. The two folders must never be mixed. Because
+the cell name is common to both, every instance of the block on one chip is
+of the same revision.
+
+2. Pins
+=======
+
+Signal pins lie on the die edge, on Metal3 along the west and east edges and
+on Metal2 along the north and south edges, each 1 um deep into the die.
+Positions are pin centres in die coordinates, with the origin at the
+southwest corner. Order 1 is the southern pin of the west and east edges and
+the western pin of the north and south edges. ``sas_beamformer_pins.txt`` in
+each hand-off folder gives every pin (edge, order, pin name, layer, x and y
+in um), written by query from the final database. The following table
+summarizes it.
+
+====  ========  ==========================================  ======  =====================  =========
+Edge  Order     Pins                                        Layer   First, last (um)       Pitch (um)
+====  ========  ==========================================  ======  =====================  =========
+W     1 to 4    ``clk_core``, ``clk_sample``,               Metal3  y 23.94, 60.06         12.18
+                ``rst_core_n``, ``rst_sample_n``
+W     5 to 39   ``sample_valid``, ``sample_ready``,         Metal3  y 559.86, 731.22       5.04
+                ``sample_first``, ``sample_data[0]`` to
+                ``[31]``
+N     1 to 67   ``ref_valid``, ``ref_ready``,               Metal2  x 951.36, 1,078.08     1.92
+                ``ref_first``, ``ref_data[0]`` to ``[63]``
+N     68 to     ``nav_valid``, ``nav_ready``,               Metal2  x 1,980.00, 2,114.40   3.84
+      103       ``nav_first``, ``nav_last``,
+                ``nav_data[0]`` to ``[31]``
+E     1 to 66   ``beam_valid``, ``beam_ready``,             Metal3  y 760.20, 1,087.80     5.04
+                ``beam_data[0]`` to ``[63]``
+S     1 to 2    ``scan_in[7]``, ``scan_out[7]``             Metal2  x 39.84, 60.00         20.16
+S     3 to 18   ``test_mode``, ``scan_enable``, then        Metal2  x 2,400.00, 2,702.40   20.16
+                ``scan_in[N]``, ``scan_out[N]`` for
+                N = 0 to 6
+====  ========  ==========================================  ======  =====================  =========
+
+The functions of the ports and the stream protocols are given in the
+Beamformer Interface Specification. Every input is timed with an
+``sg13g2_buf_4`` driver, every output with a 10 fF load and the beam outputs
+with 20 fF.
+
+3. Clocks
+=========
+
+3.1 Latency and skew
+--------------------
+
+Both clocks enter at the southwest corner, and each tree is rooted at its
+pin. Port budgets count from the mean arrival of the clock at the block's
+registers, so a neighbour that exchanges data with the block must be clocked
+at that mean. The chip's tree must therefore feed the block's clock pin
+earlier than the neighbour's registers by the mean arrival of the following
+table, and its skew budget must allow for the spread of the block's port
+registers about that mean (0.236 ns). Figures are from run F2, the latest
+routed run, measured with ``sg13g2_buf_4`` driving each clock pin and with
+5% derates.
+
+==============================  ================  ================
+Figure                          ``clk_core``      ``clk_sample``
+==============================  ================  ================
+Period, func                    8.333 ns          25.0 ns
+Period, shift                   40 ns             40 ns
+Mean arrival, slow              2.430 ns          1.764 ns
+Mean arrival, typical           1.611 ns          1.175 ns
+Mean arrival, fast              1.142 ns          0.842 ns
+Earliest to latest, slow        2.162 to 3.201    1.635 to 2.222
+                                ns                ns
+Earliest to latest, fast        1.024 to 1.559    0.753 to 1.113
+                                ns                ns
+Skew, slow                      1.039 ns          0.588 ns
+Skew, fast                      0.535 ns          0.360 ns
+Sinks                           5,965             313
+==============================  ================  ================
+
+The specification's limits for ``clk_core`` are 3.0 ns of insertion delay
+and 0.6 ns of skew. Run F2 misses both at the slow corner (section 9).
+
+3.2 Constraints
+---------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
+clocks are asynchronous, and every crossing is bounded inside the block, so
+the chip needs no exception between them for the block's sake. In the
+delivered SDC every port delay counts from the clock edge at the block's
+clock pin. It is the budget moved by the arrival at the reference register
+that the flow budgets were measured from, as the following table gives
+(figures from run F2).
+
+============  ====================================  ====================================
+Clock         ``-max``, late arrival at slow        ``-min``, early arrival at fast
+============  ====================================  ====================================
+clk_core      2.5507 ns                             1.0896 ns
+clk_sample    1.8502 ns                             0.8022 ns
+============  ====================================  ====================================
+
+An input delay is the budget plus the arrival, and an output delay the
+budget minus the arrival. The ``nav_valid`` input thus has ``-max`` 5.8507
+and ``-min`` 1.0896 ns.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um
+wide, over the full height of the core. Each net has a strap every 75.6 um,
+and the two nets alternate 37.8 um apart. The following table gives them in
+die coordinates.
+
+=====  =======  ===================  ==========================
+Net    Straps   x of the first edge  y
+=====  =======  ===================  ==========================
+VSS    40       27.88 um             10.71 to 2,003.62 um
+VDD    39       65.68 um             11.12 to 2,003.62 um
+=====  =======  ===================  ==========================
+
+The block's LEF obstructs Metal1 to TopMetal1 over the whole outline, and
+TopMetal2 is left to the chip. No supply ring is provided.
+
+4.2 Feed and IR drop
+--------------------
+
+The chip must feed each net from its own TopMetal2 straps, which cross the
+block horizontally and land on every TopMetal1 strap of their net through
+TopVia2, at most 200 um apart along it. The block's IR analysis assumes
+exactly that feed, along the full length of every strap (Sonar Line
+Beamformer Front End: Floorplan, section 4). Under that assumption the
+block's static drop is 1.693 mV (0.14% of 1.2 V) on the workload at
+68.2 mW, about 57 mA per net (figures from run F2). The specification allows
+3% per net, 36 mV, in all. The drops of the levels add, so the chip's grid
+must keep its own drop to the TopMetal1 straps within 34.3 mV. A wider strap
+pitch than 200 um is not covered by the analysis.
+
+5. Resets
+=========
+
+Both resets are active low and asynchronous. Each is asserted at once in its
+own domain and released through a two-stage synchronizer there, so the
+domain leaves reset on the second rising edge of its clock after the pin
+rises, and its clock must run. Each reset also reaches the other domain as a
+request through a two-stage synchronizer on that domain's clock. The
+following table gives what each reset does.
+
+================  ============  ============================================  =====================
+Port              Domain        Other domain while asserted                   Held low at least
+================  ============  ============================================  =====================
+``rst_core_n``    clk_core      ingress clears its pointers and toggles and   3 ``clk_sample``
+                                holds ``sample_ready`` low                    cycles (75 ns)
+``rst_sample_n``  clk_sample    core abandons the ping and clears its         3 ``clk_core``
+                                pointer copies                                cycles (25 ns)
+================  ============  ============================================  =====================
+
+The least width follows from the other domain's synchronizer, which can miss
+a shorter pulse and then leave that domain out of the reset. The resets may
+be asserted and released in any order and at any time. No port accepts a
+transfer while the logic behind it is in reset, and after either reset the
+sample port discards words until ``sample_first``. The full behaviour is
+given in the Sonar Line Beamformer Front End: Block Specification, section
+4.4. In the delivered SDC each reset port has an 8.0 ns bound from the pin
+to its first registers and no hold check. With ``test_mode`` high the
+synchronizers are bypassed and each reset pin reaches its registers
+directly.
+
+6. Scan
+=======
+
+The block has full scan in eight chains. Chains 0 to 6 hold the core
+registers and chain 7 the ingress registers, so no chain changes clock and
+no chain needs a lockup latch inside the block. A chip that joins chains of
+different clocks must place its own lockup latch between them. The following
+table gives the chains (lengths from run F2).
+
+======  ==============  ===========  ================================
+Chain   Clock           Flip-flops   Ports
+======  ==============  ===========  ================================
+0 to 6  ``clk_core``    850 each     ``scan_in[N]``, ``scan_out[N]``
+7       ``clk_sample``  289          ``scan_in[7]``, ``scan_out[7]``
+======  ==============  ===========  ================================
+
+In shift, both clock pins carry the tester's 25 MHz clock in phase,
+``test_mode`` and ``scan_enable`` are high and both resets are high. Each
+scan port has a budget of 12 ns of the 40 ns period. A load takes at least
+850 shift cycles. The shift simulation through every chain of F2's database
+passed with 1,716 cycles and no mismatch (Sonar Line Beamformer Front End:
+Scan and Reset Checks, section 1).
+
+7. Views
+========
+
+7.1 Files
+---------
+
+``make handoff-base`` writes the base revision's views, ``make
+handoff-eco`` the clamp revision's, and ``make handoff`` both. Each view is
+written from the final database in an openroad session of its own. The
+following table gives the files.
+
+================================  =====================================================
+File                              Content and source
+================================  =====================================================
+``sas_beamformer.gds``            copy of the final GDS, streamed by KLayout with the
+                                  SRAM layouts
+``sas_beamformer.lef``            abstract (``write_abstract_lef
+                                  -bloat_occupied_layers``), pins and obstructions
+``sas_beamformer_pins.txt``       pin order, by query of the block terminals
+``sas_beamformer.v``              netlist of the final database, fill cells left out
+``sas_beamformer_CORNER.spef``    OpenRCX extraction, typical as extracted, slow and
+                                  fast with capacitance scaled by 1.12 and 0.88
+``sas_beamformer_CORNER.lib``     ``write_timing_model``, one corner per session, from
+                                  the func SDC without a driver
+``sas_beamformer_MODE.sdc``       func and shift constraints at the block boundary,
+                                  plain SDC
+================================  =====================================================
+
+CORNER is slow (1.08 V, 125 C), typ (1.2 V, 25 C) or fast (1.32 V, -40 C,
+with the SRAM views at -55 C), and MODE is func or shift.
+
+7.2 Constraints
+---------------
+
+The delivered SDC is written by OpenSTA from the flow's constraints and the
+final database, so it holds no ``source``, procedure, variable or condition.
+Its port delays are numbers (section 3.2), and it sets no driving cell, which
+is the chip's own. Before a hand-off folder is complete, a fresh ``sta``
+session reads each SDC alone with the netlist and SPEF and must give every
+port the flow's setup slack at slow and hold slack at fast within 5 ps. On
+run F2's database the largest difference was 0.1 ps in both modes. The file
+is exact for setup at the slow corner and hold at the fast corner. At the
+typical corner, and for setup at fast and hold at slow, it keeps the slow
+and fast arrivals, and it was not compared there.
+
+7.3 Timing views
+----------------
+
+The Liberty views leave out the block's 5% derates, because
+``write_timing_model`` does not apply them, and each output has one
+clock-to-output arc, the latest. Against the flat timing of the same
+database, with the chip's 5% derates on the views, they read the slack
+margins of the following table too high (figures from run F2).
+
+============  ======  =====================
+Ports         Check   Views minus flat
+============  ======  =====================
+inputs        setup   up to 0.243 ns
+inputs        hold    up to 0.086 ns
+outputs       setup   up to 0.068 ns
+outputs       hold    up to 0.317 ns
+============  ======  =====================
+
+The chip must time the block's ports flat, with the netlist and SPEF, or
+hold these margins against the views. The reset bounds of section 5 are in
+the SDC only.
+
+8. Sign-off State
+=================
+
+The block is not signed off. Sign-off of the base revision last ran on run
+F2's database, with every check but DRC, coverage and mutants (Run F2:
+Frozen RTL on the Frozen Outline to GDS). Coverage and mutants pass on the
+same RTL in the landing checks. The clamp revision has not been signed off.
+Section 9 lists what is open.
+
+9. Not Signed Off
+=================
+
+.. warning::
+
+   The following items are open. They are completed from the final runs.
+
+   * Core clock insertion delay 3.201 ns and skew 1.039 ns at slow, against
+     3.0 and 0.6 ns (figures from run F2).
+   * Hold at the fast corner, -0.042 ns on 3 reference memory data inputs
+     (figures from run F2).
+   * Slew 2.606 ns against 2.507 ns on 4 pins at slow (figures from run F2).
+   * DRC of the base revision's GDS.
+   * Timing views against flat timing (section 7.3).
+   * Clamp revision: views, sign-off and figures.

@@ -1,0 +1,224 @@
+.. ===========================================================================
+.. handoff_views.rst : hand-off views of the base revision, run F2
+.. ===========================================================================
+
+=================================================
+Run Record: Hand-off Views of the Base Revision
+=================================================
+
+1. Run
+======
+
+The hand-off rules of ``flow/handoff.mk`` were run on a copy of run F2's
+final database (``6_final.odb`` with its GDS, DEF and netlist, copied to
+``build/flow_ho/``). The database and the GDS were held, so that no flow
+stage could run:
+
+.. code-block:: sh
+
+   make -o build/flow_ho/6_final.odb -o build/flow_ho/6_final.gds \
+        FLOW_DIR=build/flow_ho HANDOFF_DIR=build/handoff_ho handoff-base
+
+Every view was written in an openroad session of its own on 4 threads, one
+after another, in 4 min 36 s. The LEF, the netlist and the three Liberty
+files are identical to those that F2's final stage wrote, and the SPEF files
+differ from them only in their date line. The clamp revision's rule
+(``handoff-eco``) was run on links to the same database
+(``ECO_FLOW_DIR=build/flow_ho_eco``, ``ECO_HANDOFF_DIR=build/handoff_ho_eco``)
+and wrote the same files, so it stands ready for the ECO database.
+
+2. Views and Their Readers
+==========================
+
+Each view was read back by the tool that a chip flow would load it with. The
+following table gives the results on F2's views.
+
+============================  =================================  ================================================
+View                          Read by                            Result
+============================  =================================  ================================================
+``sas_beamformer.gds``        KLayout (Python module),           one top cell ``sas_beamformer``, 404 cells,
+                              ``Layout.read``                    3,009.60 x 2,014.74 um, all three SRAM masters
+``sas_beamformer.lef``        OpenROAD ``read_lef`` after the    ``BLOCK`` of 3,009.60 x 2,014.74 um, 226 signal
+                              kit's technology LEF               pins, 2 supply pins, obstructions on Metal1
+                                                                 to TopMetal1
+``sas_beamformer_pins.txt``   compared with the LEF              226 pins (W 39, N 103, E 66, S 18)
+``sas_beamformer.v``          Yosys ``read_verilog`` with the    52,850 cells, 15 SRAMs, no missing module;
+                              kit's Liberty files as ``-lib``,   linked again in every SDC check
+                              ``hierarchy -check``; OpenSTA
+                              ``link_design``
+``*_CORNER.spef``             OpenSTA ``read_spef`` at slow,     1,067 drivers without parasitics at each
+                              typ and fast,                      corner, all of them unconnected outputs (478
+                              ``report_parasitic_annotation``    SRAM ``A_DOUT`` bits, 589 dummy clock loads)
+``*_CORNER.lib``              Yosys ``read_liberty -lib`` with   one cell, 226 port bits matched at every
+                              a top of the block's own ports     corner; OpenSTA, section 4
+                              (``hierarchy -check``); OpenSTA
+                              ``read_liberty``, slow and fast
+``*_MODE.sdc``                OpenSTA ``read_sdc`` alone, in     passes, section 3
+                              a fresh ``sta`` session
+============================  =================================  ================================================
+
+The commands are these, with ``H`` the hand-off folder and ``F`` the flow
+folder. For the clamp revision they run unchanged with
+``H=build/eco/handoff`` and ``F=build/eco/flow``.
+
+.. code-block:: sh
+
+   H=build/handoff_ho F=build/flow_ho
+   P=$FLOW_HOME/platforms/ihp-sg13g2
+   SRAM_LIBS=$(ls $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_{2P_512x32,1P_512x64,1P_256x64}_c2_bm_bist_typ_1p20V_25C.lib)
+
+   # GDS
+   $PYTHON_EXE -c 'import sys, klayout.db as db; l = db.Layout(); l.read(sys.argv[1]); t = l.top_cell();
+   print(t.name, len(l.top_cells()), l.cells(), t.dbbox())' $H/sas_beamformer.gds
+
+   # LEF
+   echo "read_lef $P/lef/sg13g2_tech.lef; read_lef $H/sas_beamformer.lef;
+   set m [[ord::get_db] findMaster sas_beamformer];
+   puts \"[\$m getType] [\$m getWidth] [\$m getHeight] [llength [\$m getMTerms]] [llength [\$m getObstructions]]\"" |
+       openroad -no_init -no_splash -exit
+
+   # netlist
+   yosys -p "read_liberty -lib $P/lib/sg13g2_stdcell_typ_1p20V_25C.lib; $(for l in $SRAM_LIBS; do echo -n "read_liberty -lib $l; "; done)
+   read_verilog $H/sas_beamformer.v; hierarchy -check -top sas_beamformer; stat"
+
+   # Liberty (the top is written by make handoff-check-views-base)
+   for corner in slow typ fast; do
+       yosys -p "read_liberty -lib $H/sas_beamformer_$corner.lib; read_verilog $F/reports/handoff_views_top.v;
+       hierarchy -check -top sas_beamformer_chip; stat"
+   done
+
+   # SPEF: read_verilog, link_design, then for each corner
+   #   read_spef -corner CORNER $H/sas_beamformer_CORNER.spef; report_parasitic_annotation -report_unannotated
+
+   # SDC and timing views
+   make -o $F/6_final.odb -o $F/6_final.gds FLOW_DIR=$F HANDOFF_DIR=$H handoff-base handoff-check-views-base
+
+The clamp revision's own targets are ``make handoff-eco`` and ``make
+handoff-check-views-eco``.
+
+3. Delivered Constraints
+========================
+
+3.1 Method
+----------
+
+The flow SDC counts every port budget from the mean clock arrival at the
+registers. It sources the sign-off procedures, whose ``at_mean_arrival`` names
+the register nearest that mean as a ``-reference_pin``, and it defines a
+procedure and a condition of its own. ``handoff_sdc.tcl`` reads the flow SDC
+in a session with the final database and both corners' SPEF, writes the
+worst setup slack (slow) and hold slack (fast) of every port, and writes the
+constraints back with OpenSTA's ``write_sdc``, which resolves the procedures
+and conditions into plain commands. Each ``-reference_pin`` is then replaced
+by the clock arrival at that register: the late arrival at the slow corner
+is added to every ``-max`` input delay and subtracted from every ``-max``
+output delay, and the early arrival at the fast corner is used for ``-min``.
+``set_driving_cell`` is left out. The SPEF is read before the SDC, as
+sign-off does, so that the register nearest the mean is chosen on extracted
+arrivals. With both corners loaded, ``at_mean_arrival`` takes the register
+nearest the mean at both. Sign-off reads the SDC with one corner per session
+and so takes the mean of that corner, and the chosen registers lie within
+5 ps of it (clk_core 2.4293 against 2.4303 ns at slow, 1.1470 against
+1.1420 ns at fast). The following table gives the arrivals for run F2.
+
+======================================================  ==========  ===========
+Reference register clock pin                            Slow, late  Fast, early
+======================================================  ==========  ===========
+``sequencer_unit.count_without_reference$_DFF_PN0_``    2.5507 ns   1.0896 ns
+(clk_core)
+``ingress.ready$_DFF_PN0_`` (clk_sample)                1.8502 ns   0.8022 ns
+======================================================  ==========  ===========
+
+3.2 Check
+---------
+
+``handoff_sdc_check.tcl`` first reads the file as text. Every command and
+every bracketed command must be an SDC command or object query, no variable
+may be read, and ``-reference_pin`` and ``set_driving_cell`` may not appear.
+A fresh ``sta`` session then reads the kit's Liberty files at slow and fast,
+the delivered netlist and SPEF, and the delivered SDC alone. A warning while
+reading fails the check. The flow's ``sg13g2_buf_4`` driver is put back, and
+each port's slack must equal the flow SDC's within 5 ps. The following table
+gives the results.
+
+=====  =====================  ===================  ======
+Mode   Port slacks compared   Largest difference   Result
+=====  =====================  ===================  ======
+func   410                    0.0001 ns            pass
+shift  442                    0.0001 ns            pass
+=====  =====================  ===================  ======
+
+Only setup at the slow corner and hold at the fast corner are compared, the
+two that the numbers are taken from.
+
+3.3 Bad inputs
+--------------
+
+Four edited copies of the func file were checked with ``make
+handoff-check-sdc CHECK_SDC=FILE HANDOFF_MODE=func``, and each failed (make
+exit 2). The following table gives the edits and the check's lines.
+
+========================================  ===================================================================
+Edit                                      Check output
+========================================  ===================================================================
+``source /opt/signoff/sdc.tcl`` added     ``FAIL   line 649: source is not an SDC command``
+``nav_data[0]`` ``-max`` 5.8507 to        ``FAIL   nav_data[0]      setup flow 3.0353 ns, delivered 3.0653 ns``
+5.8207 ns
+one synchronizer pin renamed              ``FAIL   read_sdc: Warning 363: ... pin 'ingress.answer_sync.first_stage$_DFF_PN1_/D' not found.``
+                                          (3 failed)
+``write_sdc`` output before the           ``FAIL   line 98: delay on a -reference_pin`` (440 lines) and
+conversion                                ``FAIL   line 795: set_driving_cell is left to the chip`` (150 lines)
+========================================  ===================================================================
+
+4. Timing Views Against Flat Timing
+===================================
+
+``handoff_model_check.tcl`` puts the slow and fast Liberty views under a top
+of the block's own ports, reads the delivered func SDC with the
+``sg13g2_buf_4`` driver, and compares each port's slack with the flat
+timing of section 3. It fails, and stays in as a listed miss
+(``make handoff-check-views-base``):
+
+.. code-block:: text
+
+   FAIL   sample_ready     hold  flow 0.3739 ns, views 0.6913 ns
+   408 port slacks compared, largest difference 0.3174 ns (tolerance 0.005)
+   handoff_model_check: 408 failed
+
+Two causes were found. OpenSTA's ``write_timing_model`` leaves the 5%
+derates out: a slow view written from a copy of the SDC without
+``set_timing_derate`` is identical to the delivered one. The chip's own
+derates then act on the views' delay arcs but not on their setup and hold
+arcs. A Liberty arc also holds one clock-to-output delay, the latest, so an
+output whose earliest path is shorter (``sample_ready``, launched from the
+ingress ``ready`` register at the earliest and through the reset request
+logic at the latest) is judged for hold on its slowest path. The following
+table gives the views' slack minus the flat slack, with the chip's 5%
+derates applied to the views. A positive value is optimism of the views.
+
+==========================  =====  =====================  ==================
+Ports                       Check  Views minus flat (ns)  Worst port
+==========================  =====  =====================  ==================
+inputs (136)                setup  +0.056 to +0.243       ``nav_valid``
+inputs (136)                hold   +0.046 to +0.086       ``sample_data[23]``
+outputs (68)                setup  +0.062 to +0.068       ``beam_data[0]``
+outputs (68)                hold   -0.008 to +0.317       ``sample_ready``
+==========================  =====  =====================  ==================
+
+The reset ports carry a ``set_max_delay`` bound, which no view can hold, and
+are left out. No fix was made. Until one is, the chip must time the block's
+ports flat, with the netlist and SPEF, or keep the margins of the table.
+
+5. Not Run
+==========
+
+* The GDS copy was not run through DRC or LVS here. It is identical to F2's
+  GDS, whose LVS passed and whose DRC has not been run.
+* The delivered SDC is exact for setup at slow and hold at fast. At typical,
+  and for setup at fast and hold at slow, it uses the other corner's
+  arrival, and no comparison was made there.
+* The Liberty views are of the func mode only. Shift mode has no view.
+* The LEF was read as a library only. No chip placement or routing was tried
+  against it.
+* The clamp revision's views have not been built, because its database does
+  not exist yet.
