@@ -74,3 +74,49 @@ S5    A sample reset withdrew a beam word already     The offered word stays unt
       offered on the beam port.                       queued words behind it are removed before the   stability check under
                                                       cut-short mark.                                 backpressure
 ====  ==============================================  ==============================================  ============================
+
+3. Review of the Clamp Revision
+===============================
+
+The specification of the correction limit (block specification, section 2.5,
+in the clamp revision) was read against the requirements alone by a reviewer
+who had no part in it, before its RTL was written. The reviewer worked the
+limit changing in mid-ping, a clamp at a block boundary with a correction
+pending, a core reset between setting the limit and reading status, and the
+limit's extreme values. No finding was of high severity. The following table
+gives each finding and how the specification now settles it.
+
+====  ========  ==============================================  ==============================================  ============================
+Item  Severity  Failing case                                    Fix                                             Cover
+====  ========  ==============================================  ==============================================  ============================
+C1    medium    A limit of 16 and a lag of 3: "the flag is      The flag and ``E`` are written at the same      ``clamp``, status monitor
+                set in the cycle after a load" reads two ways,  edge, the one that ends the load cycle; a
+                and one of them reports a clamped ``E`` with    status packet taken in that cycle reports the
+                the flag clear.                                 old values of both.
+C2    medium    The load cycle is not visible at the ports,     Rules at the ports: a control packet ending     ``clamp`` (packets paced on
+                so a test cannot place a control packet or a    before the first sample word of range sample    beam and status words)
+                status request against it.                      ``64 (k + 1)`` applies to that load, one
+                                                                ending after its first beam word applies from
+                                                                the next load; status after that beam word
+                                                                reports the new values.
+C3    medium    The shared-resource table had no row for the    Rows for control packet and load, clamp and     interface specification,
+                limit against a load, the flag against the      status packet, clamp and core reset, time-out   section 6
+                status snapshot, or the flag against a reset.   and correction ready.
+C4    medium    A correction that becomes ready in the cycle    The time-out wins a tie; zero is loaded and a   not tested at the tie cycle;
+                in which the time-out expires could be used     late reference is counted. The base             ``ref_timeout`` covers the
+                or dropped; the flag now shows the difference.  specification states the same rule.             time-out alone
+C5    medium    After a core reset the applied correction's     A core reset clears ``E`` (both revisions).     ``clamp`` (status after the
+                value was given nowhere.                                                                        core reset)
+C6    low       A flag kept until a core reset cannot be        Kept as a design choice, with its reason in     ``clamp`` (flag across status
+                cleared by reading, and the reset also turns    the specification: a clamp is seen by every     packets and a ping start)
+                the limit off.                                  reader of status. Status word 3 reports the
+                                                                limit in force (bits 15:8).
+C7    low       The limit's name ``L`` clashed with             Renamed ``E_max``.                              none needed
+                ``L_prev``, the lag ``l`` and ``LANES``.
+C8    low       "Limited before it is loaded" allowed a clamp   "Limited as it is loaded", with the limit in    ``clamp`` (limit changed in
+                when the correction became pending, with an     force in the load cycle.                        mid-ping)
+                older limit.
+C9    low       Status showed neither the limit nor whether a   Status word 3 bits 15:8 report ``E_max``.       ``clamp``, ``workload``
+                reset had turned it off.
+====  ========  ==============================================  ==============================================  ============================
+
