@@ -10,7 +10,7 @@ Run Record: Pin-rooted Trunk Routed (Run G1)
 ======
 
 Run G1 took the placed database of run F2 (frozen RTL, frozen outline, the
-same placement) through the clock tree stage of commit 88e984f, with the
+same placement) through the clock tree stage of commit 5ebff80, with the
 pin-rooted trunk of trial run ``l``, and on through global and detailed
 routing, the final stage and the hand-off views (``make handoff``,
 ``build/flow``, 4 threads and 8 for detailed routing, 40 minutes). Sign-off

@@ -28,7 +28,7 @@ P5     0242ff3     RTL and outline     placement      +0.158    0.000       n/a 
 l      c1b72a7     pin-rooted tree     clock tree     +0.074    n/a         n/a      n/a        n/a    n/a         ``trunk_clock_trial.rst``
 F2     0242ff3     frozen RTL and      sign-off but   +0.180    0.000       -0.042   0          0      901,926     ``f2_frozen_pass.rst``
                    outline             DRC
-G1     ae72bf4     pin-rooted trunk    sign-off but   +0.169    0.000       +0.026   0          0      899,830     ``g1_trunk_routed.rst``
+G1     5ebff80     pin-rooted trunk    sign-off but   +0.169    0.000       +0.026   0          0      899,830     ``g1_trunk_routed.rst``
                    routed              bench
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
