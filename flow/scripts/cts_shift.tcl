@@ -12,6 +12,25 @@ load_stage $flow_dir/4_2_cts_func.odb
 
 set block [ord::get_db_block]
 
+# -----------------------------------------------------------------------------
+# Wire estimate at sign-off's RC corners
+# -----------------------------------------------------------------------------
+# The same values as in cts.tcl, so that the shift paths are repaired on the
+# estimate that the tree was balanced on and the functional paths repaired on,
+# rather than on the platform's values.
+set layer_resistance  {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+set layer_capacitance {Metal2 1.54e-4    Metal3 1.53e-4    Metal4 1.58e-4    Metal5 1.86e-4}
+set clock_resistance  [expr {[dict get $layer_resistance Metal4] * 0.5}]
+set clock_capacitance [expr {[dict get $layer_capacitance Metal4] * 0.9}]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    dict for {layer resistance} $layer_resistance {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {[dict get $layer_capacitance $layer] * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock -resistance $clock_resistance \
+        -capacitance [expr {$clock_capacitance * $scale}]
+}
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
