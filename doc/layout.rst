@@ -13,84 +13,107 @@ Sonar Line Beamformer Front End: Clock Tree, Routing and Hand-off
 -------------
 
 Both clocks enter within 100 um of the southwest corner, and each tree is
-rooted at its port. ``clk_core`` reaches about 5,600 sinks: the registers of
-every unit, 15 SRAM clock pins and 23 clock gates (``sg13g2_slgcp_1``). The
-gates drive the lane, delay generator, correlator and egress FIFO registers,
-and each gate drives one buffer, the root of its own subtree. ``clk_sample``
-reaches about 300 ingress registers and the 12 write ports of the stave
-memories.
+rooted at its port. ``clk_core`` reaches about 5,960 sinks: the registers of
+every unit, 15 SRAM clock pins and, through 23 clock gates
+(``sg13g2_slgcp_1``), the lane, delay generator, correlator and egress FIFO
+registers. ``clk_sample`` reaches 289 ingress registers and the 12 write
+ports of the stave memories.
 
-The core tree is built in two levels. A trunk of ``sg13g2_buf_16``
-repeaters, at most about 1.2 mm apart and placed by script, runs from the
-``clk_core`` pin up the ingress strip and along both stave channels, the
-north band and on into the east region. It ends in 16 taps: thirds of each
-channel and of the north band, three in the east region, one for the
-ingress strip and three for the clock gates. Every load is moved to the tap
-of its region, and the tree builder then builds a subtree under each tap,
-each gated net and ``clk_sample`` (``clock_tree_synthesis -clk_nets``).
-Early taps and early clock gates are then delayed with ``sg13g2_buf_2``
-buffers, matched on the sum of their slow and fast arrivals, since matching
-the slow corner alone left 0.76 ns of skew at the fast one. The trunk
-replaced a tree that the builder rooted at the sink centre and reached from
-the pin through a 0.96 ns trunk of its own; its coordinates follow the
-floorplan and change with it (runs/trunk_clock_trial.rst). The text below
-describes the subtrees.
+Each tree is built by ``cts_trunk.tcl`` in three parts: a trunk of
+``sg13g2_buf_16`` repeaters, one tap for each region of the floorplan, and a
+cluster tree below every tap and every clock gate. The repeaters and the
+region boxes are derived from the placed macros, the rows and the clock
+pin, so the tree follows any change of the floorplan. The following table
+gives the core trunk as placed on the frozen outline, in die coordinates.
 
-The tree builder is given the settings in the following table.
+===========  ==============================  ==================  =============
+Repeater     Place                           x, y (um)           Driven by
+===========  ==============================  ==================  =============
+root         ingress strip, at the pin       60.0, 23.8          ``clk_core``
+spine_south  ingress strip, south channel    60.0, 341.1         root
+spine_north  ingress strip, north channel    60.0, 980.7         root
+spine_band   ingress strip, north band       60.0, 1,541.2       spine_north
+south        south channel, middle column    1,238.3, 341.1      spine_south
+north        north channel, middle column    1,238.3, 980.7      spine_north
+band         north band, middle column       1,238.3, 1,541.2    spine_band
+east_feed    north channel, middle column    1,238.3, 980.7      spine_north
+east         east region, north channel      2,366.9, 980.7      north
+===========  ==============================  ==================  =============
 
-================================  ==========================================
-Setting                           Value
-================================  ==========================================
-Buffers                           ``sg13g2_buf_2``, ``_4``, ``_8``, ``_16``
-Root buffer                       ``sg13g2_buf_16``
-Leaf clusters                     at most 8 sinks
-Distance between buffers          200 um
-Obstruction awareness             off
-Wire estimate                     Metal4, capacitance as in section 2.1
-Non-default rule                  none while building
-================================  ==========================================
+The spine runs up the centre of the ingress strip rows to the centre of
+each stave channel and of the north band, and each branch runs east along
+the row band of its channel, so every repeater lands in rows. The longest
+stage, from east_feed to the east region's gate hub, is about 1.4 mm.
 
-The IHP Liberty files set a fanout limit of 8, which binds clock nets too.
-Leaf clusters are therefore limited to 8 sinks. Buffers are placed every
-200 um, because at 1,000 um the builder leaves unbuffered branch points that
-drive 16 or 32 loads. A subtree root that still drives more than 8 loads is
-split into slices of at most 8 with one extra buffer each, so every load of
-that net gains the same level.
+The core registers go to 13 region taps: the ingress strip, the thirds of each channel pair and of the north band (split
+at the centres of the column gaps), and three in the east region (split
+halfway between the pairs and at 20 um above the stave array). A tap stands
+at the centre of its sinks. ``clk_sample`` takes the same spine and region
+boxes from its own pin, with a tap for each region that holds ingress
+registers and a tap in each channel third for the write ports of its two
+stave memories, because those wrappers hold no ``clk_sample`` register.
 
-Obstruction awareness is off because the builder otherwise moves the branch
-points that fall over the stave array out into the north band. The registers
-of the south channels then hang on leaf wires of about 1 mm and arrive up to
-0.25 ns after every other sink. Without it, a branch point over a macro is
-legalized into the nearest rows, which lie in the channels. In the placement
-estimate of trial run ``j`` this took the skew of ``clk_core`` from 0.97 to
-0.71 ns and the latest arrival from 3.23 to 2.98 ns. Routed and extracted,
-run ``j`` read 3.120 ns of insertion delay and 0.819 ns of skew at the slow
-corner, against 3.260 and 0.886 ns for the same netlist built with
-obstruction awareness, so both figures still miss their limits. A branch
-buffer can still be legalized into the channel next to the one that holds
-its loads, which leaves a leaf wire of about 600 um.
+The clock gates head the latest branches, since their registers sit at the
+far end of the die from the pin and each gate adds a level. The east
+region's 20 gates hang on a hub at their centre, fed through ``east_feed``,
+so that a lane register is 8 cells from the pin: root, spine_north,
+east_feed, the hub, the gate, the gate's root buffer and two cluster levels.
+A gate that clocks more than 64 registers (the lanes and delay generators)
+hangs on the hub directly. The 16 egress gates, with 63 registers each,
+share a feed buffer per group of 8, which costs them the level that their
+shallower cluster tree saves. The three correlator gates hang on a hub in
+the north band, fed from its branch repeater. Every gate drives one
+``sg13g2_buf_16`` beside it, the root of its cluster tree.
 
-1.2 SRAM clock pins
+A cluster tree puts the sinks of a net into compact groups of at most 8 by
+halving the set along the longer side of its bounding box, with an
+``sg13g2_buf_8`` at the centre of each group. The group buffers are grouped
+again the same way under ``sg13g2_buf_16`` buffers until the net drives at
+most 8 loads. A lane's 320 registers take 3 levels below the gate, where
+the tree builder's H-tree took 5 and left up to 0.2 ns of spread inside a
+region tap. The tree builder is not used.
+
+1.2 Balance
+-----------
+
+Delay buffers (``sg13g2_buf_2``) go in front of early branches in two
+steps: each egress gate up to the latest gate of its feed buffer, then each
+tap, deep clock gate and feed buffer up to the latest branch of its clock.
+The target is the latest branch before any delay is added, and each round
+adds the gap rounded to whole buffers of 0.12 ns, so that no branch ends up
+more than half a buffer past the target. Each round legalizes its buffers
+before the next measures, because a chain inserted at one spot gains wire
+when the legalizer spreads it.
+
+Branches are compared on their latest slow arrival plus a quarter of their
+latest fast one. A chain of delay buffers is about 2.4 times slower at the
+slow corner than at the fast one, the trunk about 2.0 times, so a branch
+matched on the sum of both corners arrived up to 0.25 ns late at the slow
+corner, where the limits are tight.
+
+The arrivals are taken from the placement estimate with the clock wires set
+to half the resistance and 0.9 of the capacitance of Metal4, times the
+corner's capacitance scale of section 2.1. Against the extracted clock of
+run G1 (pin-rooted trunk, routed) the estimate with Metal4's own values read
+each 1.2 mm trunk stage about 0.05 ns slow and the whole tree 0.27 ns late
+on average at the slow corner, while stages under 300 um agreed within
+1 ps on average.
+``cts_shift.tcl`` estimates wires the same way.
+
+1.3 SRAM clock pins
 -------------------
 
-The tree builder puts macros on a tree of their own, which clocks them ahead
-of the registers that they exchange data with. The SRAM clock pins are
-therefore taken off before the tree is built. Once it is built, each pin
-joins the leaf net that clocks most registers of its own memory wrapper,
-among the wrapper's leaves that drive fewer than 8 loads. The macro is then
-clocked with its capture registers.
+The read clocks of the stave memories and the clocks of the north row
+memories are sinks of the core cluster trees like any register, in the tap
+of the region that holds the pin. Each joins the leaf group of the
+registers nearest its pin. In the channels these are the read address
+registers that drive the memory and the capture registers of the two facing
+memories. Because a region tap is balanced within about 0.1 ns, the macro
+is also clocked with the rest of the registers of its wrapper. The write
+clocks are clocked with the ingress registers, through their own taps
+(section 1.1).
 
-A pin whose wrapper has no such leaf gets its own copy of a leaf buffer, fed
-from the same parent net: a wrapper leaf whose parent drives fewer than 8
-loads, or else the nearest leaf. The copy is sized down, to ``sg13g2_buf_4``
-at the least, while the macro leads the mean of its wrapper's registers on
-the same clock by more than 50 ps at the slow corner. In trial run ``j``
-this applied only to the 12 write ports on ``clk_sample``, whose wrappers
-hold no ``clk_sample`` register. In run ``d`` the parents of every
-``g_stave[9]`` leaf already drove 8 loads, and the copy of a leaf of another
-branch clocked the macro 0.37 ns ahead of its registers.
-
-1.3 Upper tree
+1.4 Upper tree
 --------------
 
 Every clock net that feeds only buffers and clock gates gets the rule
@@ -99,7 +122,7 @@ Every clock net that feeds only buffers and clock gates gets the rule
 clock layers, Metal4 and Metal5. Leaf nets keep the default rule and the
 signal layers.
 
-1.4 Limits
+1.5 Limits
 ----------
 
 The following table gives the limits that ``scripts/clock_report.tcl``
@@ -185,6 +208,57 @@ relation that the design relies on. Without it, the first stages of the
 write pointer synchronizer missed hold in shift mode by up to 0.39 ns at
 sign-off in run ``d``.
 
+2.4 Repair on sign-off parasitics
+---------------------------------
+
+The estimates of section 2.1 hold on average, not on every net. In run F2
+the global-route estimate gave a 460 um reference bank data net 156 fF at
+the fast corner, against 84 fF extracted, so three reference bank inputs
+read +0.13 ns of hold slack at global route and missed by up to 0.042 ns
+once extracted. A decode net that the detailed router took 520 um between
+cells 170 um apart read 1.97 ns of slew at global route and 2.61 ns
+extracted, over its limit of 2.51 ns.
+
+The routed database is therefore repaired once more, on the parasitics
+that sign-off itself extracts from it (``signoff run --only parasitics``
+on ``5_route.odb``). The stage loads the slow, typical and fast corners
+with their SPEF files and runs no wire estimate, which would replace the
+extracted values. New nets have no parasitics in this session, so the
+stage puts its own cells at the pin they serve, where the new net stays
+short. The following table gives the margins.
+
+===============================  ==========================================
+Repair                           Margin
+===============================  ==========================================
+Slew and capacitance             10% of the limit
+Setup                            0.05 ns
+Hold                             0.03 ns, on top of the 0.05 ns uncertainty
+===============================  ==========================================
+
+Slew and capacitance are repaired by ``repair_design``. Nets that exceed
+the Liberty fanout limit of 8 only through their antenna diodes are held
+meanwhile, because sign-off does not count diodes and the resizer's
+splitting buffers would drive long wires that it cannot see. A load pin
+still over its slew limit then gets an ``sg13g2_buf_2`` at the pin.
+
+A hold endpoint whose setup slack is at least 1.0 ns gets a delay cell
+(``sg13g2_dlygate4sd1_1``, or ``sg13g2_dlygate4sd3_1`` above a 0.15 ns
+deficit) in front of its pin, placed at the pin, in up to four rounds. The
+resizer's own hold repair puts its cell at the driver, where the new net
+takes the old wire, so it would count the repair as larger than it is.
+Endpoints with less setup room are left to ``repair_timing -hold``.
+
+Every cell that is not new or resized is locked while the new cells are
+legalized, so nothing else moves. The wires of every net on a new or
+resized cell are deleted, together with those of every net with the
+``clock_double`` rule, which the detailed router leaves open when it
+starts from their old wires. Those nets are routed again by the
+incremental global router and the detailed router (4 threads), antennas
+get up to three further rounds, and fill cells are placed again. The stage
+writes ``5_2_eco.odb``. Its report ``eco_before.rpt`` gives the slack of
+each corner before repair, which must equal sign-off's on
+``5_route.odb``, and ``eco_changes.rpt`` lists every new or resized cell.
+
 3. Routing
 ==========
 
@@ -215,12 +289,14 @@ diodes, up to five rounds at a ratio margin of 30%. The detailed router runs
 on exactly 8 threads, because its result depends on the thread count. Nets
 that still break the antenna rule after detailed routing get diodes in up to
 three further rounds at a margin of 10%, each followed by another detailed
-route. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap) are placed last.
+route. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap) are placed last,
+and taken out again for the repair of section 2.4.
 
 4. Final Views
 ==============
 
-The final stage writes the database, DEF and netlist, then extracts
+The final stage reads the repaired database of section 2.4
+(``5_2_eco.odb``). It writes the database, DEF and netlist, then extracts
 parasitics with the platform's OpenRCX rules. These rules are nominal only,
 so the typical SPEF carries the extracted values and the slow and fast files
 scale the capacitance by 1.12 and 0.88, as sign-off does for its maximum and

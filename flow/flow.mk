@@ -46,6 +46,7 @@ $(call content_stamp,place,$(STAGE_COMMON) flow/scripts/place.tcl flow/scripts/s
 $(call content_stamp,cts,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/cts.tcl flow/scripts/cts_trunk.tcl flow/scripts/cts_shift.tcl)
 $(call content_stamp,route,$(STAGE_COMMON) flow/scripts/route.tcl)
 $(call content_stamp,detail_route,$(STAGE_COMMON) flow/scripts/detail_route.tcl)
+$(call content_stamp,eco_repair,$(STAGE_COMMON) flow/scripts/eco_repair.tcl signoff/sas_beamformer.toml)
 $(call content_stamp,final,$(STAGE_COMMON) flow/scripts/finish.tcl)
 $(call content_stamp,handoff,$(STAGE_COMMON) flow/constraints/shift.sdc flow/scripts/handoff_liberty.tcl)
 
@@ -99,7 +100,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMPS)/cts.md5
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-route: $(FLOW_DIR)/5_route.odb
+route: $(FLOW_DIR)/5_2_eco.odb
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/route.md5
 	$(call flow_stage,flow/scripts/route.tcl)
@@ -108,13 +109,30 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route.md5
 	$(call flow_stage,flow/scripts/detail_route.tcl)
 
 # -----------------------------------------------------------------------------
+# Repair on sign-off parasitics
+# -----------------------------------------------------------------------------
+# Sign-off extracts the routed database through a copy of its configuration
+# that names this folder's files, and the stage repairs on its SPEF files.
+REPAIR_DIR = $(FLOW_DIR)/eco_repair
+
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco_repair.md5
+	mkdir -p $(REPAIR_DIR)
+	sed -e 's|^synth = .*|synth = "$(FLOW_DIR)/1_synth.v"|' \
+	    -e 's|^odb   = .*|odb   = "$(FLOW_DIR)/5_route.odb"|' \
+	    -e 's|^gds   = .*|gds   = "$(FLOW_DIR)/6_final.gds"|' \
+	    signoff/sas_beamformer.toml > $(REPAIR_DIR)/route.toml
+	grep -q '^odb   = "$(FLOW_DIR)/5_route.odb"' $(REPAIR_DIR)/route.toml
+	signoff run $(REPAIR_DIR)/route.toml --only parasitics --out $(REPAIR_DIR)/signoff
+	$(call flow_stage,flow/scripts/eco_repair.tcl) ECO_SPEF_DIR=$(CURDIR)/$(REPAIR_DIR)/signoff/parasitics
+
+# -----------------------------------------------------------------------------
 # Final database and GDS
 # -----------------------------------------------------------------------------
 HANDOFF_DIR ?= build/handoff
 
 final: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/final.md5
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb $(STAMPS)/final.md5
 	$(call flow_stage,flow/scripts/finish.tcl) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
 
 # KLayout streams the DEF from the ORFS results folder, where the layer

@@ -30,6 +30,10 @@ F2     0242ff3     frozen RTL and      sign-off but   +0.180    0.000       -0.0
                    outline             DRC
 G1     5ebff80     pin-rooted trunk    sign-off but   +0.169    0.000       +0.026   0          0      899,830     ``g1_trunk_routed.rst``
                    routed              bench
+m      5ebff80+    own trunks and      GDS, own       +0.349    0.000       -0.028   0          0      n/a         ``cluster_clock_tree.rst``
+                   cluster trees       checks
+rp     5ebff80+    repair on sign-off  part of        +0.480    0.000       +0.034   0          0      n/a         ``rp_routed_repair.rst``
+                   parasitics (F2)     sign-off
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted RTL edits of the day on top; ``c1b72a7-``
