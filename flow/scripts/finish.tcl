@@ -87,6 +87,20 @@ foreach corner {slow fast} {
     puts $summary [format "%-28s %10.3f" "hold WNS, $corner (ns)"  $hold_wns]
     puts $summary [format "%-28s %10.3f" "hold TNS, $corner (ns)"  $hold_tns]
 }
+
+# delay recursion loop, from and to the delay registers of every generator
+set loop_registers [get_cells {*.generator.delay[*}]
+if {![llength $loop_registers]} {
+    error "no delay recursion register found"
+}
+set loop_paths [find_timing_paths -path_delay max -scenes $slow -from $loop_registers \
+    -to $loop_registers -group_path_count 1 -sort_by_slack]
+if {![llength $loop_paths]} {
+    error "no path found through the delay recursion loop"
+}
+report_checks -path_delay max -scenes $slow -from $loop_registers -to $loop_registers \
+    -fields {fanout capacitance slew} -digits 3 > $reports_dir/final_loop.rpt
+puts $summary [format "%-28s %10.3f" "loop slack, slow (ns)" [expr {[[lindex $loop_paths 0] slack] * 1e9}]]
 puts $summary [format "%-28s %10d" "antenna nets" [check_antennas]]
 close $summary
 puts [exec cat $reports_dir/final_summary.rpt]
