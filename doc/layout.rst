@@ -296,28 +296,31 @@ and taken out again for the repair of section 2.4.
 ==============
 
 The final stage reads the repaired database of section 2.4
-(``5_2_eco.odb``). It writes the database, DEF and netlist, then extracts
-parasitics with the platform's OpenRCX rules. These rules are nominal only,
-so the typical SPEF carries the extracted values and the slow and fast files
-scale the capacitance by 1.12 and 0.88, as sign-off does for its maximum and
-minimum RC corners. Each Liberty model is written in an openroad session
-that loads that corner alone, from an SDC without ``set_driving_cell``. The
-following table lists the files.
+(``5_2_eco.odb``). It writes the database, DEF and netlist, extracts
+parasitics with the platform's OpenRCX rules for its own timing reports and
+reports the worst slack of the delay recursion loop (``final_loop.rpt``).
+The hand-off views are then written from the final database by the scripts
+in the following table, each in an openroad session of its own. The OpenRCX
+rules are nominal only, so the typical SPEF carries the extracted values and
+the slow and fast files scale the capacitance by 1.12 and 0.88, as sign-off
+does for its maximum and minimum RC corners. Each Liberty model is written
+in a session that loads that corner alone. The integration notes give what
+each view holds and how it was read back.
 
-=====================================  =========================================
-File                                   Content
-=====================================  =========================================
-``build/flow/6_final.odb``             routed database
-``build/flow/6_final.def``             routed DEF
-``build/flow/6_final.gds``             GDS, streamed by KLayout with the SRAMs
-``build/flow/reports/6_final.png``     layout picture
-``build/handoff/sas_beamformer.v``     netlist, fill cells left out
-``build/handoff/sas_beamformer.lef``   abstract
-``build/handoff/*_CORNER.lib``         timing model, slow, typ and fast
-``build/handoff/*_CORNER.spef``        parasitics, slow, typ and fast
-``build/handoff/*_func.sdc``,          constraints of both modes, without
-``*_shift.sdc``                        ``set_driving_cell``
-=====================================  =========================================
+=====================================  ==========================  =========================================
+File                                   Script                      Content
+=====================================  ==========================  =========================================
+``sas_beamformer.gds``                 ORFS ``do-gds``             GDS, streamed by KLayout with the SRAMs
+``sas_beamformer.v``                   ``finish.tcl``              netlist, fill cells left out
+``sas_beamformer.lef``,                ``handoff_abstract.tcl``    abstract, pin order
+``sas_beamformer_pins.txt``
+``sas_beamformer_CORNER.spef``         ``handoff_spef.tcl``        parasitics, slow, typ and fast
+``sas_beamformer_MODE.sdc``            ``handoff_sdc.tcl``         stand-alone constraints, func and shift
+``sas_beamformer_CORNER.lib``          ``handoff_liberty.tcl``     timing model, slow, typ and fast
+=====================================  ==========================  =========================================
+
+The base revision's views go to ``build/handoff/`` and the clamp revision's
+to ``build/eco/handoff/``.
 
 5. Make Targets
 ===============
@@ -325,27 +328,27 @@ File                                   Content
 The following table gives the targets of the layout flow. Each stage reads
 the previous stage's database and writes its own, so it can be rerun alone.
 
-================  ================================  ===========================
-Target            Script                            Writes
-================  ================================  ===========================
-``cts``           ``cts.tcl``, ``cts_shift.tcl``    ``4_1_tree``, ``4_2_cts_func``,
-                                                    ``4_cts.odb``
-``route``         ``route.tcl``,                    ``5_1_grt.odb``,
-                  ``detail_route.tcl``              ``5_route.odb``
-``final``         ``finish.tcl``                    ``6_final.*``, netlist, LEF,
-                                                    SPEF
-``gds``           ORFS ``do-gds``                   ``6_final.gds``
-``handoff``       ``handoff_liberty.tcl``           Liberty and SDC files
-``check-clock``   ``scripts/clock_report.tcl``      pass or fail
-``signoff``       all of the above                  verdicts
-================  ================================  ===========================
+==================  ================================  ===========================
+Target              Script                            Writes
+==================  ================================  ===========================
+``cts``             ``cts.tcl``, ``cts_shift.tcl``    ``4_1_tree``, ``4_2_cts_func``,
+                                                      ``4_cts.odb``
+``route``           ``route.tcl``,                    ``5_1_grt.odb``,
+                    ``detail_route.tcl``,             ``5_route.odb``,
+                    ``eco_repair.tcl``                ``5_2_eco.odb``
+``final``           ``finish.tcl``                    ``6_final.*``, netlist
+``gds``             ORFS ``do-gds``                   ``6_final.gds``
+``handoff``         ``handoff_*.tcl``                 views of both revisions
+``eco``             ``eco/eco.tcl``                   clamp revision, ``build/eco/flow``
+``check-clock``     ``scripts/clock_report.tcl``      pass or fail
+``signoff``         all of the above                  verdicts
+==================  ================================  ===========================
 
 A stage depends on the md5 sums of its scripts and constraints rather than
 on their dates, so a fresh checkout next to a kept ``build/`` reruns only
-the stages whose sources changed. ``make clean`` removes ``build/flow``,
-``build/signoff`` and ``build/handoff``. ``make signoff`` builds every stage
-to the GDS and the hand-off views, runs ``signoff run
-signoff/sas_beamformer.toml``, ``scripts/check_floorplan.tcl`` on the final
-database and ``scripts/clock_report.tcl`` on the extracted parasitics, and
-fails at the end if any of them failed. Further checks join it as make
-targets added to ``PROJECT_CHECKS``.
+the stages whose sources changed (Run Record: Rebuild from Content).
+``make clean`` removes ``build/flow``, ``build/signoff`` and
+``build/handoff``. ``make signoff`` builds every stage to the GDS and the
+hand-off views, runs ``signoff run signoff/sas_beamformer.toml`` and the
+project's own checks (floorplan, clock, scan shift and reset) on the final
+database, and fails at the end if any of them failed.
