@@ -98,9 +98,11 @@ set loop_paths [find_timing_paths -path_delay max -scenes $slow -from $loop_regi
 if {![llength $loop_paths]} {
     error "no path found through the delay recursion loop"
 }
+
+# A later report_checks frees the path ends, so the slack is read first.
+puts $summary [format "%-28s %10.3f" "loop slack, slow (ns)" [expr {[[lindex $loop_paths 0] slack] * 1e9}]]
 report_checks -path_delay max -scenes $slow -from $loop_registers -to $loop_registers \
     -fields {fanout capacitance slew} -digits 3 > $reports_dir/final_loop.rpt
-puts $summary [format "%-28s %10.3f" "loop slack, slow (ns)" [expr {[[lindex $loop_paths 0] slack] * 1e9}]]
 puts $summary [format "%-28s %10d" "antenna nets" [check_antennas]]
 close $summary
 puts [exec cat $reports_dir/final_summary.rpt]
