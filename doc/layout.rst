@@ -254,10 +254,19 @@ resized cell are deleted, together with those of every net with the
 ``clock_double`` rule, which the detailed router leaves open when it
 starts from their old wires. Those nets are routed again by the
 incremental global router and the detailed router (4 threads), antennas
-get up to three further rounds, and fill cells are placed again. The stage
-writes ``5_2_eco.odb``. Its report ``eco_before.rpt`` gives the slack of
-each corner before repair, which must equal sign-off's on
-``5_route.odb``, and ``eco_changes.rpt`` lists every new or resized cell.
+get up to three further rounds, and fill cells are placed again.
+
+The clock nets routed again in this way take other paths than in the full
+detailed route, which moves the clock arrivals. In run C1 one round left
+fast-corner hold at -0.096 ns on 50 endpoints (coefficient memory data
+inputs), where it had been -0.027 ns before the round. The stage therefore
+runs twice, each time on sign-off's extraction of its input: the first
+round writes ``5_2_eco.odb`` and the second ``5_3_eco.odb``. In the second
+round the clock nets are routed again from the same guides beside the same
+signal wires, so their arrivals change much less. Each round's report
+``eco_before.rpt`` gives the slack of each corner before repair, which must
+equal sign-off's on the input, and ``eco_changes.rpt`` lists every new or
+resized cell.
 
 3. Routing
 ==========
@@ -296,7 +305,7 @@ and taken out again for the repair of section 2.4.
 ==============
 
 The final stage reads the repaired database of section 2.4
-(``5_2_eco.odb``). It writes the database, DEF and netlist, extracts
+(``5_3_eco.odb``). It writes the database, DEF and netlist, extracts
 parasitics with the platform's OpenRCX rules for its own timing reports and
 reports the worst slack of the delay recursion loop (``final_loop.rpt``).
 The hand-off views are then written from the final database by the scripts
@@ -335,7 +344,7 @@ Target              Script                            Writes
                                                       ``4_cts.odb``
 ``route``           ``route.tcl``,                    ``5_1_grt.odb``,
                     ``detail_route.tcl``,             ``5_route.odb``,
-                    ``eco_repair.tcl``                ``5_2_eco.odb``
+                    ``eco_repair.tcl`` (twice)        ``5_2_eco.odb``, ``5_3_eco.odb``
 ``final``           ``finish.tcl``                    ``6_final.*``, netlist
 ``gds``             ORFS ``do-gds``                   ``6_final.gds``
 ``handoff``         ``handoff_*.tcl``                 views of both revisions

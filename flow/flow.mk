@@ -100,7 +100,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMPS)/cts.md5
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-route: $(FLOW_DIR)/5_2_eco.odb
+route: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMPS)/route.md5
 	$(call flow_stage,flow/scripts/route.tcl)
@@ -113,17 +113,26 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route.md5
 # -----------------------------------------------------------------------------
 # Sign-off extracts the routed database through a copy of its configuration
 # that names this folder's files, and the stage repairs on its SPEF files.
-REPAIR_DIR = $(FLOW_DIR)/eco_repair
-
-$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb $(STAMPS)/eco_repair.md5
-	mkdir -p $(REPAIR_DIR)
+# It runs twice, because the clock nets that it routes again move the clock
+# arrivals (run C1: hold -0.096 ns at fast after one round, from -0.027).
+# $(call repair_round,INPUT,OUTPUT)
+define repair_round
+$(FLOW_DIR)/$(2): $(FLOW_DIR)/$(1) $(STAMPS)/eco_repair.md5
+	mkdir -p $(FLOW_DIR)/repair_$(basename $(2))
 	sed -e 's|^synth = .*|synth = "$(FLOW_DIR)/1_synth.v"|' \
-	    -e 's|^odb   = .*|odb   = "$(FLOW_DIR)/5_route.odb"|' \
+	    -e 's|^odb   = .*|odb   = "$(FLOW_DIR)/$(1)"|' \
 	    -e 's|^gds   = .*|gds   = "$(FLOW_DIR)/6_final.gds"|' \
-	    signoff/sas_beamformer.toml > $(REPAIR_DIR)/route.toml
-	grep -q '^odb   = "$(FLOW_DIR)/5_route.odb"' $(REPAIR_DIR)/route.toml
-	signoff run $(REPAIR_DIR)/route.toml --only parasitics --out $(REPAIR_DIR)/signoff
-	$(call flow_stage,flow/scripts/eco_repair.tcl) ECO_SPEF_DIR=$(CURDIR)/$(REPAIR_DIR)/signoff/parasitics
+	    signoff/sas_beamformer.toml > $(FLOW_DIR)/repair_$(basename $(2))/input.toml
+	grep -q '^odb   = "$(FLOW_DIR)/$(1)"' $(FLOW_DIR)/repair_$(basename $(2))/input.toml
+	signoff run $(FLOW_DIR)/repair_$(basename $(2))/input.toml --only parasitics \
+	    --out $(FLOW_DIR)/repair_$(basename $(2))/signoff
+	$$(call flow_stage,flow/scripts/eco_repair.tcl) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+	    ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/repair_$(basename $(2))/signoff/parasitics \
+	    RUN_LOG_NAME_STEM=$(basename $(2))
+endef
+
+$(eval $(call repair_round,5_route.odb,5_2_eco.odb))
+$(eval $(call repair_round,5_2_eco.odb,5_3_eco.odb))
 
 # -----------------------------------------------------------------------------
 # Final database and GDS
@@ -132,7 +141,7 @@ HANDOFF_DIR ?= build/handoff
 
 final: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb $(STAMPS)/final.md5
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMPS)/final.md5
 	$(call flow_stage,flow/scripts/finish.tcl) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
 
 # KLayout streams the DEF from the ORFS results folder, where the layer

@@ -20,7 +20,7 @@ foreach {corner libraries} [list slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_
     }
 }
 
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/$::env(ECO_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -33,7 +33,7 @@ foreach cell $::env(DONT_USE_CELLS) {
 # -----------------------------------------------------------------------------
 # Sign-off parasitics
 # -----------------------------------------------------------------------------
-# The SPEF files are sign-off's own extraction of 5_route.odb. No wire
+# The SPEF files are sign-off's own extraction of the input. No wire
 # estimate is run afterwards, since it would replace them on every net.
 set spef_dir $::env(ECO_SPEF_DIR)
 foreach {corner spef_name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
@@ -311,4 +311,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $flow_dir/5_2_eco.odb
+write_db $flow_dir/$::env(ECO_OUTPUT)

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
-load_stage $flow_dir/5_2_eco.odb
+load_stage $flow_dir/5_3_eco.odb
 
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
