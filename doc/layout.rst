@@ -227,13 +227,14 @@ extracted values. New nets have no parasitics in this session, so the
 stage puts its own cells at the pin they serve, where the new net stays
 short. The following table gives the margins.
 
-===============================  ==========================================
-Repair                           Margin
-===============================  ==========================================
-Slew and capacitance             10% of the limit
-Setup                            0.05 ns
-Hold                             0.03 ns, on top of the 0.05 ns uncertainty
-===============================  ==========================================
+===============================  ==================  ==================
+Repair                           First round         Second round
+===============================  ==================  ==================
+Slew and capacitance             10% of the limit    10% of the limit
+Setup                            0.05 ns             0.15 ns
+Hold, on top of the 0.05 ns      0.03 ns             0.08 ns
+uncertainty
+===============================  ==================  ==================
 
 Slew and capacitance are repaired by ``repair_design``. Nets that exceed
 the Liberty fanout limit of 8 only through their antenna diodes are held
@@ -263,7 +264,10 @@ inputs), where it had been -0.027 ns before the round. The stage therefore
 runs twice, each time on sign-off's extraction of its input: the first
 round writes ``5_2_eco.odb`` and the second ``5_3_eco.odb``. In the second
 round the clock nets are routed again from the same guides beside the same
-signal wires, so their arrivals change much less. Each round's report
+signal wires, so their arrivals change much less. On C1's database they
+still moved one setup path by 0.07 ns (run rp3, which ended 40 fs short of
+setup and 0.7 ps short of hold), so the second round repairs to the wider
+margins of the table above. Each round's report
 ``eco_before.rpt`` gives the slack of each corner before repair, which must
 equal sign-off's on the input, and ``eco_changes.rpt`` lists every new or
 resized cell.

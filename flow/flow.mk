@@ -115,7 +115,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMPS)/detail_route.md5
 # that names this folder's files, and the stage repairs on its SPEF files.
 # It runs twice, because the clock nets that it routes again move the clock
 # arrivals (run C1: hold -0.096 ns at fast after one round, from -0.027).
-# $(call repair_round,INPUT,OUTPUT)
+# $(call repair_round,INPUT,OUTPUT,SETUP MARGIN,HOLD MARGIN)
 define repair_round
 $(FLOW_DIR)/$(2): $(FLOW_DIR)/$(1) $(STAMPS)/eco_repair.md5
 	mkdir -p $(FLOW_DIR)/repair_$(basename $(2))
@@ -127,12 +127,13 @@ $(FLOW_DIR)/$(2): $(FLOW_DIR)/$(1) $(STAMPS)/eco_repair.md5
 	signoff run $(FLOW_DIR)/repair_$(basename $(2))/input.toml --only parasitics \
 	    --out $(FLOW_DIR)/repair_$(basename $(2))/signoff
 	$$(call flow_stage,flow/scripts/eco_repair.tcl) ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+	    ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4) \
 	    ECO_SPEF_DIR=$(CURDIR)/$(FLOW_DIR)/repair_$(basename $(2))/signoff/parasitics \
 	    RUN_LOG_NAME_STEM=$(basename $(2))
 endef
 
-$(eval $(call repair_round,5_route.odb,5_2_eco.odb))
-$(eval $(call repair_round,5_2_eco.odb,5_3_eco.odb))
+$(eval $(call repair_round,5_route.odb,5_2_eco.odb,0.05,0.03))
+$(eval $(call repair_round,5_2_eco.odb,5_3_eco.odb,0.15,0.08))
 
 # -----------------------------------------------------------------------------
 # Final database and GDS

@@ -165,13 +165,16 @@ foreach pin_name [dict keys $slew_pins] {
 }
 close $slew_report
 
-repair_timing -setup -setup_margin 0.05
+# The last round repairs with wider margins, because the clock nets that it
+# routes again move the arrivals by up to 0.07 ns (run rp3).
+set setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold endpoints with room for setup get a delay cell right in front of the
 # pin, placed at the pin. repair_timing puts its cells at the driver, where
 # the new net takes the old wire and has no parasitics in this session, so
 # it would read the repair as larger than it is.
-set hold_margin  0.03
+set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_room   1.0
 set hold_cells   0
 set hold_report  [open $reports_dir/eco_hold.rpt w]

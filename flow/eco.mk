@@ -1,0 +1,112 @@
+# =============================================================================
+# eco.mk : clamp revision, an ECO on the routed base database
+# =============================================================================
+
+ECO_DIR      ?= build/eco
+ECO_PATCH    ?= eco/clamp.patch
+ECO_SRC       = $(ECO_DIR)/src
+ECO_FLOW_DIR  = $(ECO_DIR)/flow
+ECO_STAMPS    = $(ECO_DIR)/stamps
+ECO_THREADS   = 4
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk NUM_CORES=$(ECO_THREADS) \
+           WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs
+
+ECO_RESULTS = $(ECO_DIR)/orfs/results/ihp-sg13g2/sas_beamformer/base
+
+.PHONY: eco-src eco-synth eco
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# As in flow.mk, but a stamp holds what a shell command prints: the patched
+# copy follows the committed tree, not the files of the work tree.
+define eco_stamp
+$(if $(shell mkdir -p $(ECO_STAMPS) && { $(2); } > $(ECO_STAMPS)/$(1).md5.new \
+         && { cmp -s $(ECO_STAMPS)/$(1).md5.new $(ECO_STAMPS)/$(1).md5 && rm $(ECO_STAMPS)/$(1).md5.new \
+              || mv $(ECO_STAMPS)/$(1).md5.new $(ECO_STAMPS)/$(1).md5; } && echo done),,\
+     $(error content stamp $(1): a source file is missing))
+endef
+
+ECO_SCRIPTS = $(wildcard eco/*.tcl eco/*.py) flow/scripts/load.tcl flow/constraints/func.sdc
+
+# Without the patch only the ECO targets fail, not the makefile.
+$(if $(wildcard $(ECO_PATCH)),$(call eco_stamp,src,{ git rev-parse 'HEAD^{tree}' 2>/dev/null || echo no repository; } && md5sum $(ECO_PATCH)))
+$(call eco_stamp,eco,md5sum $(ECO_SCRIPTS))
+
+# -----------------------------------------------------------------------------
+# Patched copy of the committed tree
+# -----------------------------------------------------------------------------
+eco-src: $(ECO_SRC)/design.json $(ECO_DIR)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5 $(ECO_PATCH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD | tar -x -C $(ECO_SRC)
+	patch -p1 -s -E --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --lanes $(LANES) >/dev/null
+	touch $@
+
+# signoff reads every path of design.json from the project root, so its
+# configuration names a copy whose paths lead into the patched tree.
+$(ECO_DIR)/design.json: $(ECO_SRC)/design.json
+	python3 eco/design_json.py $< $@ $(ECO_SRC)
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# -----------------------------------------------------------------------------
+# The copy's own config.mk finds its RTL next to itself, so the base's
+# synthesis settings apply unchanged.
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# A new copy synthesizes again only when its RTL or settings differ, so a
+# committed document alone does not start the ECO over.
+$(ECO_DIR)/synth.md5: $(ECO_SRC)/design.json
+	md5sum $(ECO_SRC)/design.json $(ECO_SRC)/flow/config.mk $(ECO_SRC)/flow/constraints/func.sdc \
+	    $(ECO_SRC)/rtl/* > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.md5
+	rm -f $(ECO_RESULTS)/1_*
+	$(ECO_ORFS) synth
+	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+# -----------------------------------------------------------------------------
+# Patch
+# -----------------------------------------------------------------------------
+# Both netlists are written as plain text by openroad, and the changed
+# registers and the logic to copy are found by comparing them.
+ECO_BASE_DIR ?= $(FLOW_DIR)
+ECO_BASE_ODB  = $(ECO_BASE_DIR)/6_final.odb
+ECO_LIBERTY   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(ECO_DIR)/base.dump: $(ECO_BASE_ODB) $(ECO_STAMPS)/eco.md5 | $(ECO_SRC)/design.json
+	ECO_DUMP=$(CURDIR)/$@ ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dump_netlist.tcl RUN_LOG_NAME_STEM=eco_dump_base
+
+$(ECO_DIR)/patched.dump: $(ECO_DIR)/1_synth.v $(ECO_STAMPS)/eco.md5
+	ECO_DUMP=$(CURDIR)/$@ ECO_NETLIST=$(abspath $(ECO_DIR)/1_synth.v) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dump_netlist.tcl RUN_LOG_NAME_STEM=eco_dump_patched
+
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/base.dump $(ECO_DIR)/patched.dump
+	python3 eco/cone_patch.py $(ECO_DIR)/base.dump $(ECO_DIR)/patched.dump $(ECO_LIBERTY) \
+	    $@ $(ECO_DIR)/patch.rpt --inserted 'scan_out*'
+
+# -----------------------------------------------------------------------------
+# ECO on the routed base database
+# -----------------------------------------------------------------------------
+eco: $(ECO_FLOW_DIR)/6_final.gds $(ECO_DIR)/design.json
+
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_DIR)/patch.txt $(ECO_BASE_ODB)
+	mkdir -p $(ECO_FLOW_DIR)
+	ECO_EDITS=$(CURDIR)/$(ECO_DIR)/patch.txt ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
+
+# Streamed from the ORFS results folder, as the gds rule of flow.mk does.
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_FLOW_DIR)/6_final.def $(ECO_RESULTS)/6_final.def
+	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
+	cp $(ECO_RESULTS)/6_final.gds $@
