@@ -34,10 +34,16 @@ m      5ebff80+    own trunks and      GDS, own       +0.349    0.000       -0.0
                    cluster trees       checks
 rp     5ebff80+    repair on sign-off  part of        +0.480    0.000       +0.034   0          0      n/a         ``rp_routed_repair.rst``
                    parasitics (F2)     sign-off
+C1     bc76b32,    clean run, repair   sign-off but   -0.044    -0.044      -0.096   0          0      n/a         ``c1_clean_run.rst``
+       7da509b     in make             DRC
+rp3    c953c67-    second repair       part of        -0.000    -0.000      -0.001   0          0      n/a         ``c1_clean_run.rst``
+                   round (C1)          sign-off
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
-A commit with ``+`` had uncommitted RTL edits of the day on top; ``c1b72a7-``
-is the tree just before that commit, without the registered ``sample_ready``.
+A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
+runs, flow scripts for runs m and rp); a commit with ``-`` is the tree just
+before it (``c1b72a7-`` without the registered ``sample_ready``, ``c953c67-``
+with the second repair round at the first round's margins).
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's
