@@ -52,6 +52,7 @@ ci:
 include flow/flow.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/eco.mk
 
 clean:
 	rm -rf build/flow build/signoff build/handoff

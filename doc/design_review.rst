@@ -84,7 +84,14 @@ who had no part in it, before its RTL was written. The reviewer worked the
 limit changing in mid-ping, a clamp at a block boundary with a correction
 pending, a core reset between setting the limit and reading status, and the
 limit's extreme values. No finding was of high severity. The following table
-gives each finding and how the specification now settles it.
+gives each finding and how the specification now settles it. After the
+first ECO trials the limit's unit was changed from 1/16 of a sample to
+whole samples, the unit of the correlator's lag. A finer unit makes four
+low bits of the applied correction live, which the base revision removes,
+and so changes the dispatch adder and the start offsets of both lanes
+(about 190 gates and 8 registers, run E1 of the Run Record: Clamp Revision
+as an ECO). The text was read again against the cases above after the
+change.
 
 ====  ========  ==============================================  ==============================================  ============================
 Item  Severity  Failing case                                    Fix                                             Cover
@@ -109,14 +116,15 @@ C5    medium    After a core reset the applied correction's     A core reset cle
                 value was given nowhere.                                                                        core reset)
 C6    low       A flag kept until a core reset cannot be        Kept as a design choice, with its reason in     ``clamp`` (flag across status
                 cleared by reading, and the reset also turns    the specification: a clamp is seen by every     packets and a ping start)
-                the limit off.                                  reader of status. Status word 3 reports the
-                                                                limit in force (bits 15:8).
+                the limit off.                                  reader of status.
 C7    low       The limit's name ``L`` clashed with             Renamed ``E_max``.                              none needed
                 ``L_prev``, the lag ``l`` and ``LANES``.
 C8    low       "Limited before it is loaded" allowed a clamp   "Limited as it is loaded", with the limit in    ``clamp`` (limit changed in
                 when the correction became pending, with an     force in the load cycle.                        mid-ping)
                 older limit.
-C9    low       Status showed neither the limit nor whether a   Status word 3 bits 15:8 report ``E_max``.       ``clamp``, ``workload``
-                reset had turned it off.
+C9    low       Status showed neither the limit nor whether a   Not adopted. The limit in status would add      none
+                reset had turned it off.                        about 100 gates and 8 registers to an ECO
+                                                                limited to 250 instances; a core reset shows
+                                                                in status as counters returned to zero.
 ====  ========  ==============================================  ==============================================  ============================
 

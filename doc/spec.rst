@@ -226,8 +226,8 @@ the lag with the largest metric wins; on a tie the lower lag wins. The
 block's correction is ``E(k) = 256 * l`` and becomes pending, tagged with
 ``k``.
 
-The applied correction ``E`` is cleared by a core reset and at every ping start, so block 0 of
-every ping uses zero. It is loaded
+The applied correction ``E`` is cleared by a core reset and at every ping
+start, so block 0 of every ping uses zero. It is loaded
 when beam 0 of the first range sample of block ``k + 1`` is dispatched:
 
 * with block ``k``'s pending correction, when block ``k`` has a reference and

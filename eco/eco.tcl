@@ -1,0 +1,647 @@
+# =============================================================================
+# eco.tcl : clamp revision on the routed base database
+# =============================================================================
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/../flow/scripts/load.tcl
+load_stage $::env(ECO_BASE_ODB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_thread_count 4
+
+foreach cell $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$cell]
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Wire estimate of the routing stage: capacitance per layer fitted to the
+# extracted nets, scaled by 1.12 and 0.88 as sign-off scales its extraction.
+set layer_resistance  {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+set layer_capacitance {Metal2 1.54e-4    Metal3 1.53e-4    Metal4 1.58e-4    Metal5 1.86e-4}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    dict for {layer resistance} $layer_resistance {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {[dict get $layer_capacitance $layer] * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3}
+    set_wire_rc -corner $corner -clock  -layer Metal4
+}
+
+set fanout_limit 8
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return ""
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# -----------------------------------------------------------------------------
+# Fill cells and incremental global route
+# -----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+# Every cell of the base stays LOCKED until the database is written, so that
+# the legalizer, the diode placement and the repair move only new cells.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Patch cells and nets
+# -----------------------------------------------------------------------------
+set new_insts  {}
+set new_flops  {}
+set deferred   {}
+set endpoints  {}
+# Cells and nets are made first, since a connection may name a net that the
+# patch lists later.
+set patch [open $::env(ECO_EDITS)]
+set patch_lines [split [string trim [read $patch]] "\n"]
+close $patch
+set ordered [concat [lsearch -all -inline -regexp $patch_lines {^(flop|cell|net)\t}] \
+                    [lsearch -all -inline -regexp $patch_lines {^(connect|endpoint)\t}]]
+foreach line $ordered {
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+        flop - cell {
+            lassign $fields kind name master_name
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "master $master_name is missing"
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            lappend new_insts $inst
+            if {$kind eq "flop"} {
+                lappend new_flops [list $inst [lindex $fields 3] [lindex $fields 4]]
+            }
+        }
+        net {
+            odb::dbNet_create $block [lindex $fields 1]
+        }
+        connect - endpoint {
+            lassign $fields kind name pin source
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $pin]
+            if {$kind eq "endpoint"} {
+                touch [$iterm getNet]
+                lappend endpoints [$iterm getNet]
+                $iterm disconnect
+            }
+            if {$source eq "new"} {
+                set net [$block findNet [lindex $fields 4]]
+                $iterm connect $net
+                touch $net
+            } else {
+                lappend deferred [list $iterm [lrange $fields 4 end]]
+            }
+        }
+    }
+}
+puts "eco: [llength $new_insts] instances added, [llength $new_flops] of them flip-flops"
+
+# -----------------------------------------------------------------------------
+# First locations
+# -----------------------------------------------------------------------------
+# Each new cell goes to the mean of the pins it connects to, repeated so that
+# chains of new cells spread between their fixed ends.
+proc net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::position [$inst getName]]} {
+            lappend points [$inst getLocation]
+        }
+    }
+    return $points
+}
+
+set position [dict create]
+foreach inst $new_insts {
+    dict set position [$inst getName] {}
+}
+set anchors [dict create]
+foreach item $deferred {
+    lassign $item iterm candidates
+    set location [driver_location [$block findNet [lindex $candidates 0]]]
+    if {$location ne ""} {
+        dict lappend anchors [[$iterm getInst] getName] $location
+    }
+}
+
+set core [$block getCoreArea]
+set centre [list [$core xCenter] [$core yCenter]]
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_insts {
+        set points {}
+        if {[dict exists $anchors [$inst getName]]} {
+            set points [dict get $anchors [$inst getName]]
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set name [$other_inst getName]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $position $name]} {
+                    if {[dict get $position $name] ne ""} {
+                        lappend points [dict get $position $name]
+                    }
+                } else {
+                    lappend points [$other_inst getLocation]
+                }
+            }
+        }
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set position [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Connections to existing nets
+# -----------------------------------------------------------------------------
+# Among nets of equal function, the nearest one below the fanout limit.
+# Where every copy is full, a new buffer takes over the load farthest from
+# the driver of the nearest copy, and its net joins the copies.
+set split_nets [dict create]
+
+# A copy at the end of a long repeater chain is near but late, so each
+# repeater counts as 100 um of distance.
+set buffer_cost [expr {100 * $dbu}]
+proc buffer_depth {net} {
+    set depth 0
+    while {$depth < 50} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $depth
+        }
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+    return $depth
+}
+
+proc choose_net {candidates location} {
+    set key [lindex $candidates 0]
+    if {[dict exists $::split_nets $key]} {
+        lappend candidates {*}[dict get $::split_nets $key]
+    }
+
+    # An input port keeps its own buffer as its only load where it has one.
+    set buffered {}
+    foreach name $candidates {
+        if {[llength [[$::block findNet $name] getBTerms]] == 0} {
+            lappend buffered $name
+        }
+    }
+    if {[llength $buffered]} {
+        set candidates $buffered
+    }
+    set best ""
+    set nearest ""
+    foreach name $candidates {
+        set net [$::block findNet $name]
+        set driver [driver_location $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set far [expr {[distance $driver $location] + [buffer_depth $net] * $::buffer_cost}]
+        if {[load_count $net] < $::fanout_limit && ($best eq "" || $far < $best_distance)} {
+            set best $net
+            set best_distance $far
+        }
+        if {$nearest eq "" || $far < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $far
+        }
+    }
+    if {$best ne ""} {
+        return $best
+    }
+
+    set far_load ""
+    set far_distance -1
+    set driver [driver_location $nearest]
+    foreach iterm [$nearest getITerms] {
+        if {![$iterm isOutputSignal] && [distance [[$iterm getInst] getLocation] $driver] > $far_distance} {
+            set far_load $iterm
+            set far_distance [distance [[$iterm getInst] getLocation] $driver]
+        }
+    }
+    incr ::split_count
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] eco_split_$::split_count]
+    set output [odb::dbNet_create $::block eco_split_net_$::split_count]
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm X] connect $output
+    $far_load disconnect
+    $far_load connect $output
+    lappend ::new_insts $buffer
+    dict set ::position [$buffer getName] $location
+    dict lappend ::split_nets $key [$output getName]
+    touch $nearest
+    touch $output
+    puts "eco: [$nearest getName] is full, [$buffer getName] takes [[$far_load getInst] getName]"
+    return $output
+}
+set split_count 0
+
+foreach item $deferred {
+    lassign $item iterm candidates
+    set inst [$iterm getInst]
+    set location [$inst getLocation]
+    if {[dict exists $position [$inst getName]] && [dict get $position [$inst getName]] ne ""} {
+        set location [dict get $position [$inst getName]]
+    }
+    set net [choose_net $candidates $location]
+    $iterm connect $net
+    touch $net
+}
+
+# -----------------------------------------------------------------------------
+# Dead logic
+# -----------------------------------------------------------------------------
+# Gates whose every output is unloaded go, and then their drivers in turn.
+# Registers, macros, clock gates and cells without outputs stay.
+set removed {}
+set queue $endpoints
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$block findNet [$net getName]] eq "NULL" || [load_count $net] > 0} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+        || [string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set inputs {}
+    set alive 0
+    foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[load_count $pin_net] > 0} {
+                set alive 1
+            }
+        } else {
+            lappend inputs $pin_net
+        }
+    }
+    if {$alive} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        touch [$iterm getNet]
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+    lappend queue {*}$inputs
+}
+puts "eco: [llength $removed] dead instances removed"
+
+# -----------------------------------------------------------------------------
+# Placement of the new cells
+# -----------------------------------------------------------------------------
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    if {$x eq ""} {
+        lassign $centre x y
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+set patch_names [dict create]
+foreach inst $new_insts {
+    dict set patch_names [$inst getName] 1
+}
+detailed_placement -max_displacement {500 100}
+check_placement
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+# The clock tree of a source, through buffers, inverters and clock gates;
+# a leaf net clocks registers or macros.
+proc clock_nets {root {through_gates 1}} {
+    set nets [list $root]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                || ($through_gates && [string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_leaves {root {through_gates 1}} {
+    set leaves {}
+    foreach net [clock_nets $root $through_gates] {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] && ([$master isSequential] || [$master isBlock])
+                && ![string match sg13g2_*lgcp* [$master getName]]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+set core_root [[$block findBTerm clk_core] getNet]
+set core_tree [clock_nets $core_root]
+foreach item $new_flops {
+    lassign $item inst kind source
+    if {$kind eq "port"} {
+        set root [[$block findBTerm $source] getNet]
+    } else {
+        set root [[[$block findInst $source] findITerm GCLK] getNet]
+    }
+    set best ""
+    foreach leaf [clock_leaves $root 0] {
+        if {[load_count $leaf] >= $fanout_limit} {
+            continue
+        }
+        set far [distance [driver_location $leaf] [$inst getLocation]]
+        if {$best eq "" || $far < $best_distance} {
+            set best $leaf
+            set best_distance $far
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of $source has room for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    touch $best
+    puts [format "eco: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# The next element of a chain from a net: a scan data pin, a buffer or delay
+# cell on the way to one, or a scan output port.
+proc chain_hop {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list $bterm ""]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD"} {
+            return [list $iterm $inst]
+        }
+        if {[string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lassign [chain_hop $output] hop next
+                if {$hop ne ""} {
+                    return [list $iterm $next]
+                }
+            }
+        }
+    }
+    return [list "" ""]
+}
+
+set chain_flops {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        lassign [chain_hop $net] hop next
+        if {$next eq ""} {
+            break
+        }
+        lappend flops $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {[llength $flops] && [lsearch -exact $core_tree [[[lindex $flops 0] findITerm CLK] getNet]] >= 0} {
+        lappend chain_flops {*}$flops
+    }
+}
+puts "eco: [llength $chain_flops] flip-flops on the clk_core chains"
+
+foreach item $new_flops {
+    set inst [lindex $item 0]
+    set best ""
+    foreach flop $chain_flops {
+        set output [[$flop findITerm Q] getNet]
+        if {[load_count $output] >= $fanout_limit} {
+            continue
+        }
+        set far [distance [$flop getLocation] [$inst getLocation]]
+        if {$best eq "" || $far < $best_distance} {
+            set best $flop
+            set best_distance $far
+        }
+    }
+    set previous [[$best findITerm Q] getNet]
+    lassign [chain_hop $previous] hop next
+    $hop disconnect
+    $hop connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $previous
+    set enable ""
+    set by_distance {}
+    foreach flop $chain_flops {
+        lappend by_distance [list [distance [$flop getLocation] [$inst getLocation]] $flop]
+    }
+    foreach item [lsort -integer -index 0 $by_distance] {
+        set candidate [[[lindex $item 1] findITerm SCE] getNet]
+        if {$candidate ne "NULL" && [load_count $candidate] < $fanout_limit} {
+            set enable $candidate
+            break
+        }
+    }
+    [$inst findITerm SCE] connect $enable
+    foreach net [list $previous [[$inst findITerm Q] getNet] $enable] {
+        touch $net
+    }
+    lappend chain_flops $inst
+    puts [format "eco: %s follows %s in its chain, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the touched nets
+# -----------------------------------------------------------------------------
+foreach net [dict values $touched] {
+    if {[$block findNet [$net getName]] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Timing repair on the patch
+# -----------------------------------------------------------------------------
+# Only the cells and nets of the patch may be resized or buffered: every
+# other cell and net is dont_touch while repair runs, so no routed wire of the
+# base changes.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >  $reports_dir/eco_global.rpt
+report_worst_slack -min -digits 3 >> $reports_dir/eco_global.rpt
+
+set base_count [llength [$block getInsts]]
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $patch_names [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
+global_route -start_incremental
+# Sign-off counts the port budgets from the clock arrival at the port's own
+# registers, up to 1 ns later than the tree's mean that this estimate uses,
+# and read the beam_ready paths of the patch 0.7 ns short. Hence the margin.
+repair_timing -setup -setup_margin 1.0
+repair_timing -hold -hold_margin 0.08
+
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement -max_displacement {500 100}
+# The router keeps access points from the base's own pin_access run, and
+# cells without them stop detailed routing (DRT-1231).
+pin_access
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repair.rpt
+puts "eco: [expr {[llength [$block getInsts]] - $base_count}] instances added by repair"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >> $reports_dir/eco_global.rpt
+report_worst_slack -min -digits 3 >> $reports_dir/eco_global.rpt
+report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -digits 3 >> $reports_dir/eco_global.rpt
+report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -digits 3 >> $reports_dir/eco_global.rpt
+
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+check_placement
+
+# -----------------------------------------------------------------------------
+# Detailed route, antennas and fill
+# -----------------------------------------------------------------------------
+write_db $flow_dir/eco_grt.odb
+
+set route_arguments [list -output_drc $reports_dir/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $reports_dir/eco_antennas.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# -----------------------------------------------------------------------------
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+write_db      $flow_dir/6_final.odb
+write_def     $flow_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/6_final.v

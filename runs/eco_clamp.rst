@@ -1,0 +1,284 @@
+.. ===========================================================================
+.. eco_clamp.rst : clamp revision as an ECO on the routed base
+.. ===========================================================================
+
+================================================================
+Runs E1 and E2: Clamp Revision as an ECO on the Routed Base (F2)
+================================================================
+
+1. Run
+======
+
+The clamp revision was applied by ``make eco`` to a copy of run F2's routed
+database (``build/flow_f2/6_final.odb``), with ``ECO_BASE_DIR=build/flow_f2``
+and the patched RTL in review (the correction limit in control word 2, the
+clamp of the pending correction, the sticky flag, and the flag and the limit
+in status word 3). The patched copy was synthesized with the base's ORFS
+settings, and ``eco/cone_patch.py`` compared that netlist with the base's,
+register by register. ``eco/eco.tcl`` then copied the changed cones into the
+database, removed the dead gates, placed the new cells with every base cell
+locked, hung the new flip-flops on ``clk_core`` leaves and into the nearest
+``clk_core`` scan chain, repaired timing on the patch cells alone, and
+routed, repaired antennas and filled. Everything ran on 4 threads.
+
+2. Patch
+========
+
+The following table gives the patch that the comparison found.
+
+=========================================  ========
+Item                                       Count
+=========================================  ========
+Changed register data inputs               47
+New registers                              26
+Copied gates                               406
+Nets of the base reused, proved by z3      2,088
+Nets refused by z3 and copied instead      3
+=========================================  ========
+
+The changed registers are 13 bits of the beam output register (``beam_data``
+bits 0, 8 to 15 and 28 to 31), 4 bits of the applied correction (8 to 11)
+and 30 start offsets of the two delay generators (bits 4 to 18). The new
+registers are the 8 limit bits, 13 bits of ``status_held_3``, bits 4 to 7
+of the applied correction and the sticky flag. The base keeps bits 0 to 7
+of the applied correction at zero, because the correlator's correction has
+8 fractional bits that are always zero, and synthesis removed them with the
+logic that reads them. A limit in sixteenths of a sample reaches bits 4 to
+7, so the dispatch offset adder and the start offsets of both lanes change
+too. The following table gives the copied gates, with the 9 buffers that
+keep nets of the patch to 8 loads, by the register group that first needs
+them.
+
+=====================================  =======
+Group                                  Gates
+=====================================  =======
+Beam output register, 13 bits          178
+Delay generator start offsets          103
+Applied correction and clamp           88
+Status word 3                          25
+Limit register                         19
+Sticky flag                            2
+=====================================  =======
+
+3. Instance Count
+=================
+
+The following table gives the instance count of E1 from the frozen check of
+sign-off, with the trial E0 before it. The added cells are the copied gates,
+the new registers, 19 buffers that keep nets of the patch and of the base
+to the Liberty fanout limit of 8, and 9 buffers of the timing repair.
+Every removed cell is logic of the base that the changed registers no
+longer read.
+
+============================  ========  ========
+Figure                        E0        E1
+============================  ========  ========
+cells_added                   550       460
+cells_removed                 336       249
+cells_resized                 0         0
+cells_moved                   6         0
+Sum (limit 250)               892       709
+nets_rerouted                 16,168    15,854
+============================  ========  ========
+
+The change misses the specification's limit of 250 instances, on added
+cells alone as on the sum. The bits below the base's correction resolution
+cost about 190 copied gates, 8 registers and 30 changed start offsets, and
+the limit in status word 3 about 100 gates and 8 registers. A limit in
+whole samples (``{correction_limit, 8'd0}``) and status word 3 without the
+limit would leave the delay generators, the adder and 12 of the 13 output
+bits as they are.
+
+4. Sign-Off Results
+===================
+
+``signoff run signoff/sas_beamformer_eco.toml -D eco=build/eco_dev -D
+base=build/flow_f2 --only frozen,equiv,structure,slack`` on E1
+(``build/eco_dev/signoff_2``) gave:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 29 s
+   FAIL  frozen       5 of 6 items passed, 89 s
+           fail placement: 249 changes: _131617_ (removed), _131642_ (removed), ... and 244 more
+           note: clock_tree: frozen.except allows 26 changes
+   PASS  equiv        6 of 6 items passed, 90 s
+   FAIL  slack        37 of 39 items passed, 148 s
+           fail setup/func/slow_1p08V_125C: -0.68616 ns (at least 0), beam_ready to egress.beam_data[30]$_DFFE_PN0P_/D;
+                21 of 13419 endpoints miss, by 5.676 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.04582 ns (at least 0), correlator_unit.receiver.memory_data[17]$_DFFE_PP_/Q
+                to correlator_unit.receiver.g_memory[0].bank_memory.memory/A_DIN[17]; 2 of 13379 endpoints miss
+
+The frozen placement item fails on the 249 removed cells alone. Clock tree,
+pins, pin order and outline pass, and no base cell moved. The hold miss is
+the base's own (F2: -0.042 ns on the same reference bank inputs). The setup
+misses are of two kinds. The status bits of the patch start at
+``beam_ready``, and sign-off counts its 4.2 ns of input delay from the
+clock arrival at the egress registers, about 1 ns later than the mean
+arrival that the flow's SDC uses, so the repair saw +0.068 ns where
+sign-off reads -0.686 ns. The others (``coefficient_address[1]``, -0.287 ns)
+are base paths that were already close: the router rerouted 15,854 nets, and
+the driver of ``network.counter_decode``, which F2 left at 2.6 ns of slew,
+now drives 224 fF in place of 205 fF.
+
+A second run (``build/eco_dev/signoff_3``, ``--only
+crossings,rtl,timing,layout,decks,goals``) passed placement, crossings,
+antenna, grid, parasitics, corners, constrained, clocks, exceptions, sdc,
+macros, routing, DRC (3 of 3, density not checked), LVS (12 of 12) and rtl,
+which compares the ECO netlist with the patched RTL (2 of 23,684 points of
+the ingress rest on random cycles). The following table compares its
+figures with F2's sign-off.
+
+==============================  ============  ============
+Figure                          F2            E1
+==============================  ============  ============
+Setup slack, slow (ns)          +0.180        -0.686
+Hold slack, fast (ns)           -0.042        -0.046
+Clock latency (ns)              2.430         2.444
+Clock skew (ns)                 0.989         0.987
+Cell area (um2)                 901,926       905,422
+DRC violations                  0             0
+==============================  ============  ============
+
+It failed these:
+
+.. code-block:: text
+
+   FAIL  electrical   8 of 19 items passed, 214 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst network.counter_decode[3]$_DFF_PN0_/D 2.831 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _107713_/Y 313.1 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst eco_cell_137/Y 10 (at most 8)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: nav_last
+   ERROR power        0 of 1 items passed, 454 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL status word 3:
+                expected 7000000000000000 mask ffffffffffffffff received 7000000000005a00
+
+The slew and capacitance misses are base nets that the reroute made worse
+(F2: 2.606 ns on the same pin). The fanout miss is a net of the patch that
+had 38 loads and was split into 6 loads and 4 buffers, and the port miss is
+a gate of the patch on the ``nav_last`` port net itself. Both are fixed in
+the script (section 5). Power and IR did not run: the bench of the patched
+copy is still the base's, which expects status word 3 without the limit.
+
+The project's scan shift check (``scripts/scan_shift.sh
+build/eco_dev/flow/6_final.odb``) passes with the 26 new flip-flops in the
+``clk_core`` chains: 8 chains, 6,265 flops, 1,750 shift cycles, no
+mismatch. The new flip-flops hang on 9 clock nets of the base tree, 57 to
+274 um from their buffers (median 147 um), because the leaves next to the
+egress and configuration registers already drive 8 sinks. Seven of them
+hang on nets of the upper tree that also drive registers
+(``clknet_7_52_0``, ``clknet_7_53_0`` and ``clknet_7_60_0``).
+
+5. Trials and Fixes
+===================
+
+The first complete pass (E0) reached GDS and failed three sign-off checks.
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 6 items passed, 91 s
+           fail clock_tree: 1 changes: clkbuf_leaf_302_clk_core_regs (was sg13g2_buf_16 ... at 2597.76 1243.62 R0,
+                is sg13g2_buf_16 ... at 2597.76 1239.84 MX)
+   FAIL  equiv        5 of 6 items passed, 144 s
+           fail registers: 11 of 6265 registers' next states differ from the synthesised netlist: egress.beam_data[28],
+                egress.beam_data[31], sequencer_unit.applied_correction[10], ...
+   FAIL  slack        37 of 39 items passed, 174 s
+           fail setup/func/slow_1p08V_125C: -0.51915 ns (at least 0), beam_ready to egress.beam_data[30]$_DFFE_PN0P_/D
+
+The equivalence failure came from nets of the base that the patch reused on
+equal random signatures alone. A dispatch condition that holds only when
+``correction_block`` equals ``finished_block`` never came true in uniform
+patterns, so a base net that differs from the patched one exactly there was
+taken as equal. The comparison now draws blocks of patterns that are mostly
+low, mostly high, or nearly equal for every register, and every reused net
+is proved equal by z3 before the patch is written. z3 refused 3 of the
+2,088 reused nets, whose gates are copied instead.
+
+The clock buffer moved because the antenna diodes were legalized after the
+base cells had been set back to ``PLACED``. Every base cell now stays
+``LOCKED`` from the start of the script until the database is written.
+
+The setup miss is on the status bits, whose cones start at ``beam_ready``
+with 4.2 ns of input delay. The script had repaired on the platform's wire
+capacitance, which reads Metal5 at less than half the extracted value, and
+reported +0.047 ns there. It now sets the routing stage's fitted capacitance
+and repairs with a setup margin of 0.4 ns.
+
+Four faults were found before E0 and fixed in the script. The variable that
+names the patch list clashed with the make variable ``ECO_PATCH``, which the
+flow passes on to openroad, so the first run read the unified diff and
+added nothing. Splitting a full net by a buffer on each request built chains
+of up to nine buffers, so a split net now joins the candidates for the same
+function. Detailed routing stopped with ``DRT-1231`` (a pin without access
+point) on new cells, because the router reuses the access points of the
+base's own ``pin_access`` run, so ``pin_access`` runs before the last
+incremental global route. ``repair_design`` tried to buffer a base net held
+by ``dont_touch`` (``RSZ-3006``), so only ``repair_timing`` runs.
+
+After E1 the script splits a full net of the patch into as few buffers as
+needed, so that no net keeps more than 8 loads (the net of
+``eco_cell_137`` kept 6 loads and 4 buffers), never puts a gate of the
+patch on an input port's own net where the port has a buffer, and repairs
+setup with a margin of 1.0 ns, since sign-off counts the port budgets from
+the clock arrival at the port's own registers, up to 1 ns later than the
+tree's mean that the flow's SDC uses.
+
+Run E2 (``build/eco_dev7``, sign-off in ``build/eco_dev/signoff_4``) is
+E1 with these fixes, on the same patch. Its repair added 26 buffers and 5
+hold buffers and resized 17 cells of the patch.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 26 s
+   FAIL  frozen       5 of 6 items passed, 78 s
+           fail placement: 249 changes: _131617_ (removed), _131642_ (removed), ... and 244 more
+   PASS  equiv        6 of 6 items passed, 88 s
+   FAIL  electrical   17 of 19 items passed, 146 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst network.counter_decode[3]$_DFF_PN0_/D 2.611 ns (at most 2.507)
+   FAIL  slack        37 of 39 items passed, 146 s
+           fail setup/func/slow_1p08V_125C: -0.59524 ns (at least 0), beam_ready to egress.beam_data[30]$_DFFE_PN0P_/D;
+                18 of 13419 endpoints miss, by 2.061 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.044504 ns (at least 0), ... g_memory[0].bank_memory.memory/A_DIN[17];
+                3 of 13379 endpoints miss
+   FAIL  goals        0 of 5 items passed, 0 s
+           fail eco_instances: 731 (at most 250)
+
+The fanout and port misses are gone, and the slew miss is back at F2's
+figure. The worst setup endpoints are now the status bits alone
+(``beam_data`` bits 30, 28, 31, 0 and 14 at -0.595 to -0.117 ns). The
+goals other than ``eco_instances`` need the bench and the layout figures,
+which this run left out. The following table compares the two runs.
+
+============================  ==========  ==========
+Figure                        E1          E2
+============================  ==========  ==========
+cells_added                   460         482
+cells_removed                 249         249
+Sum (limit 250)               709         731
+Setup WNS, slow (ns)          -0.686      -0.595
+Setup TNS, slow (ns)          -5.676      -2.061
+Failing setup endpoints       21          18
+Hold WNS, fast (ns)           -0.046      -0.045
+Fanout over 8                 1 pin       none
+Scan shift (8 chains)         pass        pass
+============================  ==========  ==========
+
+6. Not Run or Open
+==================
+
+Bench, gate simulation, coverage and mutants were not run on the ECO, and
+power and IR could not run, because the patched copy still holds the base's
+testbench and cases. The testbench reads ``tests/cases`` from the project
+root, so the clamp cases of the patched copy are found only where the
+patched testbench takes the case folder as an argument. The project's clock
+report and floorplan check were not run on the ECO database.
+
+These stay open on E2: the instance limit (731 against 250), the frozen
+placement item (the 249 removed cells, which ``except`` does not list), the
+setup misses of the status bits on ``beam_ready`` paths (-0.595 ns), the
+base's own hold miss at the reference bank inputs and its slew miss on
+``network.counter_decode``. DRC, LVS, rtl and the layout checks ran on E1
+only. The comparison proves every reused net
+with z3, but it finds the changed registers by random patterns, so a change
+that shows under no pattern is left to sign-off's equivalence check. The
+router rerouted 15,854 nets of the base, so every wire of the block changed.
