@@ -43,7 +43,8 @@ eco-src: $(ECO_SRC)/design.json $(ECO_DIR)/design.json
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5 $(ECO_PATCH)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	git archive HEAD | tar -x -C $(ECO_SRC)
+	if git rev-parse --git-dir >/dev/null 2>&1; then git archive HEAD | tar -x -C $(ECO_SRC); \
+	else tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC); fi
 	patch -p1 -s -E --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --lanes $(LANES) >/dev/null
 	touch $@

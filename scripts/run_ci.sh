@@ -32,12 +32,23 @@ signoff run signoff/sas_beamformer.toml --only lock,design,bench,coverage,mutant
     --out build/signoff_ci > build/ci/bench.log 2>&1 &
 bench_job=$!
 
+# Clamp revision: the patched copy and its bench
+make eco-src > build/ci/eco_src.log 2>&1
+record eco_src $?
+signoff run signoff/sas_beamformer_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff_ci_eco > build/ci/bench_eco.log 2>&1 &
+eco_bench_job=$!
+
 make place > build/ci/place.log 2>&1
 record place $?
 
 wait "$bench_job"
 record bench $?
 grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|figures:" build/ci/bench.log
+
+wait "$eco_bench_job"
+record bench_eco $?
+grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|figures:" build/ci/bench_eco.log
 
 # Constraints, taps and floorplan on the placed database
 if [ -f build/flow/3_place.odb ]; then
