@@ -86,29 +86,29 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean (0.236 ns). Figures are from run F2, the latest
-routed run, measured with ``sg13g2_buf_4`` driving each clock pin and with
-5% derates.
+registers about that mean (0.201 ns). Figures are from run C3, the closing
+run of the base revision, measured by sign-off and by the project's clock
+script with ``sg13g2_buf_4`` driving each clock pin and with 5% derates.
 
 ==============================  ================  ================
 Figure                          ``clk_core``      ``clk_sample``
 ==============================  ================  ================
 Period, func                    8.333 ns          25.0 ns
 Period, shift                   40 ns             40 ns
-Mean arrival, slow              2.430 ns          1.764 ns
-Mean arrival, typical           1.611 ns          1.175 ns
-Mean arrival, fast              1.142 ns          0.842 ns
-Earliest to latest, slow        2.162 to 3.201    1.635 to 2.222
-                                ns                ns
-Earliest to latest, fast        1.024 to 1.559    0.753 to 1.113
-                                ns                ns
-Skew, slow                      1.039 ns          0.588 ns
-Skew, fast                      0.535 ns          0.360 ns
+Mean arrival, slow              1.882 ns          1.212 ns
+Mean arrival, typical           1.257 ns          0.791 ns
+Mean arrival, fast              0.893 ns          0.552 ns
+Earliest to latest, slow        1.809 to 2.244    not measured
+                                ns
+Earliest to latest, fast        0.831 to 1.089    not measured
+                                ns
+Skew, slow                      0.435 ns          not measured
+Skew, fast                      0.258 ns          not measured
 Sinks                           5,965             313
 ==============================  ================  ================
 
 The specification's limits for ``clk_core`` are 3.0 ns of insertion delay
-and 0.6 ns of skew. Run F2 misses both at the slow corner (section 9).
+and 0.6 ns of skew, both met. The clock script measures ``clk_core`` only.
 
 3.2 Constraints
 ---------------
@@ -290,24 +290,20 @@ the SDC only.
 8. Sign-off State
 =================
 
-The block is not signed off. Sign-off of the base revision last ran on run
-F2's database, with every check but DRC, coverage and mutants (Run F2:
-Frozen RTL on the Frozen Outline to GDS). Coverage and mutants pass on the
-same RTL in the landing checks. The clamp revision has not been signed off.
-Section 9 lists what is open.
+The base revision passed every sign-off check in run C3 (Run Record:
+Closing Run of the Base) but two pending rows that no longer covered a miss,
+which sign-off fails. Those rows are removed, and the base is signed off
+once a full run passes with the emptied list. The clamp revision has not
+been signed off. Section 9 lists what is open.
 
 9. Not Signed Off
 =================
 
-.. warning::
+The following items are open.
 
-   The following items are open. They are completed from the final runs.
-
-   * Core clock insertion delay 3.201 ns and skew 1.039 ns at slow, against
-     3.0 and 0.6 ns (figures from run F2).
-   * Hold at the fast corner, -0.042 ns on 3 reference memory data inputs
-     (figures from run F2).
-   * Slew 2.606 ns against 2.507 ns on 4 pins at slow (figures from run F2).
-   * DRC of the base revision's GDS.
-   * Timing views against flat timing (section 7.3).
-   * Clamp revision: views, sign-off and figures.
+* One full sign-off run of the base revision with the emptied pending list.
+* The clamp revision's sign-off, views and figures.
+* Timing views against flat timing (section 7.3): up to 0.317 ns of port
+  slack too high (run F2).
+* The figures of sections 3.2 to 7 are from run F2 and are rebuilt by
+  ``make handoff`` for each run. Those of section 3.1 are from run C3.

@@ -282,3 +282,54 @@ only. The comparison proves every reused net
 with z3, but it finds the changed registers by random patterns, so a change
 that shows under no pattern is left to sign-off's equivalence check. The
 router rerouted 15,854 nets of the base, so every wire of the block changed.
+
+7. Run E3 on the Closing Base
+=============================
+
+After E2 the limit's unit became whole samples and status word 3 no longer
+reports the limit (design review C9 and the note above its table), and the
+patched testbench takes its case folder as ``+cases``. Run E3 is ``make
+eco`` at commit ``56ea2f2`` on the base database of run C3
+(``build/flow``, copied from the clean run's folder). The comparison found
+5 changed registers (the applied correction's bits 8 to 11 and beam data
+bit 0), 10 new ones (8 limit bits, the flag and status bit 0) and 89 gates
+to copy. Sign-off with ``signoff/sas_beamformer_eco.toml``
+(``build/signoff_eco1``, 4 jobs, the checks named below) gave::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  frozen       4 of 6 items passed
+            fail placement: 8 changes: _139172_ (removed), _139222_ (removed), ...
+            fail listed: 1 frozen.except names that match no change: sequencer_unit.applied_correction*
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 179.63 ps (at most 150), egress.status_held_3[0]$_DFFE_PN0P_/CLK; 2 of 6249 pins over
+    figures: setup_slack_ns=0.20273 hold_slack_ns=0.058924 eco_instances=115
+
+The following table gives the change against the limit of 250 instances.
+
+============================  ==========
+Figure                        E3
+============================  ==========
+cells_added                   107
+cells_removed                 8
+cells_resized                 0
+cells_moved                   0
+Sum (limit 250)               115
+Nets rerouted                 15,267
+Setup WNS, slow (ns)          +0.203
+Hold WNS, fast (ns)           +0.059
+Scan shift (8 chains)         pass, 6,249 flops
+============================  ==========
+
+Structure, size, placement, routing, antenna and parasitics passed as
+well; the goals check stopped because the bench was not in the run. Open
+on E3: the 8 removed base gates are not listed under ``except`` (their
+names change with every base, so the list must be written by the ECO
+script), one ``except`` entry is stale, and two new flops hang on a clock
+leaf far enough away that their clock pin slew reads 180 ps against the
+150 ps limit at the typical corner, so they need a nearer leaf with room.
+Bench, coverage and mutants of the clamp revision pass in CI; gate-level
+simulation, the RTL comparison, crossings, power, IR, DRC and LVS were not
+run on E3.
+

@@ -1,0 +1,18 @@
+name,figure,value
+sas_beamformer,bench_lanes,2
+sas_beamformer,bench_range_sample_cycles,768
+sas_beamformer,cell_area_um2,835927
+sas_beamformer,core_area_um2,5.95514e+06
+sas_beamformer,die_area_um2,6.06356e+06
+sas_beamformer,die_aspect_ratio,1.49379
+sas_beamformer,excepted_endpoints,8218
+sas_beamformer,exceptions,30
+sas_beamformer,hold_slack_ns,0.031865
+sas_beamformer,max_delays_ns,8
+sas_beamformer,period_ns,8.333
+sas_beamformer,power_mw,49.8672
+sas_beamformer,range_sample_overhead_cycles,0
+sas_beamformer,setup_slack_ns,0.534293
+sas_beamformer,synth_cells,84865
+sas_beamformer,timed_endpoints,34033
+sas_beamformer,wire_length_um,3.63309e+06
