@@ -38,6 +38,11 @@ C1     bc76b32,    clean run, repair   sign-off but   -0.044    -0.044      -0.0
        7da509b     in make             DRC
 rp3    c953c67-    second repair       part of        -0.000    -0.000      -0.001   0          0      n/a         ``c1_clean_run.rst``
                    round (C1)          sign-off
+C3     c953c67     closing run of the  sign-off, own  +0.534    0.000       +0.032   0          0      835,927     ``c3_closing_run.rst``,
+                   base, two repair    checks                                                              ``c3_paths.rst``
+                   rounds
+E3     56ea2f2     clamp ECO on C3's   part of        +0.203    0.000       +0.059   0          n/a    837,460     ``eco_clamp.rst``
+                   base, 115 cells     sign-off
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
