@@ -6,100 +6,139 @@ interferometric rows of 12 staves at every range sample, and measures a
 micronavigation delay correction by displaced-phase-centre correlation
 against the previous ping. It is one flat block with 15 SRAM macros (12 stave
 memories, 2 reference banks, 1 coefficient memory), a 120 MHz core clock and
-an asynchronous 40 MHz sample clock, with two beam lanes (`LANES = 2`).
+an asynchronous 40 MHz sample clock, with two beam lanes (`LANES = 2`). It is
+delivered in two revisions: the base, and a clamp revision that limits the
+micronavigation correction, made as a functional ECO on the base's routed
+database.
 
-![Routed layout, run F2](runs/f2_routed.png)
+![Routed layout, run C3](runs/c3_routed.png)
 
-The picture is the routed block of run F2 (frozen RTL of commit 0242ff3 on
-the frozen outline): stave memories in a 3 by 4 array east of the ingress
-strip, reference and coefficient memories along the north edge, lanes and
-egress in the east region.
+The picture is the routed base revision of run C3: stave memories in a 3
+by 4 array east of the ingress strip, reference and coefficient memories
+along the north edge, lanes and egress in the east region.
 
 ## Status
 
-The block is **not signed off**. Two full passes reached GDS. Run F1
-(RTL c1b72a7) ran every sign-off check, and DRC and LVS passed. Run F2, the
-frozen RTL on the frozen outline (commit 0242ff3), ran every check but DRC,
-coverage and mutants: setup is met at every corner in both modes, and the
-logic, gate-level, power, IR and LVS checks pass. What is still missed stands
-in `signoff/pending` with its figure: the core clock insertion delay and
-skew at the slow corner, fast-corner hold on 3 endpoints and slew on 4 pins.
-The pin-rooted clock trunk that should close the clock figures is in the
-flow for the next pass but has not been routed yet (trial run l).
+In run C3, the closing run of the frozen RTL (commit 0242ff3) on the frozen
+outline, every item that sign-off judges on the design passed, DRC and LVS
+included: one `make signoff` from an empty `build/`, continued at commit
+c953c67 after fixes to the final and repair stages (Run Record: Closing Run
+of the Base). Its verdict was SIGNOFF FAIL all the same, because the
+electrical check failed on a row of `signoff/pending` that no longer covered
+a miss, and the record check was open. Both rows are removed and
+`runs/signoff.csv` is written from C3's database, but no single full run
+has yet passed with the emptied list, so the base is **not yet signed
+off**. The project's own checks passed on C3's database: floorplan, clock,
+scan shift and the four-state reset check. The clamp revision is not signed
+off (section below).
 
-The following table gives each target against the measured result, with
-the run that gave it. Run records are in `runs/`.
+The following table gives each target of the base revision against the
+measured result, with the run that gave it. Figures of run C3 come from
+commit c953c67; run records are in `runs/`, the run table in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | met at slow, typical and fast in both modes (flow: +0.180 ns) | F2, 0242ff3 |
-| Hold, every corner and mode | >= 0 | -0.042 ns at fast, 3 endpoints (miss) | F2, 0242ff3 |
-| Placed timing within 5% of the period | WNS >= -0.42 ns | +0.158 ns | P5, 0242ff3 |
-| Delay recursion loop, worst slack | >= 0 | +2.238 ns placed | P5, 0242ff3 |
-| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles, overhead 0 | bench workload, 0242ff3 |
-| Lane count | 2 to 4, nearest 32,000 cells | 2; 41,187 logic cells, the estimate corrected | S1, 7d9e0fa |
-| Utilization | 52% | 52.1% after tree and repair | F2, 0242ff3 |
-| Outline, 1.5:1 rectangle | frozen at RTL freeze | core 2,989.44 by 1,992.06 um, die 3,009.60 by 2,014.74 um | 0242ff3 |
-| Core insertion delay | <= 3.0 ns | 3.201 ns at slow, 1.559 ns at fast (miss) | F2, 0242ff3 |
-| Core clock skew | <= 0.6 ns | 1.039 ns at slow, 0.535 ns at fast (miss) | F2, 0242ff3 |
-| SRAM clock lead | <= 0.1 ns | 0.022 ns | F2, 0242ff3 |
-| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met (setup and hold at the ports) | F2, 0242ff3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew 2.606 ns against 2.507 on 4 pins (miss) | F2, 0242ff3 |
-| Static IR drop | <= 3% per rail | passed (fed along the TopMetal1 pins); F1: 0.13% | F2, 0242ff3 |
-| Power on the workload | none | 69.1 mW | F1 copy, c1b72a7 |
-| DRC | clean | passed (3 of 3); not run on F2 | F1, c1b72a7 |
-| LVS | clean | passed (12 of 12) | F2, 0242ff3 |
-| Equivalence, RTL comparison, gate-level simulation | pass | pass | F2, 0242ff3 |
-| Testbench on RTL | every run passes | 15 of 15 | 0242ff3 |
-| Coverage | 90% lines and branches | passed | CI run in a clean checkout, 0242ff3 |
-| Mutants | 85% all, 70% control | passed (26 of 30 all, 15 of 20 control on c1b72a7) | CI run in a clean checkout, 0242ff3 |
-| Scan shift through every chain | all chains | 8 chains, 6,240 flops, 0 mismatches | F2, 0242ff3 |
-| No control output unknown after reset | none | none | 0242ff3 |
+| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.534 ns; met at slow, typical and fast in both modes | C3, c953c67 |
+| Hold, every corner and mode, 50 ps uncertainty in | >= 0 | +0.032 ns (shift, fast), +0.059 ns (func, fast) | C3, c953c67 |
+| Delay recursion loop, worst slack | >= 0 | +2.131 ns at slow, extracted | C3, c953c67 |
+| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | C3, c953c67 |
+| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,754 logic cells after layout, the estimate corrected | C3, c953c67 |
+| Utilization | 52% at RTL freeze | 51.0% (cell area 835,927 um2) | C3, c953c67 |
+| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | C3, c953c67 |
+| Core insertion delay | <= 3.0 ns | 2.244 ns at slow, 1.089 ns at fast | C3, c953c67 |
+| Core clock skew | <= 0.6 ns | 0.435 ns at slow, 0.258 ns at fast | C3, c953c67 |
+| SRAM clock lead | <= 0.1 ns | 0.023 ns | C3, c953c67 |
+| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.201 ns | C3, c953c67 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | C3, c953c67 |
+| Static IR drop | <= 3% per rail | 0.119% (1.42 mV), fed along the TopMetal1 pins | C3, c953c67 |
+| Power on the workload | none | 49.9 mW | C3, c953c67 |
+| DRC | clean | passed (3 of 3, 47 minutes) | C3, c953c67 |
+| LVS | clean | passed (12 of 12) | C3, c953c67 |
+| Antenna | clean | passed | C3, c953c67 |
+| Equivalence, RTL comparison, gate-level simulation | pass | pass | C3, c953c67 |
+| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | C3, c953c67 |
+| Coverage | 90% lines and branches | passed | C3, c953c67 |
+| Mutants | 85% all, 70% control | passed (26 of 30 all, 15 of 20 control) | C3, c953c67 |
+| Scan shift through every chain | all chains | 8 chains, 6,239 flops, 1,716 shift cycles, 0 mismatches | C3, c953c67 |
+| No control output unknown after reset | none | none (6 control outputs checked) | C3, c953c67 |
 
-"F1 copy" is the routed database of F1 with 306 tie nets renamed, so that
-its netlist loads (see `runs/f1_first_full_pass.rst`). The IR figure
-assumes that the chip feeds each TopMetal1 pin along its length, as the
-integration notes in the floorplan document state.
+## Clamp revision
+
+The clamp revision limits the micronavigation correction that enters the
+delay recursion to a limit set in the control packet (word 2, bits 15:8,
+whole samples, 0 for no limit) and sets a sticky flag in status word 3,
+bit 0, when the limit acts (block specification, section 2.5, in the
+revision's copy). It is made by `make eco` as a functional ECO on the base's
+routed database: `eco/clamp.patch` is applied to a copy of the committed
+tree, the copy is synthesized, and `eco/eco.tcl` copies the changed
+registers' cones into the base database with every base cell held.
+
+Its testbench (12 runs, with the new `clamp` case), coverage and mutants
+pass in CI through `signoff/sas_beamformer_eco.toml`. On the base database of run C3 the ECO (run E3, commit 56ea2f2) changed 115
+instances against the limit of 250 (107 added, 8 removed, none moved or
+resized), and sign-off found it equivalent to the patched RTL, with setup
++0.203 ns and hold +0.059 ns at every corner in both modes, slew,
+capacitance and fanout met, and the scan shift through all 8 chains
+passing with the 10 new flops in. It is **not signed off**: the frozen
+check fails on the 8 removed gates, which its configuration does not list
+yet, two new flops see 180 ps of clock slew against 150 ps at the typical
+corner, and gate-level simulation, power, IR, DRC and LVS have not run on it
+(Run Record: Clamp Revision as an ECO, section 7).
 
 ## Closed and open
 
-Closed: specification, interface specification and review table; bit-exact
-reference model and ten test cases; RTL of every unit at full size, frozen;
-testbench of 15 runs with coverage and mutants in CI; constraints for
-`func` and `shift`; the flow from synthesis to GDS and hand-off views; DRC
-and LVS of run F1; the outline; on F2 the logic, gate-level, power, IR,
-antenna, parasitics and clock-slew checks.
+Closed: specification, interface specification and review tables (plan,
+second review and the clamp revision); bit-exact reference model and its
+cases; frozen RTL; testbench with coverage and mutants in CI for both
+revisions; constraints for `func` and `shift`; the flow from synthesis to
+GDS with pin-rooted clock trunks found by query, own cluster trees and a
+repair on sign-off's own parasitics; hand-off views of both revisions with
+stand-alone SDC; integration notes; every sign-off check of the base in
+run C3.
 
-Open, each in `signoff/pending` with its figure:
-- the core clock tree of F2 is the builder's, rooted at the sink centre, so
-  insertion delay and skew miss at the slow corner; the pin-rooted trunk is
-  in the flow but not yet routed;
-- hold at the fast corner on 3 reference bank inputs, and slew on 4 pins;
-- DRC of F2, and a full `make signoff` of the frozen RTL in one run.
+Open:
+- the base revision needs one full `signoff run` with the emptied pending
+  list to give SIGNOFF PASS (run C3 failed only on two stale pending rows);
+- the clamp revision: the frozen list of removed gates, clock slew at two new flops, and its full sign-off with DRC and LVS (run E3);
+- the hand-off Liberty views miss flat port timing by up to 0.317 ns
+  (`make handoff-check-views-base`, run F2), because OpenSTA's
+  `write_timing_model` leaves out the derates and the early clock-to-output;
+  the integration notes tell the chip to time the ports flat;
+- hold margin at the fast corner is 32 ps, because each repair round routes
+  the clock nets again (Run Record: Closing Run of the Base, section 3);
+- the RTL's hold delay cells in front of SRAM inputs are removed by the
+  timing-driven placer, so hold at those inputs rests on the flow's repair
+  (Run Record: Repair on Sign-off Parasitics);
+- release 1.0 has not been made.
 
 The block is one flat level, so flat timing across a hierarchy does not
-apply. The clamp change (the ECO) has not started.
+apply.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`), Verilator, Icarus Verilog 13, KLayout, Python 3 and the IHP
-SG13G2 PDK under `$PDK_ROOT`. Nothing is downloaded at build time.
+`read_slang`), Verilator, Icarus Verilog 13, KLayout, Python 3 with z3
+(the ECO's net comparison) and the IHP SG13G2 PDK under `$PDK_ROOT`.
+Nothing is downloaded at build time.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, committed cases against the model, testbench with coverage and mutants, flow through placement, early sign-off and the floorplan check |
+| `make ci` | the test command: model self-checks, committed cases against the model, testbench of both revisions with coverage and mutants, flow through placement, early sign-off and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through `signoff` |
 | `make place` | synthesis and the flow through placement into `build/flow/` |
-| `make handoff` | the flow to GDS and the hand-off views (netlist, LEF, Liberty and SPEF per corner, SDC) in `build/handoff/` |
-| `make signoff` | the whole flow, then `signoff run` and the project's own checks (floorplan, clock, scan shift, reset) |
+| `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, Liberty and SPEF per corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
+| `make signoff` | the base revision's flow, `signoff run` and the project's own checks (floorplan, clock, scan shift, reset) |
+| `make eco` | the clamp revision: patched copy, its synthesis and the ECO on the base's routed database, into `build/eco/` |
+| `make signoff-eco` | `signoff run` of the clamp revision and its scan shift check |
 
 `build/` holds every generated file and can be a link to a cache folder.
-A stage reruns when the content of its inputs changes.
+A stage reruns when the content of its inputs changes (Run Record: Rebuild
+from Content).
 
 ## Layout of the repository
 
@@ -109,8 +148,9 @@ A stage reruns when the content of its inputs changes.
 | `tb/` | self-checking testbench |
 | `model/` | reference model and the test case generator |
 | `tests/cases/` | test cases written by the model |
-| `flow/` | ORFS settings, constraints by mode and the flow's Tcl stages |
+| `flow/` | ORFS settings, constraints by mode, the flow's Tcl stages and the hand-off views |
+| `eco/` | the clamp revision's patch and ECO scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, microarchitecture, floorplan, layout, verification, checks and review |
+| `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
+| `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
 | `runs/` | run table, run records and layout pictures |
