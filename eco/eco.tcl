@@ -363,24 +363,11 @@ while {[llength $queue]} {
     lappend queue {*}$inputs
 }
 puts "eco: [llength $removed] dead instances removed"
-
-# -----------------------------------------------------------------------------
-# Placement of the new cells
-# -----------------------------------------------------------------------------
-foreach inst $new_insts {
-    lassign [dict get $position [$inst getName]] x y
-    if {$x eq ""} {
-        lassign $centre x y
-    }
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-}
-set patch_names [dict create]
-foreach inst $new_insts {
-    dict set patch_names [$inst getName] 1
-}
-detailed_placement -max_displacement {500 100}
-check_placement
+# The frozen placement check counts each removed cell: its configuration
+# lists these names under except.
+set removed_file [open $reports_dir/eco_removed.txt w]
+puts $removed_file [join [lsort $removed] "\n"]
+close $removed_file
 
 # -----------------------------------------------------------------------------
 # Clock leaves
@@ -428,8 +415,33 @@ proc clock_leaves {root {through_gates 1}} {
     return $leaves
 }
 
-set core_root [[$block findBTerm clk_core] getNet]
-set core_tree [clock_nets $core_root]
+# A leaf of the flop's own source with room under the fanout limit, by the
+# distance from the flop's intended place to the nearest pin already on the
+# leaf. 267 of the base's 301 leaves drive the limit of 8 sinks, and those
+# with room lie up to 1 mm from the new registers. In run E3 a flop joined
+# to a leaf 435 um from its nearest sink read 180 ps of clock slew at the
+# typical corner against 150 ps, while placement estimates of clock slew did
+# not predict which leaves fail. So a flop further than leaf_reach from its
+# leaf is placed beside the leaf's nearest sink instead: its data wires grow
+# and are repaired below, while the leaf's wire stays as the base built it.
+set leaf_reach [expr {40 * $dbu}]
+set leaf_choice [dict create]
+set leaf_added  [dict create]
+set moved_flops [dict create]
+proc nearest_pin {net location {skip ""}} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $skip} {
+            continue
+        }
+        set inst_location [[$iterm getInst] getLocation]
+        set far [distance $inst_location $location]
+        if {$best eq "" || $far < [lindex $best 0]} {
+            set best [list $far $inst_location]
+        }
+    }
+    return $best
+}
 foreach item $new_flops {
     lassign $item inst kind source
     if {$kind eq "port"} {
@@ -437,23 +449,125 @@ foreach item $new_flops {
     } else {
         set root [[[$block findInst $source] findITerm GCLK] getNet]
     }
+    set location [dict get $position [$inst getName]]
+    if {$location eq ""} {
+        set location $centre
+    }
     set best ""
     foreach leaf [clock_leaves $root 0] {
-        if {[load_count $leaf] >= $fanout_limit} {
+        set added 0
+        if {[dict exists $leaf_added [$leaf getName]]} {
+            set added [dict get $leaf_added [$leaf getName]]
+        }
+        if {[load_count $leaf] + $added >= $fanout_limit} {
             continue
         }
-        set far [distance [driver_location $leaf] [$inst getLocation]]
+        lassign [nearest_pin $leaf $location] far sink_location
         if {$best eq "" || $far < $best_distance} {
             set best $leaf
             set best_distance $far
+            set best_location $sink_location
         }
     }
     if {$best eq ""} {
         error "no leaf of $source has room for [$inst getName]"
     }
-    [$inst findITerm CLK] connect $best
-    touch $best
-    puts [format "eco: %s on %s, %.1f um from its buffer" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    dict set leaf_choice [$inst getName] $best
+    dict incr leaf_added [$best getName]
+    if {$best_distance > $leaf_reach} {
+        dict set position [$inst getName] $best_location
+        dict set moved_flops [$inst getName] 1
+        puts [format "eco: %s placed beside a sink of %s, %.1f um from its logic" [$inst getName] \
+            [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Placement of the new cells
+# -----------------------------------------------------------------------------
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    if {$x eq ""} {
+        lassign $centre x y
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+set patch_names [dict create]
+foreach inst $new_insts {
+    dict set patch_names [$inst getName] 1
+}
+detailed_placement -max_displacement {500 100}
+check_placement
+
+# -----------------------------------------------------------------------------
+# Clock connections
+# -----------------------------------------------------------------------------
+set core_root [[$block findBTerm clk_core] getNet]
+set core_tree [clock_nets $core_root]
+foreach item $new_flops {
+    set inst [lindex $item 0]
+    set leaf [dict get $leaf_choice [$inst getName]]
+    [$inst findITerm CLK] connect $leaf
+    touch $leaf
+    puts [format "eco: %s on %s, %.1f um from its buffer, %.1f um from its nearest other pin" [$inst getName] \
+        [$leaf getName] [expr {[distance [driver_location $leaf] [$inst getLocation]] / double($dbu)}] \
+        [expr {[lindex [nearest_pin $leaf [$inst getLocation] $inst] 0] / double($dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Data wires of the flops placed beside their leaves
+# -----------------------------------------------------------------------------
+# A flop placed beside its leaf lies up to 1 mm from the logic that drives
+# and reads it. In run E4 a one-input-drive gate drove such a wire to the D
+# pin of config_unit.correction_limit[4] (setup -0.52 ns at slow) and of
+# egress.status_held_3[0] (2.554 ns of slew against 2.507 ns). So each of
+# these flops gets a strong buffer beside the driver of its D net and one
+# beside itself that drives its functional loads; the scan connection is
+# made below, beside the flop.
+set far_buffer_cell sg13g2_buf_8
+proc micron_location {location} {
+    return [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}]]
+}
+foreach item $new_flops {
+    set inst [lindex $item 0]
+    set name [$inst getName]
+    if {![dict exists $moved_flops $name]} {
+        continue
+    }
+    set driver [driver_location [[$inst findITerm D] getNet]]
+    if {$driver ne ""} {
+        insert_buffer -buffer_cell $far_buffer_cell -load_pins [get_pins "$name/D"] \
+            -location [micron_location $driver] -buffer_name eco_far -net_name eco_far_net
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell $far_buffer_cell -load_pins $loads \
+            -location [micron_location [$inst getLocation]] -buffer_name eco_far -net_name eco_far_net
+    }
+}
+set far_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match eco_far* [$inst getName]]} {
+        lappend far_buffers $inst
+        lappend new_insts $inst
+        dict set patch_names [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL"} {
+                touch [$iterm getNet]
+            }
+        }
+    }
+}
+puts "eco: [llength $far_buffers] buffers on the data wires of flops placed beside their leaves"
+if {[llength $far_buffers]} {
+    detailed_placement -max_displacement {500 100}
+    check_placement
 }
 
 # -----------------------------------------------------------------------------

@@ -88,3 +88,27 @@ rounds, and then keep their wires: that needs a detailed router that does
 not leave rule nets open when it starts from their wires, or a check that
 finds such opens and routes only those nets again. Setup has 0.53 ns, and
 its worst paths end in weak gates driving long wires in the read network.
+
+4. Run C4: Sign-Off with the Emptied Pending List
+=================================================
+
+Run C4 is ``make signoff`` at commit ``e1abe5b`` in the same clone, on run
+C3's build. Between ``c953c67`` and ``e1abe5b`` no source of a flow stage
+changed (documents, CI, the clamp revision, ``runs/signoff.csv`` and the
+emptied ``signoff/pending``), so make ran only ``signoff run`` and the
+project's checks. Sign-off's last lines::
+
+    PASS  electrical   19 of 19 items passed, 121 s
+    PASS  slack        39 of 39 items passed, 125 s
+    PASS  lvs          12 of 12 items passed, 883 s
+    PASS  drc          3 of 3 items passed, 2611 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sas_beamformer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The floorplan check, the clock report (insertion 2.244 ns and skew 0.435 ns
+at slow, 1.089 ns and 0.258 ns at fast), the scan shift through 8 chains
+(6,239 flops) and the four-state reset check passed on the same database.
+This is the base revision's first SIGNOFF PASS. The build it judged was
+started from an empty ``build/`` at ``bc76b32`` and continued at
+``c953c67`` (section 1); the release run (Run Record: Release 1.0) builds
+both revisions from an empty ``build/`` at one commit.

@@ -333,3 +333,71 @@ Bench, coverage and mutants of the clamp revision pass in CI; gate-level
 simulation, the RTL comparison, crossings, power, IR, DRC and LVS were not
 run on E3.
 
+
+8. Runs E4 and E5: Flops Beside Their Leaves
+============================================
+
+E3's two clock slew misses were new flops joined to leaves 435 um and
+1,041 um from the leaf's nearest sink. 267 of the base's 301 ``clk_core``
+leaves drive the fanout limit of 8, and the 34 with room lie 230 to
+1,040 um from the new registers. A placement estimate of the clock slew
+on E3 read 0.13 ns where sign-off read 0.247 ns at slow, and 0.33 ns where
+it read 0.217 ns, so an estimate cannot choose among the leaves.
+``eco/eco.tcl`` now chooses each new flop's leaf by the distance from its
+intended place to the nearest pin already on the leaf, and a flop further
+than 40 um is placed beside that pin instead, so that the leaf's wire stays
+as the base built it. The script also writes the removed base gates to
+``build/eco/flow/reports/eco_removed.txt``, whose 8 names are now listed
+under ``[frozen] except``, and the stale entry is gone.
+
+Run E4 (``make eco`` on C3's base, sign-off in ``build/signoff_eco_record``
+with every check but coverage, mutants, gate-level simulation, the RTL
+comparison, crossings, macros, grid, DRC and LVS) passed frozen and clocks,
+and failed on the data side of the moved flops::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst egress.status_held_3[0]$_DFFE_PN0P_/D 2.554 ns (at most 2.507)
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.5197 ns (at least 0), nav_valid to config_unit.correction_limit[4]$_DFFE_PN0P_/D
+
+The path ended in a one-drive ``o21ai`` gate that drove 900 um of wire to
+the moved flop (1.847 ns at slow in the flow's estimate). E4's power and IR
+did not run: the configuration named the workload ``test=workload``, and
+the patched bench's runs carry their case folder. Both are fixed: each
+moved flop gets an ``sg13g2_buf_8`` beside the driver of its D net and one
+beside itself for its functional loads (20 buffers), and the workload is
+named with its plusargs.
+
+Run E5 is the same ECO with both fixes, signed off with the same checks
+plus ``--record``, which wrote the revision's rows of
+``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        7 of 7 items passed
+    figures: setup_slack_ns=0.37476 hold_slack_ns=0.058069 power_mw=49.976 eco_instances=130
+
+============================  ==========  ==========  ==========
+Figure                        E3          E4          E5
+============================  ==========  ==========  ==========
+cells_added                   107         106         122
+cells_removed                 8           8           8
+cells_resized, cells_moved    0, 0        0, 0        0, 0
+Sum (limit 250)               115         114         130
+Nets rerouted                 15,267      n/a         14,723
+Setup WNS, slow (ns)          +0.203      -0.520      +0.375
+Hold WNS, fast (ns)           +0.059      +0.057      +0.058
+Worst clock slew, typ (ps)    179.6       n/a         78.2
+Frozen check                  fail        pass        pass
+Power on the workload (mW)    not run     not run     49.98
+Static IR drop                not run     not run     0.120% (1.45 mV)
+============================  ==========  ==========  ==========
+
+E5's 122 added cells are 91 copied gates, the 10 new flops, 20 buffers on
+the moved flops' data wires and 1 buffer of the timing repair. Gate-level
+simulation, the RTL comparison, crossings, DRC and LVS run in the release
+run (Run Record: Release 1.0).

@@ -43,12 +43,20 @@ C3     c953c67     closing run of the  sign-off, own  +0.534    0.000       +0.0
                    rounds
 E3     56ea2f2     clamp ECO on C3's   part of        +0.203    0.000       +0.059   0          n/a    837,460     ``eco_clamp.rst``
                    base, 115 cells     sign-off
+C4     e1abe5b     C3 with the         sign-off, own  +0.534    0.000       +0.032   0          0      835,927     ``c3_closing_run.rst``
+                   emptied pending     checks; PASS
+E4     e1abe5b+    new flops beside    part of        -0.520    -0.520      +0.057   0          n/a    n/a         ``eco_clamp.rst``
+                   their leaves        sign-off
+E5     e1abe5b+    buffers on the      part of        +0.375    0.000       +0.058   0          n/a    837,850     ``eco_clamp.rst``
+                   moved flops' wires  sign-off
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
 runs, flow scripts for runs m and rp); a commit with ``-`` is the tree just
 before it (``c1b72a7-`` without the registered ``sample_ready``, ``c953c67-``
-with the second repair round at the first round's margins).
+with the second repair round at the first round's margins). E4 and E5
+ran ``eco/eco.tcl`` as committed next (E4 without the buffers on the
+moved flops' data wires).
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

@@ -123,19 +123,25 @@ reason = "scan chains are stitched after global placement"
 # Power
 # ---------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+# The bench run of the patched copy, with its own case folder
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 
 # ---------------------------------------------------------------------------
 # Frozen base
 # ---------------------------------------------------------------------------
 # The new registers of the clamp change join leaves of the base tree, so the
-# clock tree gains them as sinks.
+# clock tree gains them as sinks. The gates named below are the base logic
+# that the changed registers no longer read; eco/eco.tcl removes them and
+# writes their names to build/eco/flow/reports/eco_removed.txt. The names are
+# those of the base database that make builds from this commit: a base that
+# is built differently gives other names, and the frozen check then fails
+# until this list is written again from that file.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["config_unit.correction_limit*", "sequencer_unit.correction_clamped*",
-          "sequencer_unit.applied_correction*", "egress.status_held_3*"]
-reason = "registers of the clamp change, each on a clk_core leaf of the base tree"
+except = ["config_unit.correction_limit*", "sequencer_unit.correction_clamped*", "egress.status_held_3*",
+          "_139172_", "_139222_", "_152179_", "_152183_", "_152184_", "_152188_", "_152189_", "_152194_"]
+reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 8 base gates that only the replaced logic read"
 
 # At most 250 instances added, removed, resized or moved by the change
 [[goal]]
