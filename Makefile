@@ -53,6 +53,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/signoff.mk
 
 clean:
-	rm -rf build/flow build/signoff build/handoff
+	rm -rf build/flow build/signoff build/handoff build/eco

@@ -354,14 +354,18 @@ Target              Script                            Writes
 ``handoff``         ``handoff_*.tcl``                 views of both revisions
 ``eco``             ``eco/eco.tcl``                   clamp revision, ``build/eco/flow``
 ``check-clock``     ``scripts/clock_report.tcl``      pass or fail
-``signoff``         all of the above                  verdicts
+``signoff``         all of the above, both revisions  verdicts
+``release``         as ``signoff``, release bars      verdicts
 ==================  ================================  ===========================
 
 A stage depends on the md5 sums of its scripts and constraints rather than
 on their dates, so a fresh checkout next to a kept ``build/`` reruns only
 the stages whose sources changed (Run Record: Rebuild from Content).
-``make clean`` removes ``build/flow``, ``build/signoff`` and
-``build/handoff``. ``make signoff`` builds every stage to the GDS and the
-hand-off views, runs ``signoff run signoff/sas_beamformer.toml`` and the
-project's own checks (floorplan, clock, scan shift and reset) on the final
-database, and fails at the end if any of them failed.
+``make clean`` removes ``build/flow``, ``build/signoff``, ``build/handoff``
+and ``build/eco``. ``make signoff`` builds both revisions to the GDS and
+their hand-off views, runs ``signoff run`` on ``signoff/sas_beamformer.toml``
+and ``signoff/sas_beamformer_eco.toml`` side by side on 7 cores each, then
+the project's own checks on each revision's final database (floorplan,
+clock, scan shift, and the reset check on each revision's RTL), and fails at
+the end if any of them failed. ``make release`` does the same with
+``signoff run --release``.

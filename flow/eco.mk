@@ -111,17 +111,3 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	cp $(ECO_RESULTS)/6_final.gds $@
-
-# -----------------------------------------------------------------------------
-# Sign-off of the clamp revision
-# -----------------------------------------------------------------------------
-# As make signoff for the base: signoff run on the revision's own
-# configuration, then the scan shift check on its database.
-.PHONY: signoff-eco
-
-signoff-eco: $(ECO_FLOW_DIR)/6_final.gds $(call handoff_views,$(ECO_HANDOFF_DIR)) $(ECO_DIR)/design.json
-	@rm -f $(ECO_DIR)/signoff_failed.txt
-	signoff run signoff/sas_beamformer_eco.toml || echo signoff >> $(ECO_DIR)/signoff_failed.txt
-	scripts/scan_shift.sh $(ECO_FLOW_DIR)/6_final.odb || echo check-scan >> $(ECO_DIR)/signoff_failed.txt
-	@if [ -s $(ECO_DIR)/signoff_failed.txt ]; then echo "make signoff-eco: failed:" $$(cat $(ECO_DIR)/signoff_failed.txt); exit 1; fi
-	@echo "make signoff-eco: every check passed"

@@ -174,26 +174,5 @@ check-clock: $(FLOW_DIR)/6_final.odb $(HANDOFF_VIEWS)
 	$(call flow_stage,scripts/clock_report.tcl) CHECK_ODB=$(abspath $(FLOW_DIR)/6_final.odb) \
 	    CHECK_SPEF_DIR=$(abspath $(HANDOFF_DIR))
 
-# -----------------------------------------------------------------------------
-# Sign-off
-# -----------------------------------------------------------------------------
-# The project's own checks, each a make target that fails on a miss. Every
-# check runs even after one has failed, and the target fails at the end if
-# any of them did. An OPEN verdict with only pending rows exits 0. The
-# signoff call has a line of its own, so that make -n only prints it.
+# The sign-off targets of both revisions are in signoff.mk.
 PROJECT_CHECKS += check-floorplan check-clock
-
-SIGNOFF_FAILED = $(FLOW_DIR)/signoff_failed.txt
-
-# The checks judge the database that signoff judged: a source edited during
-# the run must not rebuild it under them.
-SIGNOFF_HOLD = -o $(FLOW_DIR)/6_final.odb $(addprefix -o ,$(HANDOFF_VIEWS))
-
-signoff: $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/sas_beamformer.toml || echo signoff >> $(SIGNOFF_FAILED)
-	@for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb || echo $$check >> $(SIGNOFF_FAILED); \
-	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "make signoff: every check passed"

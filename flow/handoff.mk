@@ -115,7 +115,7 @@ $(eval $(call handoff_revision,eco,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR)))
 HANDOFF_VIEWS = $(call handoff_views,$(HANDOFF_DIR))
 
 # flow.mk is read first, where HANDOFF_VIEWS was still empty.
-check-clock signoff: $(HANDOFF_VIEWS)
+check-clock: $(HANDOFF_VIEWS)
 
 # -----------------------------------------------------------------------------
 # SDC check on another file

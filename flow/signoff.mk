@@ -1,0 +1,64 @@
+# =============================================================================
+# signoff.mk : sign-off of the base and clamp revisions
+# =============================================================================
+# make signoff builds both revisions to their GDS and hand-off views, runs
+# signoff on both configurations side by side, and then the project's own
+# checks on each revision's database. make release does the same with the
+# release bars. Every check runs even after one has failed, and the target
+# fails at the end if any of them did. The signoff calls have lines of their
+# own, so that make -n only prints them.
+
+.PHONY: signoff release
+
+SIGNOFF_OUT     = build/signoff
+SIGNOFF_FAILED  = $(SIGNOFF_OUT)/failed.txt
+# Both runs share the machine, each on a fixed number of cores.
+SIGNOFF_CORES   = 7
+SIGNOFF_CONFIGS = base:signoff/sas_beamformer.toml eco:signoff/sas_beamformer_eco.toml
+
+ECO_HANDOFF_VIEWS = $(call handoff_views,$(ECO_HANDOFF_DIR))
+
+SIGNOFF_INPUTS = $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS) \
+                 $(ECO_FLOW_DIR)/6_final.gds $(ECO_HANDOFF_VIEWS) $(ECO_DIR)/design.json
+
+# The checks judge the databases that signoff judged: a source edited during
+# the run must not rebuild them under the checks.
+SIGNOFF_HOLD     = -o $(FLOW_DIR)/6_final.odb $(addprefix -o ,$(HANDOFF_VIEWS))
+ECO_SIGNOFF_HOLD = -o $(ECO_FLOW_DIR)/6_final.odb $(addprefix -o ,$(ECO_HANDOFF_VIEWS))
+
+# $(call signoff_runs,FLAGS,OUT FOLDER) runs signoff on both configurations
+# at once, each logged to OUT/REVISION.log.
+define signoff_runs
+	@rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(2)
+	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(word 2,$(subst :, ,$(config))) -j $(SIGNOFF_CORES) $(1) \
+	    --out $(2)/$(firstword $(subst :, ,$(config))) > $(2)/$(firstword $(subst :, ,$(config))).log 2>&1 \
+	    || echo $(firstword $(subst :, ,$(config))):signoff >> $(SIGNOFF_FAILED) &) wait
+	@for revision in base eco; do echo "== signoff, $$revision revision"; \
+	    grep -v '^ *note:' $(2)/$$revision.log | grep -v '^PASS' | tail -n 40; done
+endef
+
+# The project's checks of each revision. The clamp revision's reset check
+# runs in its patched copy, on the patched RTL.
+define project_checks
+	@for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb \
+	        || echo base:$$check >> $(SIGNOFF_FAILED); \
+	done
+	@for check in check-floorplan check-clock check-scan; do \
+	    $(MAKE) --no-print-directory $(ECO_SIGNOFF_HOLD) $$check FLOW_DIR=$(ECO_FLOW_DIR) \
+	        HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_ODB=$(ECO_FLOW_DIR)/6_final.odb \
+	        || echo eco:$$check >> $(SIGNOFF_FAILED); \
+	done
+	@$(ECO_SRC)/scripts/reset_xcheck.sh || echo eco:check-reset >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make $@: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make $@: every check passed"
+endef
+
+signoff: $(SIGNOFF_INPUTS)
+	$(call signoff_runs,,$(SIGNOFF_OUT))
+	$(project_checks)
+
+release: $(SIGNOFF_INPUTS)
+	$(call signoff_runs,--release,$(SIGNOFF_OUT)/release)
+	$(project_checks)

@@ -132,9 +132,9 @@ Nothing is downloaded at build time.
 | `make bench` | runs the testbench through `signoff` |
 | `make place` | synthesis and the flow through placement into `build/flow/` |
 | `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, Liberty and SPEF per corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
-| `make signoff` | the base revision's flow, `signoff run` and the project's own checks (floorplan, clock, scan shift, reset) |
 | `make eco` | the clamp revision: patched copy, its synthesis and the ECO on the base's routed database, into `build/eco/` |
-| `make signoff-eco` | `signoff run` of the clamp revision and its scan shift check |
+| `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset) |
+| `make release` | as `make signoff`, with `signoff run --release` on both configurations (`build/signoff/release/`) |
 
 `build/` holds every generated file and can be a link to a cache folder.
 A stage reruns when the content of its inputs changes (Run Record: Rebuild
