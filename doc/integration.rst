@@ -86,26 +86,30 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean (0.201 ns). Figures are from run C3, the closing
-run of the base revision, measured by sign-off and by the project's clock
-script with ``sg13g2_buf_4`` driving each clock pin and with 5% derates.
+registers about that mean (0.201 ns in the base, 0.149 ns in the clamp
+revision). Figures are from run C3, the closing run of the base revision,
+and run E5 of the clamp revision, measured by sign-off and by the project's
+clock script with ``sg13g2_buf_4`` driving each clock pin and with 5%
+derates. The clamp revision's ECO routes the clock nets again, which moves
+its arrivals by up to 0.16 ns.
 
-==============================  ================  ================
-Figure                          ``clk_core``      ``clk_sample``
-==============================  ================  ================
-Period, func                    8.333 ns          25.0 ns
-Period, shift                   40 ns             40 ns
-Mean arrival, slow              1.882 ns          1.212 ns
-Mean arrival, typical           1.257 ns          0.791 ns
-Mean arrival, fast              0.893 ns          0.552 ns
-Earliest to latest, slow        1.809 to 2.244    not measured
-                                ns
-Earliest to latest, fast        0.831 to 1.089    not measured
-                                ns
-Skew, slow                      0.435 ns          not measured
-Skew, fast                      0.258 ns          not measured
-Sinks                           5,965             313
-==============================  ================  ================
+==============================  ================  ================  ================  ================
+Figure                          ``clk_core``,     ``clk_core``,     ``clk_sample``,   ``clk_sample``,
+                                base              clamp             base              clamp
+==============================  ================  ================  ================  ================
+Period, func                    8.333 ns          8.333 ns          25.0 ns           25.0 ns
+Period, shift                   40 ns             40 ns             40 ns             40 ns
+Mean arrival, slow              1.882 ns          1.849 ns          1.212 ns          1.216 ns
+Mean arrival, typical           1.257 ns          1.228 ns          0.791 ns          0.795 ns
+Mean arrival, fast              0.893 ns          0.867 ns          0.552 ns          0.557 ns
+Earliest to latest, slow        1.809 to 2.244    1.820 to 2.087    not measured      not measured
+                                ns                ns
+Earliest to latest, fast        0.831 to 1.089    0.835 to 0.998    not measured      not measured
+                                ns                ns
+Skew, slow                      0.435 ns          0.267 ns          not measured      not measured
+Skew, fast                      0.258 ns          0.163 ns          not measured      not measured
+Sinks                           5,965             5,975             313               313
+==============================  ================  ================  ================  ================
 
 The specification's limits for ``clk_core`` are 3.0 ns of insertion delay
 and 0.6 ns of skew, both met. The clock script measures ``clk_core`` only.
@@ -119,18 +123,18 @@ the chip needs no exception between them for the block's sake. In the
 delivered SDC every port delay counts from the clock edge at the block's
 clock pin. It is the budget moved by the arrival at the reference register
 that the flow budgets were measured from, as the following table gives
-(figures from run F2).
+(figures from the SDC files of runs C3 and E5).
 
-============  ====================================  ====================================
-Clock         ``-max``, late arrival at slow        ``-min``, early arrival at fast
-============  ====================================  ====================================
-clk_core      2.5507 ns                             1.0896 ns
-clk_sample    1.8502 ns                             0.8022 ns
-============  ====================================  ====================================
+============  ==============================  ==============================
+Clock         ``-max``, late arrival at slow  ``-min``, early arrival at fast
+============  ==============================  ==============================
+clk_core      1.9729 ns (clamp 1.9457 ns)     0.8578 ns (clamp 0.8202 ns)
+clk_sample    1.2883 ns (clamp 1.2927 ns)     0.5110 ns (clamp 0.5172 ns)
+============  ==============================  ==============================
 
 An input delay is the budget plus the arrival, and an output delay the
-budget minus the arrival. The ``nav_valid`` input thus has ``-max`` 5.8507
-and ``-min`` 1.0896 ns.
+budget minus the arrival. The ``nav_valid`` input of the base thus has ``-max`` 5.2729
+and ``-min`` 0.8578 ns.
 
 4. Power
 ========
@@ -161,10 +165,11 @@ block horizontally and land on every TopMetal1 strap of their net through
 TopVia2, at most 200 um apart along it. The block's IR analysis assumes
 exactly that feed, along the full length of every strap (Sonar Line
 Beamformer Front End: Floorplan, section 4). Under that assumption the
-block's static drop is 1.693 mV (0.14% of 1.2 V) on the workload at
-68.2 mW, about 57 mA per net (figures from run F2). The specification allows
-3% per net, 36 mV, in all. The drops of the levels add, so the chip's grid
-must keep its own drop to the TopMetal1 straps within 34.3 mV. A wider strap
+block's static drop is 1.42 mV (0.119% of 1.2 V) on the workload at
+49.9 mW, about 42 mA per net (run C4 of the base; the clamp revision, run E5:
+1.45 mV at 50.0 mW). The specification allows 3% per net, 36 mV, in all.
+The drops of the levels add, so the chip's grid must keep its own drop to
+the TopMetal1 straps within 34.5 mV. A wider strap
 pitch than 200 um is not covered by the analysis.
 
 5. Resets
@@ -204,20 +209,29 @@ The block has full scan in eight chains. Chains 0 to 6 hold the core
 registers and chain 7 the ingress registers, so no chain changes clock and
 no chain needs a lockup latch inside the block. A chip that joins chains of
 different clocks must place its own lockup latch between them. The following
-table gives the chains (lengths from run F2).
+table gives the chains (lengths from runs C4 and E5, by the project's scan
+shift check). The clamp revision's 10 new flip-flops join the ``clk_core``
+chain nearest to each.
 
-======  ==============  ===========  ================================
-Chain   Clock           Flip-flops   Ports
-======  ==============  ===========  ================================
-0 to 6  ``clk_core``    850 each     ``scan_in[N]``, ``scan_out[N]``
-7       ``clk_sample``  289          ``scan_in[7]``, ``scan_out[7]``
-======  ==============  ===========  ================================
+======  ==============  ==================  ==================  ================================
+Chain   Clock           Flip-flops, base    Flip-flops, clamp   Ports
+======  ==============  ==================  ==================  ================================
+0       ``clk_core``    850                 850                 ``scan_in[0]``, ``scan_out[0]``
+1       ``clk_core``    850                 852                 ``scan_in[1]``, ``scan_out[1]``
+2       ``clk_core``    850                 850                 ``scan_in[2]``, ``scan_out[2]``
+3       ``clk_core``    850                 850                 ``scan_in[3]``, ``scan_out[3]``
+4       ``clk_core``    850                 851                 ``scan_in[4]``, ``scan_out[4]``
+5       ``clk_core``    850                 850                 ``scan_in[5]``, ``scan_out[5]``
+6       ``clk_core``    850                 857                 ``scan_in[6]``, ``scan_out[6]``
+7       ``clk_sample``  289                 289                 ``scan_in[7]``, ``scan_out[7]``
+======  ==============  ==================  ==================  ================================
 
 In shift, both clock pins carry the tester's 25 MHz clock in phase,
 ``test_mode`` and ``scan_enable`` are high and both resets are high. Each
 scan port has a budget of 12 ns of the 40 ns period. A load takes at least
-850 shift cycles. The shift simulation through every chain of F2's database
-passed with 1,716 cycles and no mismatch (Sonar Line Beamformer Front End:
+857 shift cycles in the clamp revision and 850 in the base. The shift
+simulation through every chain passed with no mismatch on both databases
+(1,716 cycles on the base, 1,730 on the clamp revision) (Sonar Line Beamformer Front End:
 Scan and Reset Checks, section 1).
 
 7. Views
@@ -260,7 +274,8 @@ Its port delays are numbers (section 3.2), and it sets no driving cell, which
 is the chip's own. Before a hand-off folder is complete, a fresh ``sta``
 session reads each SDC alone with the netlist and SPEF and must give every
 port the flow's setup slack at slow and hold slack at fast within 5 ps. On
-run F2's database the largest difference was 0.1 ps in both modes. The file
+the databases of runs C3 and E5 the largest difference was 0.1 ps in both
+modes and both revisions. The file
 is exact for setup at the slow corner and hold at the fast corner. At the
 typical corner, and for setup at fast and hold at slow, it keeps the slow
 and fast arrivals, and it was not compared there.
@@ -272,16 +287,17 @@ The Liberty views leave out the block's 5% derates, because
 ``write_timing_model`` does not apply them, and each output has one
 clock-to-output arc, the latest. Against the flat timing of the same
 database, with the chip's 5% derates on the views, they read the slack
-margins of the following table too high (figures from run F2).
+margins of the following table too high (``make handoff-check-views-base``
+and ``-eco`` on the databases of runs C3 and E5).
 
-============  ======  =====================
-Ports         Check   Views minus flat
-============  ======  =====================
-inputs        setup   up to 0.243 ns
-inputs        hold    up to 0.086 ns
-outputs       setup   up to 0.068 ns
-outputs       hold    up to 0.317 ns
-============  ======  =====================
+============  ======  ==================  ==================
+Ports         Check   Base                Clamp
+============  ======  ==================  ==================
+inputs        setup   up to 0.209 ns      up to 0.208 ns
+inputs        hold    up to 0.048 ns      up to 0.049 ns
+outputs       setup   up to 0.034 ns      up to 0.034 ns
+outputs       hold    up to 0.324 ns      up to 0.323 ns
+============  ======  ==================  ==================
 
 The chip must time the block's ports flat, with the netlist and SPEF, or
 hold these margins against the views. The reset bounds of section 5 are in
@@ -290,20 +306,23 @@ the SDC only.
 8. Sign-off State
 =================
 
-The base revision passed every sign-off check in run C3 (Run Record:
-Closing Run of the Base) but two pending rows that no longer covered a miss,
-which sign-off fails. Those rows are removed, and the base is signed off
-once a full run passes with the emptied list. The clamp revision has not
-been signed off. Section 9 lists what is open.
+Release 1.0 is commit ``66c46c7``. In its release run R1 (Run Record:
+Release 1.0), built from an empty ``build/``, sign-off gave SIGNOFF PASS for
+the base revision and SIGNOFF PASS for the clamp revision, with and without
+the release bars, and the project's floorplan, clock, scan shift and reset
+checks passed on both. Section 9 lists what is not signed off.
 
 9. Not Signed Off
 =================
 
-The following items are open.
+The following items are outside sign-off or open.
 
-* One full sign-off run of the base revision with the emptied pending list.
-* The clamp revision's sign-off, views and figures.
-* Timing views against flat timing (section 7.3): up to 0.317 ns of port
-  slack too high (run F2).
-* The figures of sections 3.2 to 7 are from run F2 and are rebuilt by
-  ``make handoff`` for each run. Those of section 3.1 are from run C3.
+* Timing views against flat timing (section 7.3): up to 0.324 ns of port
+  slack too high. The chip must time the block's ports flat or keep those
+  margins.
+* The IR figure assumes the TopMetal2 feed of section 4.2 along every
+  strap; sign-off was not given the chip's own feed points.
+* The clamp revision's clock arrivals differ from the base's by up to
+  0.16 ns (section 3.1), because its ECO routes the clock nets again. A chip
+  that changes from one revision to the other must take the figures of the
+  revision it reads.

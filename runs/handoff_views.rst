@@ -220,5 +220,37 @@ ports flat, with the netlist and SPEF, or keep the margins of the table.
 * The Liberty views are of the func mode only. Shift mode has no view.
 * The LEF was read as a library only. No chip placement or routing was tried
   against it.
-* The clamp revision's views have not been built, because its database does
-  not exist yet.
+* The clamp revision's views had not been built then, because its database
+  did not exist yet; section 6 gives them.
+
+6. Views of Runs C3 and E5
+==========================
+
+``make handoff-base`` and ``make handoff-eco`` were run on the databases of
+run C3 (base, ``build/flow``) and run E5 (clamp, ``build/eco/flow``) at
+commit ``66c46c7``, and the readers of section 2 were run on the clamp
+revision's views:
+
+======================  ===================================================
+View, clamp revision    Result
+======================  ===================================================
+GDS, KLayout            one top cell ``sas_beamformer``, 404 cells,
+                        3,009.60 x 2,014.74 um
+LEF, OpenROAD           ``BLOCK`` of 3,009,600 x 2,014,740 database units,
+                        228 terminals (226 signal, 2 supply), 6 obstructions
+Pin order               226 pins
+Netlist, Yosys          51,396 cells with 15 SRAMs, ``hierarchy -check``
+                        passes
+Liberty, Yosys          slow, typ and fast link under a top of the block's
+                        ports
+SDC, fresh ``sta``      func 410 and shift 442 port slacks, largest
+                        difference 0.1 ps (tolerance 5 ps), both passed
+======================  ===================================================
+
+The base revision's SDC check gave the same: 410 and 442 port slacks within
+0.1 ps. ``make handoff-check-views-base`` and ``-eco`` still fail, as in
+section 4: the views read port slack up to 0.209 ns (base; clamp 0.208 ns)
+too high for input setup, 0.048 ns (0.049 ns) for input hold, 0.034 ns
+(0.034 ns) for output setup and 0.324 ns (0.323 ns) for output hold. The
+release run (Run Record: Release 1.0) builds the same views from an empty
+``build/``; the base database there is identical to C3's.

@@ -2,9 +2,9 @@
 .. runs.rst : table of implementation runs
 .. ===========================================================================
 
-=================
+===================
 Implementation Runs
-=================
+===================
 
 The following table lists every run that decided something. Timing is at the
 slow corner in ``func`` mode with 5% derates; hold is not judged before the
@@ -39,7 +39,7 @@ C1     bc76b32,    clean run, repair   sign-off but   -0.044    -0.044      -0.0
 rp3    c953c67-    second repair       part of        -0.000    -0.000      -0.001   0          0      n/a         ``c1_clean_run.rst``
                    round (C1)          sign-off
 C3     c953c67     closing run of the  sign-off, own  +0.534    0.000       +0.032   0          0      835,927     ``c3_closing_run.rst``,
-                   base, two repair    checks                                                              ``c3_paths.rst``
+                   base, two repair    checks                                                                      ``c3_paths.rst``
                    rounds
 E3     56ea2f2     clamp ECO on C3's   part of        +0.203    0.000       +0.059   0          n/a    837,460     ``eco_clamp.rst``
                    base, 115 cells     sign-off
@@ -49,14 +49,18 @@ E4     e1abe5b+    new flops beside    part of        -0.520    -0.520      +0.0
                    their leaves        sign-off
 E5     e1abe5b+    buffers on the      part of        +0.375    0.000       +0.058   0          n/a    837,850     ``eco_clamp.rst``
                    moved flops' wires  sign-off
+R1     66c46c7     release 1.0, both   sign-off,      +0.534    0.000       +0.032   0          0      835,927     ``r1_release.rst``
+                   revisions from an   release, own
+                   empty build/        checks; PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
 runs, flow scripts for runs m and rp); a commit with ``-`` is the tree just
 before it (``c1b72a7-`` without the registered ``sample_ready``, ``c953c67-``
-with the second repair round at the first round's margins). E4 and E5
-ran ``eco/eco.tcl`` as committed next (E4 without the buffers on the
-moved flops' data wires).
+with the second repair round at the first round's margins). E4 and E5 ran
+``eco/eco.tcl`` as committed next (E4 without the buffers on the moved
+flops' data wires). R1's row is the base revision; its clamp revision's
+figures equal E5's (Run Record: Release 1.0).
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's
