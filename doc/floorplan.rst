@@ -208,7 +208,14 @@ Timing corner for reports          slow, 1.08 V, 125 C, with 5% derates
 =================================  ==========================================
 
 Synthesis buffers are removed before placement, by name, so that the hold
-delay cells of the SRAM wrappers stay. Synthesis leaves one tie cell of each
+delay cells of the SRAM wrappers stay. Before global placement each delay
+cell is put in the row at the halo edge straight in front of the SRAM pin
+that it drives, in pin order along the row, so the wire from its register
+carries the distance and the cell drives only the stub across the halo.
+The cells are FIRM from then on. Timing-driven placement and the resizer
+remove any buffer that is not fixed, and a dont_touch cell cannot be used
+instead, because the resizer stops with RSZ-3006 when it buffers the net in
+front of a dont_touch load. Synthesis leaves one tie cell of each
 kind, which is split so that no tie cell drives more than eight pins. Each
 new tie cell (``NAME_partN``) drives a net named ``NAME_partN_net``, because
 a SPEF reader takes the nodes of a net that shares an instance's name for

@@ -171,6 +171,43 @@ foreach inst [$block getInsts] {
 judge [expr {$unplaced == 0}] cells_placed "$unplaced unplaced instances"
 
 # -----------------------------------------------------------------------------
+# Hold delay cells
+# -----------------------------------------------------------------------------
+# The SRAM wrappers instantiate 875 delay cells (54 in each stave memory, 76
+# in each reference bank, 75 in the coefficient memory). Each must survive as
+# FIRM and lie at the halo edge in front of the SRAM pin it drives.
+set hold_cells 0
+set hold_loose {}
+set hold_far   {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1" || ![string match *delay_cell [$inst getName]]} {
+        continue
+    }
+    incr hold_cells
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend hold_loose [$inst getName]
+    }
+    set sram_pin NULL
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram_pin $iterm
+        }
+    }
+    set box [$inst getBBox]
+    if {$sram_pin eq "NULL"} {
+        lappend hold_far [$inst getName]
+        continue
+    }
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+    set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+    if {$distance > 100.0} {
+        lappend hold_far [$inst getName]
+    }
+}
+judge [expr {$hold_cells == 875 && ![llength $hold_loose] && ![llength $hold_far]}] hold_delay_cells \
+    "$hold_cells of 875, [llength $hold_loose] not FIRM, [llength $hold_far] over 100 um from their SRAM pin [lrange $hold_far 0 2]"
+
+# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 proc pin_side {bterm} {

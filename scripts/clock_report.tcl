@@ -162,6 +162,68 @@ foreach corner $corners {
         [format "%.3f ns at %s, limit %.2f" {*}$worst_lead [dict get $limits sram_lead]]
 }
 
+# -----------------------------------------------------------------------------
+# Clock transition
+# -----------------------------------------------------------------------------
+# OpenSTA applies the SDC's clock path transition limit to ideal clocks only,
+# so every pin of the built trees of both clocks is held to it here, at the
+# worst of the loaded corners.
+set sdc_file [file dirname [info script]]/../flow/constraints/func.sdc
+set clock_limit ""
+set channel [open $sdc_file]
+foreach line [split [read $channel] \n] {
+    regexp {^set_max_transition -clock_path ([0-9.]+) } $line -> clock_limit
+}
+close $channel
+if {$clock_limit eq ""} {
+    error "no clock path transition limit in $sdc_file"
+}
+
+set block [ord::get_db_block]
+set clock_nets {}
+set pending [list [$block findNet clk_core] [$block findNet clk_sample]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set output ""
+        if {[string match sg13g2_buf_* $master]} {
+            set output X
+        } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output GCLK
+        }
+        if {$output ne "" && [[[$iterm getInst] findITerm $output] getNet] ne "NULL"} {
+            lappend pending [[[$iterm getInst] findITerm $output] getNet]
+        }
+    }
+}
+
+set worst_slew 0.0
+set worst_pin  ""
+set clock_pins 0
+foreach net $clock_nets {
+    set sta_net [get_nets -quiet [list [$net getName]]]
+    if {[llength $sta_net] != 1} {
+        error "clock net [$net getName] not found by the timer"
+    }
+    foreach pin [get_pins -of_objects $sta_net] {
+        set slew [get_property $pin slew_max]
+        incr clock_pins
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  [get_full_name $pin]
+        }
+    }
+}
+judge [expr {$clock_pins > 1000 && $worst_slew <= $clock_limit}] "clock_transition" \
+    [format "%.3f ns at %s over %d pins of %d nets, limit %.2f" \
+        $worst_slew $worst_pin $clock_pins [llength $clock_nets] $clock_limit]
+
 if {$failures} {
     puts "clock_report: $failures failed"
     exit 1

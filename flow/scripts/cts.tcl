@@ -96,6 +96,11 @@ report_checks -path_delay max -scenes [get_scenes slow] -format end -group_path_
 # -----------------------------------------------------------------------------
 # Timing repair, both corners loaded
 # -----------------------------------------------------------------------------
+# Slew first, to the SDC's data limit, on the nets that the tree's legalization
+# moved as well as those that placement left long.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold  -hold_margin 0.08
 

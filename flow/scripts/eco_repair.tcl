@@ -228,6 +228,50 @@ close $hold_report
 repair_timing -hold -hold_margin $hold_margin
 
 # -----------------------------------------------------------------------------
+# Scan shift hold
+# -----------------------------------------------------------------------------
+# func.sdc hides the shift paths, which were repaired on the placement
+# estimate only (cts_shift.tcl) and read 10 ps of hold at the fast corner once
+# routed (run X1). shift.sdc is therefore read over func.sdc, which redefines
+# both clocks and holds the test controls at 1, and each scan data pin under
+# the margin gets a delay cell in front of it alone, placed at the pin.
+# scan_enable selects that pin in this mode only, so no functional path
+# changes. func.sdc is read again afterwards.
+set shift_margin 0.12
+set shift_cells  0
+set shift_tag    [string map {5_ "" _eco.odb ""} $::env(ECO_OUTPUT)]
+set shift_report [open $reports_dir/eco_shift.rpt w]
+
+read_sdc [file dirname [info script]]/../constraints/shift.sdc
+for {set round 1} {$round <= 4} {incr round} {
+    set scan_pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $shift_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "SCD"} {
+            lappend scan_pins [list $pin [expr {$shift_margin - [$path_end slack] * 1e9}]]
+        }
+    }
+    puts $shift_report [format "round %d: %d scan data pins under %.2f ns" $round [llength $scan_pins] $shift_margin]
+    if {![llength $scan_pins]} {
+        break
+    }
+    foreach entry $scan_pins {
+        lassign $entry pin deficit
+        set cell [expr {$deficit > 0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco${shift_tag}_shift_$shift_cells -net_name eco${shift_tag}_shift_net_$shift_cells
+        puts $shift_report [format "  %-70s deficit %6.3f  %s" [get_full_name $pin] $deficit $cell]
+        incr shift_cells
+    }
+}
+close $shift_report
+read_sdc $::env(SDC_FILE)
+
+# -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -257,7 +301,7 @@ foreach inst $changed_insts {
     puts $changes [format "%-44s %-24s %s" $name $before [[$inst getMaster] getName]]
 }
 close $changes
-puts "changed instances: [llength $changed_insts], hold delay cells: $hold_cells, slew buffers: $slew_cells"
+puts "changed instances: [llength $changed_insts], hold delay cells: $hold_cells, scan hold cells: $shift_cells, slew buffers: $slew_cells"
 
 # Slack after repair, with the new nets unextracted
 write_summary $reports_dir/eco_after.rpt

@@ -10,6 +10,81 @@ foreach cell $::env(DONT_USE_CELLS) {
 }
 
 # -----------------------------------------------------------------------------
+# Hold delay cells
+# -----------------------------------------------------------------------------
+# The delay cells that the SRAM wrappers instantiate are placed first, in the
+# row at the halo edge straight in front of the SRAM pin that each drives, so
+# that the wire from the register carries the distance and the cell drives
+# only the stub across the halo. They are FIRM from here on: timing-driven
+# placement and repair remove unfixed buffers, and a dont_touch load stops
+# the resizer when it buffers the net in front of it (RSZ-3006).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {round(40.0 * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set row_bottoms [lsort -integer [dict keys $row_orient]]
+
+# Wanted place of each cell: the x of its pin, the first row clear of the halo
+set wanted [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1" || ![string match *delay_cell [$inst getName]]} {
+        continue
+    }
+    set sram_pin NULL
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram_pin $iterm
+        }
+    }
+    if {$sram_pin eq "NULL"} {
+        error "hold delay cell [$inst getName] drives no SRAM pin"
+    }
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+    set box [[$sram_pin getInst] getBBox]
+    set y ""
+    if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+        foreach bottom $row_bottoms {
+            if {$bottom + $row_height <= [$box yMin] - $halo} {
+                set y $bottom
+            }
+        }
+    } else {
+        foreach bottom [lreverse $row_bottoms] {
+            if {$bottom >= [$box yMax] + $halo} {
+                set y $bottom
+            }
+        }
+    }
+    dict lappend wanted $y [list $inst $pin_x]
+}
+
+# Along each row in pin order, on the site grid and without overlap
+set hold_cells 0
+dict for {y cells} $wanted {
+    set free_x 0
+    foreach entry [lsort -integer -index 1 $cells] {
+        lassign $entry inst pin_x
+        set width [[$inst getMaster] getWidth]
+        set x [expr {max((($pin_x - $width / 2) / $site_width) * $site_width, $free_x)}]
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set free_x [expr {$x + $width}]
+        incr hold_cells
+    }
+}
+if {!$hold_cells} {
+    error "no hold delay cells of the SRAM wrappers found"
+}
+puts "hold delay cells placed at their SRAM pins: $hold_cells"
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # Timing driven, with the resizer's changes kept. The scan flops are not
