@@ -109,9 +109,10 @@ C2    medium    The load cycle is not visible at the ports,     Rules at the por
 C3    medium    The shared-resource table had no row for the    Rows for control packet and load, clamp and     interface specification,
                 limit against a load, the flag against the      status packet, clamp and core reset, time-out   section 6
                 status snapshot, or the flag against a reset.   and correction ready.
-C4    medium    A correction that becomes ready in the cycle    The time-out wins a tie; zero is loaded and a   not tested at the tie cycle;
-                in which the time-out expires could be used     late reference is counted. The base             ``ref_timeout`` covers the
-                or dropped; the flag now shows the difference.  specification states the same rule.             time-out alone
+C4    medium    A correction that becomes ready in the cycle    The time-out wins a tie; zero is loaded and a   ``ref_timeout`` in the clamp
+                in which the time-out expires could be used     late reference is counted. The base             revision (ready in the cycle
+                or dropped; the flag now shows the difference.  specification states the same rule.             in which the time-out
+                                                                                                                expires, and ready before it)
 C5    medium    After a core reset the applied correction's     A core reset clears ``E`` (both revisions).     ``clamp`` (status after the
                 value was given nowhere.                                                                        core reset)
 C6    low       A flag kept until a core reset cannot be        Kept as a design choice, with its reason in     ``clamp`` (flag across status
@@ -126,5 +127,11 @@ C9    low       Status showed neither the limit nor whether a   Not adopted. The
                 reset had turned it off.                        about 100 gates and 8 registers to an ECO
                                                                 limited to 250 instances; a core reset shows
                                                                 in status as counters returned to zero.
+C10   low       The sequencer judges the time-out when beam 0   Not fixed in the frozen RTL of either           none; a probe of the
+                of block ``k + 1`` reaches its lane slot. A     revision, and listed in the README.             sequencer outside the
+                correction that becomes ready up to 11 cycles                                                   testbench shows it with a
+                before the time-out expires is dropped when                                                     time-out of 112 and the
+                the next slot falls after it, where the                                                         correction ready in cycle
+                specification has it used.                                                                      111
 ====  ========  ==============================================  ==============================================  ============================
 
