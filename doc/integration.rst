@@ -245,22 +245,23 @@ handoff-eco`` the clamp revision's, and ``make handoff`` both. Each view is
 written from the final database in an openroad session of its own. The
 following table gives the files.
 
-================================  =====================================================
-File                              Content and source
-================================  =====================================================
-``sas_beamformer.gds``            copy of the final GDS, streamed by KLayout with the
-                                  SRAM layouts
-``sas_beamformer.lef``            abstract (``write_abstract_lef
-                                  -bloat_occupied_layers``), pins and obstructions
-``sas_beamformer_pins.txt``       pin order, by query of the block terminals
-``sas_beamformer.v``              netlist of the final database, fill cells left out
-``sas_beamformer_CORNER.spef``    OpenRCX extraction, typical as extracted, slow and
-                                  fast with capacitance scaled by 1.12 and 0.88
-``sas_beamformer_CORNER.lib``     ``write_timing_model``, one corner per session, from
-                                  the func SDC without a driver
-``sas_beamformer_MODE.sdc``       func and shift constraints at the block boundary,
-                                  plain SDC
-================================  =====================================================
+====================================  =====================================================
+File                                  Content and source
+====================================  =====================================================
+``sas_beamformer.gds``                copy of the final GDS, streamed by KLayout with the
+                                      SRAM layouts
+``sas_beamformer.lef``                abstract (``write_abstract_lef
+                                      -bloat_occupied_layers``), pins and obstructions
+``sas_beamformer_pins.txt``           pin order, by query of the block terminals
+``sas_beamformer.v``                  netlist of the final database, fill cells left out
+``sas_beamformer_CORNER.spef``        OpenRCX extraction, typical as extracted, slow and
+                                      fast with capacitance scaled by 1.12 and 0.88
+``sas_beamformer_CORNER.lib``         late timing view of the func mode, for max analysis
+                                      (section 7.3)
+``sas_beamformer_CORNER_early.lib``   early timing view of the func mode, for min analysis
+``sas_beamformer_MODE.sdc``           func and shift constraints at the block boundary,
+                                      plain SDC
+====================================  =====================================================
 
 CORNER is slow (1.08 V, 125 C), typ (1.2 V, 25 C) or fast (1.32 V, -40 C,
 with the SRAM views at -55 C), and MODE is func or shift.
@@ -283,25 +284,57 @@ and fast arrivals, and it was not compared there.
 7.3 Timing views
 ----------------
 
-The Liberty views leave out the block's 5% derates, because
-``write_timing_model`` does not apply them, and each output has one
-clock-to-output arc, the latest. Against the flat timing of the same
-database, with the chip's 5% derates on the views, they read the slack
-margins of the following table too high (``make handoff-check-views-base``
-and ``-eco`` on the databases of runs C3 and E5).
+Each corner has two Liberty views of the cell ``sas_beamformer``, both of
+the func mode. The chip reads the late view for max (setup) analysis and the
+early view for min (hold) analysis of the same corner, in OpenSTA for
+example:
 
-============  ======  ==================  ==================
-Ports         Check   Base                Clamp
-============  ======  ==================  ==================
-inputs        setup   up to 0.209 ns      up to 0.208 ns
-inputs        hold    up to 0.048 ns      up to 0.049 ns
-outputs       setup   up to 0.034 ns      up to 0.034 ns
-outputs       hold    up to 0.324 ns      up to 0.323 ns
-============  ======  ==================  ==================
+.. code-block:: tcl
 
-The chip must time the block's ports flat, with the netlist and SPEF, or
-hold these margins against the views. The reset bounds of section 5 are in
-the SDC only.
+   read_liberty -corner slow -max sas_beamformer_slow.lib
+   read_liberty -corner slow -min sas_beamformer_slow_early.lib
+
+The two views have the same setup and hold arcs at the inputs. At each
+output the late view holds the latest clock-to-output path and the early
+view the earliest, because one Liberty arc holds one delay. The late view
+must therefore never be read alone for both analyses, because output hold
+would then be judged on the latest path and read up to 1.088 ns too much
+slack at ``sample_ready``.
+
+The views are meant to be timed under the chip's own 5% derates on cell
+delays, as the delivered SDC sets them. Their check arcs already hold the
+block's derated internal paths, and the chip's derates act on the
+clock-to-output arcs. With those derates, an ``sg13g2_buf_4`` driver on
+every input and clock pin (section 2) and the delivered SDC, the views give
+every port the slack of the flat block, netlist and SPEF, within the limits
+of the following table. Each view is checked so at every corner before the
+hand-off folder is signed off (``make handoff-check-views-base`` and
+``-eco``, part of ``make signoff``).
+
+=======================  ===========================  ==========  ============
+Views against flat       Limit at any port            Base        Clamp
+=======================  ===========================  ==========  ============
+slack above flat timing  5 ps                         0.1 ps      not measured
+slack below flat timing  0.15 ns                      0.1 ps      not measured
+=======================  ===========================  ==========  ============
+
+The base figures are from the database built from the sources of commit
+``63f9766`` (Run Record: Hand-off Views of the Base Revision, section 7).
+
+The output tables follow the load, and with twice the delivered loads the
+views stay within 0.4 ps of flat timing. The input arcs hold a single value
+each, because ``write_timing_model`` writes no slew dependence, so they are
+exact only for an input edge as fast as the ``sg13g2_buf_4`` driver gives.
+With ``sg13g2_buf_1`` on every data input the views read up to 0.069 ns
+more setup slack than flat timing (``nav_first``, slow) and 0.118 ns at
+``rst_core_n``. A chip that drives the block's inputs with a weaker cell
+must time those ports flat or keep that margin.
+
+The reset ports' setup arcs are moved onto the 8.0 ns bound of section 5,
+so the chip must keep the delivered ``set_max_delay`` on them. Timed as a
+plain setup check against the clock instead, they are pessimistic by about
+the block's clock latency. The scan ports have no arc in the func views,
+because their paths are false in that mode, and shift mode has no view.
 
 8. Sign-off State
 =================
@@ -317,9 +350,9 @@ checks passed on both. Section 9 lists what is not signed off.
 
 The following items are outside sign-off or open.
 
-* Timing views against flat timing (section 7.3): up to 0.324 ns of port
-  slack too high. The chip must time the block's ports flat or keep those
-  margins.
+* The timing views are exact for an ``sg13g2_buf_4`` driver on every
+  input (section 7.3). A weaker driver makes the input arcs optimistic, up
+  to 0.118 ns with ``sg13g2_buf_1``.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's clock arrivals differ from the base's by up to

@@ -82,7 +82,7 @@ folder. For the clamp revision they run unchanged with
    read_verilog $H/sas_beamformer.v; hierarchy -check -top sas_beamformer; stat"
 
    # Liberty (the top is written by make handoff-check-views-base)
-   for corner in slow typ fast; do
+   for corner in slow typ fast slow_early typ_early fast_early; do
        yosys -p "read_liberty -lib $H/sas_beamformer_$corner.lib; read_verilog $F/reports/handoff_views_top.v;
        hierarchy -check -top sas_beamformer_chip; stat"
    done
@@ -206,8 +206,7 @@ outputs (68)                hold   -0.008 to +0.317       ``sample_ready``
 ==========================  =====  =====================  ==================
 
 The reset ports carry a ``set_max_delay`` bound, which no view can hold, and
-are left out. No fix was made. Until one is, the chip must time the block's
-ports flat, with the netlist and SPEF, or keep the margins of the table.
+are left out. No fix was made then. Section 7 gives the fix that followed.
 
 5. Not Run
 ==========
@@ -254,3 +253,145 @@ too high for input setup, 0.048 ns (0.049 ns) for input hold, 0.034 ns
 (0.034 ns) for output setup and 0.324 ns (0.323 ns) for output hold. The
 release run (Run Record: Release 1.0) builds the same views from an empty
 ``build/``; the base database there is identical to C3's.
+
+7. Views Moved onto Flat Timing
+===============================
+
+7.1 Method
+----------
+
+The models that ``write_timing_model`` writes are no longer delivered. For
+each corner, ``handoff_liberty.tcl`` writes the model in an openroad session
+of its own, as before, into the flow folder's reports. Two ``sta`` sessions
+of ``handoff_port_slack.tcl`` then time the same corner under the delivered
+func SDC with an ``sg13g2_buf_4`` driver on every input: one on the
+delivered netlist and that corner's SPEF (flat), one on the written model
+under a top of the block's ports. Each gives the worst slack of every port,
+clock and data edge, setup and hold. The slack is kept apart by clock
+because the reset ports reach registers of both clocks and have an arc to
+each clock pin, and by edge because an arc has a table for each.
+
+``handoff_liberty_shift.tcl`` adds to every table of an arc the slack that
+the model reads above the flat block for that port, clock, check and edge.
+A setup or hold table moves by the difference itself, because the chip's
+derates do not act on check arcs. A clock-to-output table moves by the
+difference over the derate that acts on it (1.05 late, 0.95 early), which
+is read from the delivered SDC. The shift is a constant per table, so the
+load dependence of the output tables is kept. Two files are written per
+corner. ``sas_beamformer_CORNER.lib`` (late) has the clock-to-output tables
+moved onto flat setup slack, and ``sas_beamformer_CORNER_early.lib`` the
+same tables moved onto flat hold slack. Their check arcs are the same. The
+chip reads the late file with ``read_liberty -max`` and the early file with
+``read_liberty -min``.
+
+A second ``rising_edge`` group to the same output pin in one file was tried
+first, on a netlist of two flip-flops and 12 gates. OpenSTA took the first
+group for min analysis as well as for max, so hold at that output stayed on
+the latest path. Two files per corner avoid it.
+
+7.2 Check
+---------
+
+``make handoff-check-views-base`` (and ``-eco``) times the delivered views
+of every corner with ``handoff_port_slack.tcl``, the late file for max and
+the early file for min, and ``handoff_model_check.tcl`` compares each port,
+clock and edge with the flat report of that corner. A view may read at most
+5 ps more slack than flat timing and at most 0.15 ns less. A port that only
+one side times, a missing or unread report line, or no comparison at all
+fails. ``CHECK_VIEWS`` (and ``CHECK_EARLY_VIEWS``) name other files, with
+``CORNER`` for the corner, so the written models can be checked the same
+way. The view check and each mode's SDC check (``make
+handoff-check-sdc-base`` and ``-eco``) are now run by ``make signoff`` and
+``make release`` after the project's other checks, and a failure is listed
+as ``REVISION:handoff-check-views`` or ``REVISION:handoff-check-sdc``.
+
+7.3 Results
+-----------
+
+The rules were run on a copy of the base database that was built from the
+sources of commit ``63f9766`` (``build/flow/6_final.odb`` and its netlist,
+copied to ``build/h1/base/flow/``), on 4 threads, one session after
+another:
+
+.. code-block:: sh
+
+   V="FLOW_DIR=build/h1/base/flow HANDOFF_DIR=build/h1/base/handoff"
+   make $V -o build/h1/base/flow/6_final.odb handoff-check-sdc-base handoff-check-views-base
+   make $V -o build/h1/base/flow/6_final.odb handoff-check-views-base \
+        CHECK_VIEWS=build/h1/base/flow/reports/handoff_model_CORNER.lib
+
+The first make wrote the SPEF, both SDC files, the flat reports and the
+views of three corners, and ran both checks, in 12 min 44 s while the flow
+of another folder shared the machine. Both SDC checks passed (410 and 442
+port slacks within 0.1 ps), and the view check passed:
+
+.. code-block:: text
+
+   2466 port slacks compared, optimism limit 0.005 ns, pessimism limit 0.150 ns
+   handoff_model_check: passed
+
+The second make checks the models as written, late and early alike, and
+failed (make exit 2) with 2,070 of 2,466 port slacks outside the limits.
+The following table gives the views' slack minus the flat slack before and
+after, as the largest and the smallest value over every port of the group.
+A positive value is optimism of the views. The reset ports are listed apart,
+because their setup arcs are judged against the 8.0 ns bound.
+
+======  =======  =====  ===================================  ====================
+Corner  Ports    Check  Written model (ns)                   Delivered views (ns)
+======  =======  =====  ===================================  ====================
+slow    inputs   setup  +0.064 to +0.242 (``nav_valid``)     0.0000 to 0.0000
+slow    inputs   hold   +0.088 to +0.169 (``nav_data[28]``)  -0.0001 to +0.0001
+slow    resets   setup  +1.233 to +1.866 (``rst_core_n``)    0.0000 to 0.0000
+slow    outputs  setup  +0.034 to +0.034                     -0.0001 to 0.0000
+slow    outputs  hold   -0.031 to +1.057 (``sample_ready``)  0.0000 to +0.0001
+typ     inputs   setup  +0.042 to +0.148 (``nav_valid``)     0.0000 to 0.0000
+typ     inputs   hold   +0.055 to +0.106 (``nav_data[28]``)  0.0000 to 0.0000
+typ     resets   setup  +0.804 to +1.211 (``rst_core_n``)    0.0000 to 0.0000
+typ     outputs  setup  +0.018 to +0.018                     0.0000 to 0.0000
+typ     outputs  hold   -0.016 to +0.618 (``sample_ready``)  -0.0001 to +0.0001
+fast    inputs   setup  +0.031 to +0.099 (``nav_valid``)     0.0000 to 0.0000
+fast    inputs   hold   +0.036 to +0.075 (``nav_valid``)     0.0000 to 0.0000
+fast    resets   setup  +0.563 to +0.839 (``rst_sample_n``)  0.0000 to 0.0000
+fast    outputs  setup  +0.009 to +0.009                     -0.0001 to 0.0000
+fast    outputs  hold   -0.008 to +0.362 (``sample_ready``)  0.0000 to 0.0000
+======  =======  =====  ===================================  ====================
+
+The worst optimism is thus 0.1 ps and the worst pessimism 0.1 ps at every
+corner, against 1.057 ns and 0.031 ns before. Read alone for both analyses
+(``CHECK_VIEWS`` set to the late files), the late views fail the check at
+12 port edges, all of them output hold at ``sample_ready``, by up to
+1.088 ns at slow, so the early views are needed.
+
+A copy of ``handoff_port_slack.tcl`` with twice the delivered loads on
+every output, flat and through the views alike, gave every port within
+0.4 ps of flat timing on the same database, so the output tables follow the
+load.
+
+The same rules of the clamp revision (``handoff-check-sdc-eco`` and
+``handoff-check-views-eco``, with ``ECO_FLOW_DIR=build/h1/eco/flow``) were
+run on a copy of the base's detailed-route database ``5_route.odb``, as the
+clamp database did not exist yet. They passed in the same way (2,466 port
+slacks within 0.1 ps), which shows the rules only, not the clamp revision's
+figures.
+
+7.4 Not Checked
+---------------
+
+* The clamp revision's views, on its own database.
+* The input arcs hold one value each, so they are exact for the
+  ``sg13g2_buf_4`` driver only. With ``sg13g2_buf_1`` on every data input
+  the views read up to 0.118 ns more setup slack than flat timing at slow
+  (``rst_core_n``), and the other inputs up to 0.069 ns (``nav_first``), in
+  a copy of ``handoff_port_slack.tcl`` with that driver on the same
+  database. No table over input slew was written.
+* The clock pins keep the model's clock tree arcs as written, without the
+  derates. They give the chip the block's register arrivals for reports and
+  are not compared here.
+* The delivered SDC files of this run carry no ``set_max_transition``,
+  because the constraints had none yet. OpenSTA's ``write_sdc`` writes one
+  as ``set_max_transition 1.100000 [current_design]`` for a design-wide
+  limit, and the SDC check fails on that line today
+  (``[current_design]] is not an object query``), so its list of object
+  queries must take ``current_design`` when the limit is added.
+* Shift mode still has no view.

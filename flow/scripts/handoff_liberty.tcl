@@ -3,7 +3,9 @@
 # =============================================================================
 
 # One corner per session: with several loaded, the fast model takes the slow
-# clock-to-output and hides hold misses at the chip level.
+# clock-to-output and hides hold misses at the chip level. The model written
+# here is not delivered. handoff_liberty_shift.tcl moves its port arcs onto
+# the flat block's slack and writes the late and early views.
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
@@ -26,4 +28,4 @@ read_spef -corner $corner $handoff_dir/sas_beamformer_$corner.spef
 # The model leaves the SDC's derates out and keeps the latest clock-to-output
 # arc only, so it reads more slack than the flat block at its ports.
 write_timing_model -library_name sas_beamformer_$corner -cell_name sas_beamformer \
-    $handoff_dir/sas_beamformer_$corner.lib
+    $reports_dir/handoff_model_$corner.lib

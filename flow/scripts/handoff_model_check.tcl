@@ -1,121 +1,131 @@
 # =============================================================================
-# handoff_model_check.tcl : block timing views against the flow's port slack
+# handoff_model_check.tcl : block timing views against flat port slack
 # =============================================================================
 
-set handoff_dir $::env(HANDOFF_DIR)
-set reference   $::env(CHECK_REFERENCE)
-set top_file    $::env(CHECK_TOP)
-set tolerance   0.005
-set failures    0
+# Arguments are triples of corner, flat report and views report, as written
+# by handoff_port_slack.tcl. A view may read at most 5 ps more slack than the
+# flat block, and at most 0.15 ns less, so that the chip is not held to
+# margins that the block does not need.
+set optimism_limit  0.005
+set pessimism_limit 0.150
+set failures        0
 
 proc fail {message} {
     puts "FAIL   $message"
     incr ::failures
 }
 
-# -----------------------------------------------------------------------------
-# Block views in a chip of their own
-# -----------------------------------------------------------------------------
-# The block's slow and fast views, and the cell libraries for the driver that
-# the flow puts on every input.
-define_corners slow fast
-foreach corner {slow fast} {
-    set variable [string toupper $corner]_LIB_FILES
-    read_liberty -corner $corner [lindex $::env($variable) 0]
-    read_liberty -corner $corner $handoff_dir/sas_beamformer_$corner.lib
-}
-
-# A top with the block's own ports, taken from the netlist's port list.
-set channel [open $handoff_dir/sas_beamformer.v]
-set declarations {}
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-        lappend declarations [list $direction [string trim $range] $name]
+proc read_slacks {file} {
+    if {![file readable $file]} {
+        fail "no report $file"
+        return {}
     }
-    if {[string match "*endmodule*" $line]} {
-        break
-    }
-}
-close $channel
-
-set names {}
-set body {}
-foreach declaration $declarations {
-    lassign $declaration direction range name
-    lappend names $name
-    lappend body "  $direction $range $name;"
-}
-set connections {}
-foreach name $names {
-    lappend connections ".$name\($name\)"
-}
-set channel [open $top_file w]
-puts $channel "module sas_beamformer_chip ([join $names {, }]);"
-puts $channel [join $body \n]
-puts $channel "  sas_beamformer block ([join $connections {, }]);"
-puts $channel "endmodule"
-close $channel
-
-read_verilog $top_file
-link_design sas_beamformer_chip
-
-# -----------------------------------------------------------------------------
-# Delivered constraints
-# -----------------------------------------------------------------------------
-# The exceptions on synchronizer pins find nothing in a model, and OpenSTA
-# warns about them. The file's 5% derates act on the views' delay arcs as a
-# chip's own would.
-read_sdc $handoff_dir/sas_beamformer_func.sdc
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-
-# -----------------------------------------------------------------------------
-# Port slack
-# -----------------------------------------------------------------------------
-proc port_slack {port scene delay} {
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $side $port -path_delay $delay -scenes [get_scenes $scene] \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        return none
-    }
-    return [format %.4f [expr {[[lindex $ends 0] slack] * 1e9}]]
-}
-
-# The reset ports carry a set_max_delay bound, which no timing view holds.
-set bound_ports {rst_core_n rst_sample_n}
-
-set channel [open $reference]
-gets $channel
-set compared 0
-set worst 0.0
-puts [format "%-16s %-5s %10s %10s %10s" port check flow views difference]
-while {[gets $channel line] >= 0} {
-    lassign $line name setup hold
-    if {$name in $bound_ports} {
-        continue
-    }
-    set port [get_ports $name]
-    foreach {label scene delay expected} [list setup slow max $setup hold fast min $hold] {
-        set measured [port_slack $port $scene $delay]
-        if {$expected eq "none" || $measured eq "none"} {
-            if {$expected ne $measured} {
-                fail [format "%-16s %-5s flow %s, views %s" $name $label $expected $measured]
-            }
+    set channel [open $file]
+    gets $channel
+    set slacks {}
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] != 7} {
+            fail "$file: unread line '$line'"
             continue
         }
-        set difference [expr {$measured - $expected}]
-        set worst [expr {max($worst, abs($difference))}]
-        incr compared
-        puts [format "%-16s %-5s %10.4f %10.4f %10.4f" $name $label $expected $measured $difference]
-        if {abs($difference) > $tolerance} {
-            fail [format "%-16s %-5s flow %s ns, views %s ns" $name $label $expected $measured]
+        lappend slacks $line
+    }
+    close $channel
+    if {![llength $slacks]} {
+        fail "$file: no port"
+    }
+    return $slacks
+}
+
+# -----------------------------------------------------------------------------
+# Port edges, corner by corner
+# -----------------------------------------------------------------------------
+if {![llength $argv] || [llength $argv] % 3} {
+    fail "arguments must be triples of corner, flat report and views report"
+}
+
+set worst [dict create]
+set compared 0
+puts [format "%-5s %-16s %-10s %-5s %-4s %10s %10s %10s" \
+    corner port clock check edge flat views difference]
+foreach {corner flat_file view_file} $argv {
+    set views [dict create]
+    foreach line [read_slacks $view_file] {
+        dict set views [lrange $line 0 2] $line
+    }
+    set flat_keys {}
+    foreach line [read_slacks $flat_file] {
+        lassign $line port side clock
+        lappend flat_keys [lrange $line 0 2]
+        if {![dict exists $views [lrange $line 0 2]]} {
+            fail "$corner $port $clock: timed flat, not through the views"
+            continue
+        }
+        set view_line [dict get $views [lrange $line 0 2]]
+        foreach check {setup setup hold hold} edge {rise fall rise fall} index {3 4 5 6} {
+            set flat_slack [lindex $line $index]
+            set view_slack [lindex $view_line $index]
+            if {$flat_slack eq "none" || $view_slack eq "none"} {
+                if {$flat_slack ne $view_slack} {
+                    fail [format "%-5s %-16s %-10s %-5s %-4s flat %s, views %s" \
+                        $corner $port $clock $check $edge $flat_slack $view_slack]
+                }
+                continue
+            }
+            set difference [expr {$view_slack - $flat_slack}]
+            incr compared
+            puts [format "%-5s %-16s %-10s %-5s %-4s %10.4f %10.4f %10.4f" \
+                $corner $port $clock $check $edge $flat_slack $view_slack $difference]
+            if {$difference > $optimism_limit} {
+                fail [format "%-5s %-16s %-10s %-5s %-4s optimistic by %.4f ns" \
+                    $corner $port $clock $check $edge $difference]
+            } elseif {-$difference > $pessimism_limit} {
+                fail [format "%-5s %-16s %-10s %-5s %-4s pessimistic by %.4f ns" \
+                    $corner $port $clock $check $edge [expr {-$difference}]]
+            }
+
+            set key [list $corner $side $check]
+            if {![dict exists $worst $key]} {
+                dict set worst $key [list $difference $port $difference $port]
+            }
+            lassign [dict get $worst $key] most_optimism optimism_port most_pessimism pessimism_port
+            if {$difference > $most_optimism} {
+                set most_optimism $difference
+                set optimism_port $port
+            }
+            if {$difference < $most_pessimism} {
+                set most_pessimism $difference
+                set pessimism_port $port
+            }
+            dict set worst $key [list $most_optimism $optimism_port $most_pessimism $pessimism_port]
+        }
+    }
+    foreach key [dict keys $views] {
+        if {$key ni $flat_keys} {
+            fail "$corner [lindex $key 0] [lindex $key 2]: timed through the views, not flat"
         }
     }
 }
-close $channel
 
-puts [format "%d port slacks compared, largest difference %.4f ns (tolerance %.3f)" \
-    $compared $worst $tolerance]
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+# Views minus flat slack, ns: the largest value is the worst optimism and the
+# smallest the worst pessimism.
+puts ""
+puts [format "%-5s %-6s %-5s %10s %-16s %10s %-16s" corner side check largest port smallest port]
+dict for {key values} $worst {
+    lassign $key corner side check
+    lassign $values most_optimism optimism_port most_pessimism pessimism_port
+    puts [format "%-5s %-6s %-5s %10.4f %-16s %10.4f %-16s" \
+        $corner $side $check $most_optimism $optimism_port $most_pessimism $pessimism_port]
+}
+if {!$compared} {
+    fail "no port slack compared"
+}
+puts ""
+puts [format "%d port slacks compared, optimism limit %.3f ns, pessimism limit %.3f ns" \
+    $compared $optimism_limit $pessimism_limit]
 if {$failures} {
     puts "handoff_model_check: $failures failed"
     exit 1

@@ -37,7 +37,7 @@ set sdc_commands {
     set_multicycle_path set_disable_timing set_max_transition set_max_fanout
     set_max_capacitance set_units
 }
-set object_commands {get_ports get_pins get_clocks get_cells get_nets list}
+set object_commands {get_ports get_pins get_clocks get_cells get_nets list current_design}
 
 if {![file readable $sdc]} {
     fail "no file $sdc"
@@ -70,7 +70,7 @@ foreach line [split $text \n] {
     } elseif {$name ni $sdc_commands} {
         fail "line $line_number: $name is not an SDC command"
     }
-    foreach {-> inner} [regexp -all -inline {\[\s*(\S+)} $bare] {
+    foreach {-> inner} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
         if {$inner ni $object_commands} {
             fail "line $line_number: \[$inner\] is not an object query"
         }
