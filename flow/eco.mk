@@ -15,7 +15,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ECO_RESULTS = $(ECO_DIR)/orfs/results/ihp-sg13g2/sas_beamformer/base
 
-.PHONY: eco-src eco-synth eco
+.PHONY: eco-src eco-synth eco check-eco-base
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -103,6 +103,7 @@ $(ECO_FLOW_DIR)/6_final.odb: $(ECO_DIR)/patch.txt $(ECO_BASE_ODB)
 	mkdir -p $(ECO_FLOW_DIR)
 	ECO_EDITS=$(CURDIR)/$(ECO_DIR)/patch.txt ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_report.tcl RUN_LOG_NAME_STEM=eco_report FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
 
 # Streamed from the ORFS results folder, as the gds rule of flow.mk does.
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
@@ -111,3 +112,35 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
 	rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# -----------------------------------------------------------------------------
+# Base wires and clock arrivals
+# -----------------------------------------------------------------------------
+# Sign-off's frozen check compares cells, not wires. This check compares the
+# routed wires of every base net and the clk_core arrival of every base sink,
+# extracted at slow and fast, with the base revision. Neither database is a
+# prerequisite, so a check never starts a flow stage, and a missing file
+# fails it.
+ECO_BASE_HANDOFF_DIR ?= $(HANDOFF_DIR)
+ECO_CHECK_DIR         = $(ECO_FLOW_DIR)/reports
+ECO_TECH_LEF          = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ECO_WIRE_LIMIT        = 500
+ECO_CLOCK_WIRE_LIMIT  = 0
+
+eco_compare_session = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(ECO_THREADS) WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs \
+    run RUN_SCRIPT=$(CURDIR)/scripts/clock_compare.tcl RUN_LOG_NAME_STEM=clock_compare_$(1) \
+    FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR) CHECK_ODB=$(abspath $(2)) CHECK_SPEF_DIR=$(abspath $(3)) \
+    CLOCK_TABLE=$(abspath $(ECO_CHECK_DIR))/clock_$(1).txt
+
+check-eco-base:
+	mkdir -p $(ECO_CHECK_DIR)
+	rm -f $(ECO_CHECK_DIR)/clock_base.txt $(ECO_CHECK_DIR)/clock_eco.txt
+	status=0; \
+	python3 scripts/wire_compare.py $(ECO_TECH_LEF) $(ECO_BASE_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def \
+	    --report $(ECO_CHECK_DIR)/eco_wires.rpt --max-changed $(ECO_WIRE_LIMIT) \
+	    --max-clock-changed $(ECO_CLOCK_WIRE_LIMIT) || status=1; \
+	$(call eco_compare_session,base,$(ECO_BASE_ODB),$(ECO_BASE_HANDOFF_DIR)) || status=1; \
+	$(call eco_compare_session,eco,$(ECO_FLOW_DIR)/6_final.odb,$(ECO_HANDOFF_DIR)) \
+	    CLOCK_BASE_TABLE=$(abspath $(ECO_CHECK_DIR))/clock_base.txt || status=1; \
+	exit $$status

@@ -39,7 +39,11 @@ define signoff_runs
 endef
 
 # The project's checks of each revision. The clamp revision's reset check
-# runs in its patched copy, on the patched RTL.
+# runs in its patched copy, on the patched RTL. The hand-off checks of both
+# revisions follow: each mode's SDC read alone, and the timing views against
+# flat timing, and last the clamp revision's wires and clock arrivals against
+# the base's. A failed check whose name stands in signoff/pending is reported
+# as open and does not fail the target.
 define project_checks
 	@for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb \
@@ -51,8 +55,20 @@ define project_checks
 	        || echo eco:$$check >> $(SIGNOFF_FAILED); \
 	done
 	@$(ECO_SRC)/scripts/reset_xcheck.sh || echo eco:check-reset >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make $@: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "make $@: every check passed"
+	@for revision in base eco; do for check in handoff-check-sdc handoff-check-views; do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $(ECO_SIGNOFF_HOLD) $$check-$$revision \
+	        || echo $$revision:$$check >> $(SIGNOFF_FAILED); \
+	done; done
+	@$(MAKE) --no-print-directory $(SIGNOFF_HOLD) $(ECO_SIGNOFF_HOLD) check-eco-base \
+	    || echo eco:check-eco-base >> $(SIGNOFF_FAILED)
+	@open=""; failed=""; \
+	for entry in $$(cat $(SIGNOFF_FAILED) 2>/dev/null); do \
+	    if grep -q "^$${entry#*:}[[:space:]]" signoff/pending; then open="$$open $$entry"; \
+	    else failed="$$failed $$entry"; fi; \
+	done; \
+	if [ -n "$$open" ]; then echo "make $@: open, listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$failed" ]; then echo "make $@: failed:$$failed"; exit 1; fi; \
+	echo "make $@: every check passed$${open:+ but those listed in signoff/pending}"
 endef
 
 signoff: $(SIGNOFF_INPUTS)

@@ -401,3 +401,164 @@ E5's 122 added cells are 91 copied gates, the 10 new flops, 20 buffers on
 the moved flops' data wires and 1 buffer of the timing repair. Gate-level
 simulation, the RTL comparison, crossings, DRC and LVS run in the release
 run (Run Record: Release 1.0).
+
+
+9. Run H1: Base Wires Left as Routed
+====================================
+
+9.1 Cause
+---------
+
+E5's detailed route laid out the whole block again. Its first pass ended
+with as many markers as the base's own first route from empty wires, where
+the base's routed repair, which reroutes a few hundred nets, starts from a
+thousand. The router's summary lines after its first pass were:
+
+.. code-block:: text
+
+   base, detailed route (detail_route.log)        Number of violations = 14088   Total number of vias = 362584
+   base, routed repair round 1 (5_2_eco.log)       Number of violations = 1103    Total number of vias = 360477
+   clamp ECO E5, rebuilt in run R1 (eco.log)       Number of violations = 14391   Total number of vias = 364887
+   clamp ECO H1 on the release base (eco.log)      Number of violations = 974     Total number of vias = 361862
+
+Two steps of ``eco/eco.tcl`` caused it. ``pin_access`` ran on the whole
+block before the last incremental global route, to give the new cells
+access points. It computes the access points of every base cell afresh,
+and the router takes up every net whose wire no longer ends on the access
+point of its pin. ``repair_antennas`` ran on the global routes before the
+router, with the base's wires in the database, so it read the routing as
+detailed (``GRT-0121``) and left a wire made from the global route on each
+net of the patch that it checked (193 of 205 nets). The router started
+from those wires, which cut across their neighbours. The routing layers
+(``-signal Metal2-Metal5 -clock Metal4-Metal5``) are those of the base's
+detailed route. The thread count was 4, where the base's detailed route
+uses 8; with every net taken up, it changes every result, but it does not
+take nets up by itself.
+
+Both steps were shown on the flow's ``gcd`` design of the same platform
+(431 nets), with two nets touched and one added, as the following table
+gives.
+
+====================================  ==========  ======  ===========  ===========
+Variant                               First pass  Vias    Signal nets  Clock nets
+                                      markers             changed      changed
+====================================  ==========  ======  ===========  ===========
+Base, first route from guides         119         2,067   n/a          n/a
+ECO without either step               26          2,135   3            2
+ECO with ``pin_access`` on the block  123         2,082   115          3
+ECO with ``repair_antennas`` first    145         2,146   19           4
+====================================  ==========  ======  ===========  ===========
+
+9.2 Attempts
+------------
+
+The following table lists the attempts. Trials H0a and H0b ran on the
+base's routed database before its repair rounds (``build/flow/5_route.odb``),
+with the patch computed against it, while the repair rounds of the base
+were still running.
+
+==========  ==================================================================
+Attempt     Method
+==========  ==================================================================
+H0a         Every base net that keeps its wire is held as a special net with
+            its wire copied as special shapes, and its own wire detached and
+            put back after the route (``build/h3/dry``).
+H0b         Neither ``pin_access`` nor the global-route wires; the router
+            sees every net, as in the base's routed repair
+            (``build/h3/dry3``).
+H1          H0b on the release base, ``build/flow/6_final.odb``
+            (``build/h3/eco``).
+==========  ==================================================================
+
+H0a left the router 486 markers after its first pass over 2,202 vias of
+the patch alone, and 155 after six passes (125 shorts and 30 spacing
+markers, all on Metal2) that the next four passes did not mend. They lie
+where a held base wire crosses the access of a pin of the patch: the
+router cannot move a held wire. Freeing the base nets named by the markers
+for a second round failed, because the held route takes their guides, and
+guides made again (by the global router, or copied back) did not cover
+all their pins (``DRT-0218``, 12 of 59 nets). Holding the leaves of the new
+flops as well and joining each flop by a stub routed to the nearest sink
+of its leaf kept the leaf's wire on the ``gcd`` design, but extraction
+broke one leaf apart where the stub's via and the leaf's met on the shared
+pin, until the stub's via was taken out and the stub started from the
+leaf's via. The held route was therefore given up for the release.
+
+H0b's first pass ended with 982 markers over 361,356 vias and its second
+with 571, the course of the base's own routed repair; it was stopped there
+for H1. H1's router went from 974 markers to 566, 543, 11, 1 and 0 in six
+passes.
+
+9.3 Result
+----------
+
+H1 (``build/h3/eco``, the H0b script on ``build/flow/6_final.odb``, patch
+equal to that of ``build/eco``) routed clean in six passes and passed
+``check_antennas``. Its flow figures (``final_summary.rpt``, extracted)
+and the comparison with the base are given in the following table.
+
+=========================================  ==========  ==========
+Figure                                     E5 (R1)     H1
+=========================================  ==========  ==========
+Base signal nets with changed wires        n/a         162
+Base clock nets with changed wires         n/a         252
+Base nets rerouted, all                    14,723      414
+Router markers after the first pass        14,391      974
+Setup WNS, slow, flow (ns)                 n/a         +0.341
+Hold WNS, fast, flow (ns)                  n/a         +0.016
+Loop slack, slow, flow (ns)                not         +2.140
+                                           reported
+Worst clk_core arrival change, slow (ns)   up to 0.16  -0.504
+Worst clk_core arrival change, fast (ns)   n/a         -0.337
+Antenna nets (check_antennas)              0           0
+=========================================  ==========  ==========
+
+Of the 252 clock nets, 10 are the leaves of the new flops. The others
+carry the tree's ``clock_double`` rule, and the router wrote them back
+from their old wires with their default-width segments widened and some
+segments left out, as the base's routed repair found (Run Record: Repair on
+Sign-off Parasitics, section 4). Every base sink then reads its clock 0.34
+to 0.50 ns earlier. H1 is therefore worse for the clock than E5, and
+``eco/eco.tcl`` stays as it was for the release. The base's own answer,
+deleting the wires of every net with a non-default rule so that they are
+routed afresh from their guides, is the next attempt, and it would still
+change those nets.
+
+The delay recursion loop's slack is reported by ``eco/eco_report.tcl``,
+which ``make eco`` runs on the final database after ``eco/eco.tcl``: it
+extracts the database as the base's final stage does and writes
+``final_summary.rpt`` and ``final_loop.rpt`` to the ECO's reports. Run on
+H1's database it gave the figures above (+2.140 ns at slow).
+
+9.4 Check of the Base's Wires and Clock
+---------------------------------------
+
+``make check-eco-base`` compares the clamp revision with the base. It fails
+when more than 500 base nets or any base clock net changed their wires, or
+when the ``clk_core`` arrival of any base sink moved by more than 5 ps at
+slow or fast. ``scripts/wire_compare.py`` reads both DEF files and counts a
+net as changed when a segment, via or patch of the base is missing in the
+clamp revision (a net that only gained wire to a new pin is counted as
+extended). ``scripts/clock_compare.tcl`` reads each database with its
+extracted parasitics, as the clock report does, writes the arrival of
+every ``clk_core`` sink and compares the clamp revision's with the base's.
+
+On the base against itself both parts passed (50,353 signal and 1,122
+clock nets the same, 5,965 sinks within 0.0 ps). On H1 both failed:
+
+.. code-block:: text
+
+   FAIL   252 base clock nets changed, at most 0
+   FAIL   arrival/slow   5965 base sinks, worst -0.5040 ns at g_lane[0].lane_unit.q_sine_high[14]$_DFF_PN0_/CLK, 5965 over 0.005 ns
+   FAIL   arrival/fast   5965 base sinks, worst -0.3368 ns at g_lane[0].lane_unit.q_sine_high[13]$_DFF_PN0_/CLK, 5965 over 0.005 ns
+
+9.5 Not Run or Open
+-------------------
+
+The aims are not met: no attempt kept the base's clock nets, and the
+release keeps E5's script, which reroutes about 14,700 base nets. H0a
+holds every base wire but leaves 155 markers; H1 stays under 500 changed
+signal nets but moves every clock arrival. The check above is not yet part
+of ``make signoff`` and would fail on E5's method. Sign-off did not run on
+any attempt, and the check was not shown on a database with exactly one
+clock net routed again.
