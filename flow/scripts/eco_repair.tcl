@@ -30,6 +30,12 @@ foreach cell $::env(DONT_USE_CELLS) {
     set_dont_use [get_lib_cells */$cell]
 }
 
+# A net that the resizer makes has no parasitics in this session, so it
+# sizes a new buffer against its load pins alone. In run R2 an sg13g2_buf_1
+# that repair_design put on a net of 1.92 ns drove its three loads at 1.39 ns
+# once routed, over the 1.1 ns limit, so the weakest buffer is kept out.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # -----------------------------------------------------------------------------
 # Sign-off parasitics
 # -----------------------------------------------------------------------------
