@@ -140,8 +140,9 @@ workload = "+test=workload +cases=build/eco/src/tests/cases"
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["config_unit.correction_limit*", "sequencer_unit.correction_clamped*", "egress.status_held_3*",
-          "_139172_", "_139222_", "_152179_", "_152183_", "_152184_", "_152188_", "_152189_", "_152194_"]
-reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 8 base gates that only the replaced logic read"
+          "_139172_", "_139222_", "_152179_", "_152183_", "_152184_", "_152188_", "_152189_", "_152194_",
+          "place9584", "place11102", "place11103", "place11104", "place11105"]
+reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 13 base cells (8 gates, 5 placement buffers) that only the replaced logic read"
 
 # At most 250 instances added, removed, resized or moved by the change
 [[goal]]
