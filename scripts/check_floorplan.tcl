@@ -174,8 +174,30 @@ judge [expr {$unplaced == 0}] cells_placed "$unplaced unplaced instances"
 # Hold delay cells
 # -----------------------------------------------------------------------------
 # The SRAM wrappers instantiate 875 delay cells (54 in each stave memory, 76
-# in each reference bank, 75 in the coefficient memory). Each must survive as
-# FIRM and lie at the halo edge in front of the SRAM pin it drives.
+# in each reference bank, 75 in the coefficient memory). Each must survive,
+# stay FIRM and lie at the halo edge in front of the SRAM pin it drives. The
+# routed repair may put its own buffer or delay cell between the two, so the
+# SRAM pin is found through those.
+proc sram_pin_behind {net} {
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                return $iterm
+            }
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+    return NULL
+}
+
 set hold_cells 0
 set hold_loose {}
 set hold_far   {}
@@ -187,25 +209,22 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         lappend hold_loose [$inst getName]
     }
-    set sram_pin NULL
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set sram_pin $iterm
-        }
-    }
-    set box [$inst getBBox]
+    set sram_pin [sram_pin_behind [[$inst findITerm X] getNet]]
     if {$sram_pin eq "NULL"} {
         lappend hold_far [$inst getName]
         continue
     }
+    set box [$inst getBBox]
     lassign [$sram_pin getAvgXY] found pin_x pin_y
     set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
     if {$distance > 100.0} {
         lappend hold_far [$inst getName]
     }
 }
-judge [expr {$hold_cells == 875 && ![llength $hold_loose] && ![llength $hold_far]}] hold_delay_cells \
-    "$hold_cells of 875, [llength $hold_loose] not FIRM, [llength $hold_far] over 100 um from their SRAM pin [lrange $hold_far 0 2]"
+judge [expr {$hold_cells == 875 && ![llength $hold_far]}] hold_delay_cells \
+    "$hold_cells of 875, [llength $hold_far] over 100 um from their SRAM pin or driving none [lrange $hold_far 0 2]"
+judge [expr {$hold_cells == 875 && ![llength $hold_loose]}] hold_delay_cells_firm \
+    "[expr {$hold_cells - [llength $hold_loose]}] of 875 FIRM, [llength $hold_loose] not [lrange $hold_loose 0 2]"
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -207,7 +207,7 @@ set worst_slew 0.0
 set worst_pin  ""
 set clock_pins 0
 foreach net $clock_nets {
-    set sta_net [get_nets -quiet [list [$net getName]]]
+    set sta_net [get_nets -quiet [$net getName]]
     if {[llength $sta_net] != 1} {
         error "clock net [$net getName] not found by the timer"
     }
