@@ -86,30 +86,29 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean (0.201 ns in the base, 0.149 ns in the clamp
-revision). Figures are from run C3, the closing run of the base revision,
-and run E5 of the clamp revision, measured by sign-off and by the project's
-clock script with ``sg13g2_buf_4`` driving each clock pin and with 5%
-derates. The clamp revision's ECO routes the clock nets again, which moves
-its arrivals by up to 0.16 ns.
+registers about that mean. Figures are from run R3 of release 1.1, measured
+by the project's clock script and its comparison of the two revisions
+(``make check-eco-base``) on the extracted databases, with ``sg13g2_buf_4``
+driving each clock pin and with 5% derates; the typical corner and
+``clk_sample`` were not measured in R3. The clamp revision's ECO routes
+the clock nets again, which moves its arrivals by up to 0.060 ns at slow.
 
-==============================  ================  ================  ================  ================
-Figure                          ``clk_core``,     ``clk_core``,     ``clk_sample``,   ``clk_sample``,
-                                base              clamp             base              clamp
-==============================  ================  ================  ================  ================
-Period, func                    8.333 ns          8.333 ns          25.0 ns           25.0 ns
-Period, shift                   40 ns             40 ns             40 ns             40 ns
-Mean arrival, slow              1.882 ns          1.849 ns          1.212 ns          1.216 ns
-Mean arrival, typical           1.257 ns          1.228 ns          0.791 ns          0.795 ns
-Mean arrival, fast              0.893 ns          0.867 ns          0.552 ns          0.557 ns
-Earliest to latest, slow        1.809 to 2.244    1.820 to 2.087    not measured      not measured
+==============================  ================  ================
+Figure                          ``clk_core``,     ``clk_core``,
+                                base              clamp
+==============================  ================  ================
+Period, func                    8.333 ns          8.333 ns
+Period, shift                   40 ns             40 ns
+Mean arrival, slow              1.969 ns          1.954 ns
+Mean arrival, fast              0.933 ns          0.919 ns
+Earliest to latest, slow        1.828 to 2.156    1.836 to 2.120
                                 ns                ns
-Earliest to latest, fast        0.831 to 1.089    0.835 to 0.998    not measured      not measured
+Earliest to latest, fast        0.828 to 1.061    0.829 to 1.020
                                 ns                ns
-Skew, slow                      0.435 ns          0.267 ns          not measured      not measured
-Skew, fast                      0.258 ns          0.163 ns          not measured      not measured
-Sinks                           5,965             5,975             313               313
-==============================  ================  ================  ================  ================
+Skew, slow                      0.327 ns          0.284 ns
+Skew, fast                      0.233 ns          0.191 ns
+Sinks                           5,965             5,975
+==============================  ================  ================
 
 The specification's limits for ``clk_core`` are 3.0 ns of insertion delay
 and 0.6 ns of skew, both met. The clock script measures ``clk_core`` only.
@@ -165,9 +164,9 @@ block horizontally and land on every TopMetal1 strap of their net through
 TopVia2, at most 200 um apart along it. The block's IR analysis assumes
 exactly that feed, along the full length of every strap (Sonar Line
 Beamformer Front End: Floorplan, section 4). Under that assumption the
-block's static drop is 1.42 mV (0.119% of 1.2 V) on the workload at
-49.9 mW, about 42 mA per net (run C4 of the base; the clamp revision, run E5:
-1.45 mV at 50.0 mW). The specification allows 3% per net, 36 mV, in all.
+block's static drop is 1.50 mV (0.125% of 1.2 V) on the workload at
+50.2 mW, about 42 mA per net (run R3 of the base; the clamp revision, run R3:
+1.49 mV at 50.3 mW). The specification allows 3% per net, 36 mV, in all.
 The drops of the levels add, so the chip's grid must keep its own drop to
 the TopMetal1 straps within 34.5 mV. A wider strap
 pitch than 200 um is not covered by the analysis.
@@ -231,7 +230,8 @@ In shift, both clock pins carry the tester's 25 MHz clock in phase,
 scan port has a budget of 12 ns of the 40 ns period. A load takes at least
 857 shift cycles in the clamp revision and 850 in the base. The shift
 simulation through every chain passed with no mismatch on both databases
-(1,716 cycles on the base, 1,730 on the clamp revision) (Sonar Line Beamformer Front End:
+(1,716 cycles on the base in runs C4 and R3, 1,730 on the clamp revision in
+run E5 and 1,728 in run R3) (Sonar Line Beamformer Front End:
 Scan and Reset Checks, section 1).
 
 7. Views
@@ -339,11 +339,15 @@ because their paths are false in that mode, and shift mode has no view.
 8. Sign-off State
 =================
 
-Release 1.0 is commit ``66c46c7``. In its release run R1 (Run Record:
-Release 1.0), built from an empty ``build/``, sign-off gave SIGNOFF PASS for
-the base revision and SIGNOFF PASS for the clamp revision, with and without
-the release bars, and the project's floorplan, clock, scan shift and reset
-checks passed on both. Section 9 lists what is not signed off.
+Release 1.1 is commit ``0ab5792``, with the project's check scripts of commit
+``6168742``. In its release run R3 (Run Record: Release 1.1) sign-off gave
+SIGNOFF FAIL for the base on one stale recorded figure only (every check
+passed), and for the clamp revision on the data transition limit at 39 pins
+and on recorded figures, with its DRC not finished in the session. The recorded figures were
+renewed after the run. The project's clock, scan shift, reset, SDC and view
+checks passed on both revisions; the floorplan check failed one item on
+both (hold delay cells no longer FIRM) and the clamp revision's base wire
+check failed. Section 9 lists what is not signed off or open.
 
 9. Not Signed Off
 =================
@@ -356,6 +360,19 @@ The following items are outside sign-off or open.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's clock arrivals differ from the base's by up to
-  0.16 ns (section 3.1), because its ECO routes the clock nets again. A chip
-  that changes from one revision to the other must take the figures of the
-  revision it reads.
+  0.060 ns at slow and 0.049 ns at fast (section 3.1), because its ECO's detailed route rewrites
+  base wires, clock nets among them (15,155 base nets changed, 537 of them clock nets, in run R3). Three attempts to keep
+  the base's clock wires failed (Run Record: Clamp Revision as an ECO,
+  section 9). A chip that changes from one revision to the other must take
+  the figures of the revision it reads.
+* Hold at the scan input ports in ``shift`` mode is +0.037 ns at the fast
+  corner in the base (``scan_in[0]``), below the 50 ps that the paths
+  between registers keep, because the routed shift repair does not see
+  paths from the scan ports.
+* 33 of the 875 hold delay cells in front of the SRAM inputs are no longer
+  FIRM after global route, though each lies within 100 um of its pin.
+* The clamp revision exceeds the 1.1 ns data transition limit at 39 pins,
+  worst 1.667 ns at slow (reset pins of new flip-flops and of base
+  flip-flops on the reset nets that they joined), within the Liberty's
+  2.507 ns. A chip that holds the block's SDC to its slew limit must take
+  the base revision or wait for the ECO's slew repair.

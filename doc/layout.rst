@@ -249,6 +249,17 @@ resizer's own hold repair puts its cell at the driver, where the new net
 takes the old wire, so it would count the repair as larger than it is.
 Endpoints with less setup room are left to ``repair_timing -hold``.
 
+The functional constraints hide the shift paths, which the clock tree
+stage repairs on the placement estimate only. After the functional repair,
+``shift.sdc`` is therefore read over ``func.sdc`` and every scan data pin
+with less than 0.12 ns of hold gets a delay cell in front of it alone,
+placed at the pin, in up to four rounds; ``func.sdc`` is then read again.
+The false path of ``func.sdc`` from ``scan_in[*]`` stays in force in that
+reading, so paths from the scan input ports are not repaired there. New
+nets have no parasitics in this session, so ``repair_design`` would size a
+new buffer against its load pins alone; ``sg13g2_buf_1`` is kept out of the
+stage for that reason (run R2 of the Run Record: Release 1.1).
+
 Every cell that is not new or resized is locked while the new cells are
 legalized, so nothing else moves. The wires of every net on a new or
 resized cell are deleted, together with those of every net with the

@@ -52,6 +52,14 @@ E5     e1abe5b+    buffers on the      part of        +0.375    0.000       +0.0
 R1     66c46c7     release 1.0, both   sign-off,      +0.534    0.000       +0.032   0          0      835,927     ``r1_release.rst``
                    revisions from an   release, own
                    empty build/        checks; PASS
+X1     63f9766+    hold delay cells    placement      +0.25     0.000       n/a      n/a        n/a    n/a         ``x1_hold_cells.rst``
+                   kept (trials)
+B1     63f9766     release 1.0         GDS, own       +0.353    0.000       +0.01    0          n/a    n/a         ``r3_release.rst``
+                   sources rebuilt     readings
+R2     41b8294     release 1.1 base,   GDS, own       +0.511    0.000       +0.08    0          n/a    n/a         ``r3_release.rst``
+                   first build         readings
+R3     0ab5792     release 1.1, both   sign-off, own  +0.525    0.000       +0.037   0          0      851,650     ``r3_release.rst``
+                   revisions           checks
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -60,7 +68,12 @@ before it (``c1b72a7-`` without the registered ``sample_ready``, ``c953c67-``
 with the second repair round at the first round's margins). E4 and E5 ran
 ``eco/eco.tcl`` as committed next (E4 without the buffers on the moved
 flops' data wires). R1's row is the base revision; its clamp revision's
-figures equal E5's (Run Record: Release 1.0).
+figures equal E5's (Run Record: Release 1.0). X1 is the trial of ways to
+keep the SRAM wrappers' hold delay cells (placement only, setup from the
+placement estimate). B1, R2 and R3 are described in the Run Record: Release
+1.1; B1's and R2's figures are the flow's final report and readings on its
+extraction, R3's row is the base's sign-off (the clamp revision's figures
+are in that record).
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

@@ -5,7 +5,7 @@ sas_beamformer,cell_area_um2,835927
 sas_beamformer,core_area_um2,5.95514e+06
 sas_beamformer,die_area_um2,6.06356e+06
 sas_beamformer,die_aspect_ratio,1.49379
-sas_beamformer,excepted_endpoints,8218
+sas_beamformer,excepted_endpoints,8202
 sas_beamformer,exceptions,30
 sas_beamformer,hold_slack_ns,0.031865
 sas_beamformer,max_delays_ns,8
@@ -22,8 +22,8 @@ sas_beamformer-eco,cell_area_um2,837852
 sas_beamformer-eco,core_area_um2,5.95514e+06
 sas_beamformer-eco,die_area_um2,6.06356e+06
 sas_beamformer-eco,die_aspect_ratio,1.49379
-sas_beamformer-eco,eco_instances,130
-sas_beamformer-eco,excepted_endpoints,8238
+sas_beamformer-eco,eco_instances,139
+sas_beamformer-eco,excepted_endpoints,8230
 sas_beamformer-eco,exceptions,30
 sas_beamformer-eco,hold_slack_ns,0.058069
 sas_beamformer-eco,max_delays_ns,8

@@ -26,15 +26,15 @@ repair, legalization and, in the last trial, setup repair. Slack is the
 placement estimate at the slow corner before the scan chains are stitched.
 The following table gives the results.
 
-=====  ==========================================  ===========  ===========  ============
-Trial  How the cells were held                     After GPL    After repair Setup (ns)
-=====  ==========================================  ===========  ===========  ============
-X1a    ``set_dont_touch`` on the instances         0 of 875     n/a          n/a
-X1b    dont_touch flag on the database instances   stopped      n/a          n/a
-X1c    ``set_dont_use`` on the delay cell           0 of 875     0 of 875     +0.26
-X1d    none; GPL keeps no resizer change            875 of 875   852 of 875   -1.43
-X1e    FIRM at the halo edge before GPL             875 of 875   875 of 875   +0.25
-=====  ==========================================  ===========  ===========  ============
+=====  ==========================================  ===========  ============  ============
+Trial  How the cells were held                     After GPL    After repair  Setup (ns)
+=====  ==========================================  ===========  ============  ============
+X1a    ``set_dont_touch`` on the instances         0 of 875     n/a           n/a
+X1b    dont_touch flag on the database instances   stopped      n/a           n/a
+X1c    ``set_dont_use`` on the delay cell          0 of 875     0 of 875      +0.26
+X1d    none; GPL keeps no resizer change           875 of 875   852 of 875    -1.43
+X1e    FIRM at the halo edge before GPL            875 of 875   875 of 875    +0.25
+=====  ==========================================  ===========  ============  ============
 
 ``set_dont_touch`` leaves the database flag unset (X1a). With the flag set
 on the instances, the resizer inside global placement stopped at its first
@@ -61,4 +61,6 @@ been removed, and failed as it should::
 
     FAIL   hold_delay_cells             0 of 875, 0 not dont_touch, 0 over 100 um from their SRAM pin
 
-(The check read dont_touch at that time; it reads FIRM now.)
+(The check read dont_touch at that time. It now reads FIRM as an item of its
+own, and the full run R3 showed that the resizer resets 33 of the cells to
+PLACED from global route on; Run Record: Release 1.1, section 4.)
