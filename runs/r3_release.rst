@@ -150,8 +150,11 @@ ns, port register skew 0.134 ns, clock slew 79.9 ps at typical, IR drop
 0.125% (1.50 mV), power 50.16 mW on the workload and cell area 851,650 um2.
 The recorded figures were renewed with ``signoff run
 signoff/sas_beamformer.toml --only exceptions --record`` on the same build,
-and ``runs/signoff.csv`` is committed with them; the record check was not
-run again in this session.
+and ``runs/signoff.csv`` is committed with them. A second run on the same
+database with the renewed file and every check but DRC (``--only``, into
+``build/signoff/base_again``) ended ``SIGNOFF PARTIAL sas_beamformer: 29
+passed; not applicable: frozen, rebuilt, levels, faults; not run: drc``,
+with ``PASS record 18 of 18``. No single run gave SIGNOFF PASS for the base.
 
 Sign-off's worst slack in each mode and corner, from
 ``build/signoff/base/timing``, is given in the following table.

@@ -38,10 +38,12 @@ and the clamp revision's tests and checks.
 | clamp (`sas_beamformer-eco`) | SIGNOFF FAIL without DRC: 28 passed, failed: electrical (39 pins over the 1.1 ns data limit, pending) and record (figures renewed after the run); DRC not finished in the session | clock, scan shift, reset, SDC and view checks passed; floorplan failed one item (35 hold delay cells not FIRM), base wire check failed (both pending) |
 
 Release 1.1 is therefore not signed off: only SIGNOFF PASS is, and R3 gave
-none. The base failed only on a recorded figure that the run renewed, and a
-sign-off run with the renewed `runs/signoff.csv` was not made in the
-session. Release 1.0 (run R1) remains the last signed-off release of both
-revisions.
+none. The base failed only on a recorded figure; a second run on the same
+database with the renewed `runs/signoff.csv` and every check but DRC (which
+had passed in the first) gave SIGNOFF PARTIAL with all 29 checks passed,
+record included (`runs/r3/signoff_base_again.txt`), but no single run gave
+SIGNOFF PASS. Release 1.0 (run R1) remains the last signed-off release of
+both revisions.
 
 The following table gives each target of the base revision against the
 measured result of run R3, commit `0ab5792`. Sign-off's figures are from
