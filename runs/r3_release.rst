@@ -231,8 +231,10 @@ slow, hold +0.056 ns at fast and the delay recursion loop's worst slack
     SIGNOFF FAIL sas_beamformer-eco (not signed off): 28 passed; failed: electrical, record; not applicable: rebuilt, levels, faults; not run: drc
 
     build/signoff/eco_drc (drc alone)
-    (started at 20:19 with the kit's extra rules, as the base's; it had not
-    ended when this record was written)
+    (started at 20:19 with the kit's extra rules, as the base's; at 21:36
+    its front-end, well and six extra-rule decks had ended with no marker
+    in their reports, and the back-end deck was still running, so there is
+    no DRC verdict for the clamp revision)
 
 Every other check passed (lock, design, bench, size, structure, placement,
 antenna, crossings, grid, parasitics, slack, corners, equiv, macros,

@@ -113,7 +113,7 @@ commit `0ab5792`.
 | Slew, capacitance, fanout | Liberty and SDC limits | missed: 39 pins over the 1.1 ns data limit, worst 1.667 ns (reset nets that the new flops joined, patch nets); capacitance and fanout met (open, in `signoff/pending`) | R3, 0ab5792 |
 | Static IR drop | <= 3% per rail | 0.125% (1.49 mV) | R3, 0ab5792 |
 | Power on the workload | none | 50.3 mW | R3, 0ab5792 |
-| DRC, LVS | clean | DRC not finished in the session, LVS passed (12 of 12) | R3, 0ab5792 |
+| DRC, LVS | clean | DRC not finished in the session (front-end, well and extra-rule decks ended with no marker, back-end deck still running), LVS passed (12 of 12) | R3, 0ab5792 |
 | Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case and the C4 tie in `ref_timeout`; passed (bench 16 of 16, coverage, mutants 2 of 2) | R3, 0ab5792 |
 | Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold | R3, 0ab5792 |
 | Scan shift through every chain | all chains | 8 chains, 6,249 flops, 1,728 shift cycles, 0 mismatches | R3, 0ab5792 |
