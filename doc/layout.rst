@@ -287,7 +287,7 @@ resized cell.
 ---------------------
 
 Both modes' SDC files set a data transition limit of 1.1 ns and a clock
-path limit of 0.8 ns, in place of the library's 2.507 ns. The cell tables
+path limit of 0.3 ns, in place of the library's 2.507 ns. The cell tables
 of the slow corner are characterized at input transitions up to 0.641,
 1.263 and 2.507 ns, so a slower edge is interpolated over one 1.24 ns step
 and its delay is the least accurate in the path. An edge of 1.1 ns stays
@@ -296,12 +296,13 @@ below the 1.263 ns point with the 5% late derate on it (1.155 ns), and is
 80% of the limit (0.88 ns) and the repair on sign-off parasitics to 90%.
 
 The slowest clock edges are at the inputs of the trunk repeaters, which
-stand about a millimetre apart. The clock limit was set from the placement
-estimate of the tree, which gives them 0.63 ns at the slow corner. Routed and
-extracted they read 0.25 ns (the base built from the sources of release
-1.0), so the limit is looser than the routed tree needs, and 0.3 ns would
-hold it at its routed quality. Sign-off holds every clock pin to 150 ps at
-the typical corner. OpenSTA applies a clock path limit to ideal clocks only.
+stand about a millimetre apart. Routed and extracted they read 0.25 ns (the
+base built from the sources of release 1.0) and 0.262 ns at the slow corner
+(run R3), so the limit of 0.3 ns holds the tree at its routed quality with
+38 ps to spare. Releases up to run R3 set 0.8 ns, from the placement estimate
+of the tree, which gives those inputs 0.63 ns; the limit is judged on the
+built tree only, so that estimate does not bind it. Sign-off holds every
+clock pin to 150 ps at the typical corner. OpenSTA applies a clock path limit to ideal clocks only.
 ``scripts/clock_report.tcl`` therefore reads the limit from ``func.sdc`` and
 holds every pin of both built trees to it.
 

@@ -76,10 +76,13 @@ global_route -start_incremental
 # Every cell of the base stays LOCKED until the database is written, so that
 # the legalizer, the diode placement and the repair move only new cells.
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend firm [$inst getName]
     }
 }
 
@@ -482,6 +485,23 @@ foreach item $new_flops {
     }
 }
 
+# A flop placed beside its leaf takes its connections to existing nets
+# (its reset among them) again, from the nets of equal function nearest to
+# its new place: in run R3 the reset nets chosen at the logic ran up to
+# 1.2 mm to these flops and read 1.667 ns of slew at slow.
+foreach item $deferred {
+    lassign $item iterm candidates
+    set name [[$iterm getInst] getName]
+    if {![dict exists $moved_flops $name]} {
+        continue
+    }
+    $iterm disconnect
+    set net [choose_net $candidates [dict get $position $name]]
+    $iterm connect $net
+    touch $net
+    puts "eco: $name/[[$iterm getMTerm] getName] joins [$net getName] beside its new place"
+}
+
 # -----------------------------------------------------------------------------
 # Placement of the new cells
 # -----------------------------------------------------------------------------
@@ -676,6 +696,81 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
 
 # -----------------------------------------------------------------------------
+# Slew on base nets that the patch joined
+# -----------------------------------------------------------------------------
+# A base driver now also drives patch loads, at times far away: in run R3 a
+# base gate read 1.543 ns at slow with a patch cell on its net, against the
+# 1.1 ns limit of the SDC. Base drivers stay as they are, so a strong buffer
+# beside the driver takes the patch loads of each touched net that reads
+# more than 80% of the limit on the global routes. Nets with patch drivers
+# are left to repair_design below.
+set data_slew_limit ""
+set sdc_file [open $::env(SDC_FILE)]
+foreach line [split [read $sdc_file] "\n"] {
+    regexp {^set_max_transition ([0-9.]+) \[current_design\]} $line -> data_slew_limit
+}
+close $sdc_file
+if {$data_slew_limit eq ""} {
+    error "no data transition limit in $::env(SDC_FILE)"
+}
+proc slew_nets {limit} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $::data_slew_limit [current_design]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+set slew_buffers 0
+foreach net [slew_nets [expr {0.8 * $data_slew_limit}]] {
+    if {![dict exists $touched [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[dict exists $patch_names $name]} {
+            lappend loads [get_pins "$name/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {$driver eq "" || [dict exists $patch_names [[$driver getInst] getName]] || ![llength $loads]} {
+        continue
+    }
+    insert_buffer -buffer_cell $far_buffer_cell -load_pins $loads \
+        -location [micron_location [[$driver getInst] getLocation]] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    incr slew_buffers
+    puts "eco: [$net getName] gives its [llength $loads] patch loads to a buffer beside its driver"
+}
+foreach inst [$block getInsts] {
+    if {[string match eco_slew* [$inst getName]] && ![dict exists $patch_names [$inst getName]]} {
+        lappend new_insts $inst
+        dict set patch_names [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL"} {
+                touch [$iterm getNet]
+            }
+        }
+    }
+}
+puts "eco: $slew_buffers buffers take patch loads off base nets"
+detailed_placement -max_displacement {500 100}
+check_placement
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_slew.rpt
+
+# -----------------------------------------------------------------------------
 # Timing repair on the patch
 # -----------------------------------------------------------------------------
 # Only the cells and nets of the patch may be resized or buffered: every
@@ -702,6 +797,32 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Slew on the patch's own nets, repaired to 80% of the limit as placement
+# does: the patch's cells are sized and its nets buffered, while base cells
+# are held. The resizer cannot put a buffer in front of a held cell
+# (RSZ-3006), so a touched net with base loads is held as well while
+# repair_design runs; the buffers above serve the base nets.
+set_max_fanout $fanout_limit [current_design]
+set base_load_nets {}
+foreach net [dict values $touched] {
+    if {[$block findNet [$net getName]] eq "NULL" || [$net isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![dict exists $patch_names [[$iterm getInst] getName]]} {
+            $net setDoNotTouch 1
+            lappend base_load_nets $net
+            break
+        }
+    }
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach net $base_load_nets {
+    $net setDoNotTouch 0
+}
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/eco_slew.rpt
+
 # Sign-off counts the port budgets from the clock arrival at the port's own
 # registers, up to 1 ns later than the tree's mean that this estimate uses,
 # and read the beam_ready paths of the patch 0.7 ns short. Hence the margin.
@@ -754,6 +875,15 @@ foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
+    }
+}
+# The base's FIRM cells (macros and the RTL's hold delay cells) stay FIRM,
+# also where the resizer set one PLACED (2 hold delay cells in run R3).
+foreach name $firm {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        puts "eco: $name set FIRM again"
     }
 }
 write_db      $flow_dir/6_final.odb

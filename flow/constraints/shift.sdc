@@ -40,11 +40,11 @@ set_load 0.020 [get_ports {beam_valid beam_data[*]}]
 # Transition limits
 # -----------------------------------------------------------------------------
 # Data below the last characterized point of the cell tables but one
-# (1.263 ns), the clock at the built tree's worst, the inputs of the trunk
-# repeaters (layout description, section 2.5). OpenSTA applies the clock
+# (1.263 ns), the clock just above the routed tree's worst, 0.262 ns at the
+# inputs of the trunk repeaters in run R3 (layout description, section 2.5). OpenSTA applies the clock
 # limit to ideal clocks only, so the clock report holds the built tree to it.
 set_max_transition 1.1 [current_design]
-set_max_transition -clock_path 0.8 [all_clocks]
+set_max_transition -clock_path 0.3 [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Port budgets, 12 ns of the 40 ns shift period

@@ -249,6 +249,11 @@ set shift_tag    [string map {5_ "" _eco.odb ""} $::env(ECO_OUTPUT)]
 set shift_report [open $reports_dir/eco_shift.rpt w]
 
 read_sdc [file dirname [info script]]/../constraints/shift.sdc
+# func.sdc's false path from the scan inputs would still hide the first
+# flop of each chain (run R3: +0.037 ns at the fast corner on scan_in ports,
+# read by sign-off in shift mode alone), so it is taken off here; reading
+# func.sdc again below restores it.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 for {set round 1} {$round <= 4} {incr round} {
     set scan_pins {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $shift_margin \
@@ -294,7 +299,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $original_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    # A FIRM cell (the RTL's hold delay cells) stays FIRM even where the
+    # resizer has set it PLACED.
+    if {[dict exists $original_status $name] && ([$inst getPlacementStatus] eq "LOCKED"
+            || [dict get $original_status $name] eq "FIRM")} {
         $inst setPlacementStatus [dict get $original_status $name]
     }
 }

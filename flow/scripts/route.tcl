@@ -64,6 +64,28 @@ report_worst_slack -min -digits 3 >> $reports_dir/route_global.rpt
 # slew once extracted).
 global_route -start_incremental
 
+# The hold delay cells of the RTL stand FIRM at their SRAM pins (place.tcl).
+# The resizer sets some of them PLACED while it repairs (33 of 875 in run R3),
+# so each is set FIRM again once the repaired design is legal, before the
+# antenna round legalizes again.
+set block [ord::get_db_block]
+set firm_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend firm_insts $inst
+    }
+}
+proc keep_firm {} {
+    set count 0
+    foreach inst $::firm_insts {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "route: $count of [llength $::firm_insts] FIRM cells set FIRM again"
+}
+
 # The Liberty fanout limit of 8 reaches repair_design only when it is set on
 # the design.
 set_max_fanout 8 [current_design]
@@ -71,6 +93,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold  -hold_margin 0.08
 detailed_placement
+keep_firm
 global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
@@ -85,6 +108,7 @@ report_worst_slack -min -digits 3 >> $reports_dir/route_global.rpt
 # costs another pass of the detailed router.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
+keep_firm
 check_placement -verbose
 check_antennas -report_file $reports_dir/route_global_antennas.rpt
 
