@@ -71,8 +71,12 @@ define project_checks
 	echo "make $@: every check passed$${open:+ but those listed in signoff/pending}"
 endef
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, after a
+# change that moves the recorded figures; the file is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SIGNOFF_INPUTS)
-	$(call signoff_runs,,$(SIGNOFF_OUT))
+	$(call signoff_runs,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT))
 	$(project_checks)
 
 release: $(SIGNOFF_INPUTS)
