@@ -20,8 +20,9 @@ a passing run is ``BENCH PASS``. The first fault ends the run with a
 ``BENCH FAIL`` line that names the word index and the expected and received
 words.
 
-The bench uses no DPI, writes no files and overrides no parameter. The test
-mode and scan inputs are held at zero.
+The bench uses no DPI, writes no files and overrides no parameter. The scan
+inputs are held at zero, and so is ``test_mode`` except after the reset of
+``lag_minus7`` (section 5.1).
 
 1.1 Clocks and reset
 --------------------
@@ -112,7 +113,8 @@ Run                  Pacing    Reset   Purpose
 ``short_pings``      steady    none    pings without a reference, ping of 64n+6
 ``ref_timeout``      steady    none    a window that never arrives, time-out to zero
 ``nav_errors``       steady    core    malformed packets, core reset in a packet
-``lag_minus7``       steady    none    correlator finds lag -7 in every block
+``lag_minus7``       steady    both    correlator finds lag -7 in every block, then
+                                       pings in test mode
 ``phases``           phase     none    write pointer and ping start at every stave
                                        counter phase
 ``early_reference``  steady    none    window of the next ping held until it is due
@@ -243,6 +245,27 @@ follows a sample reset, must equal the first words of ``expect.hex`` in order,
 but may stop short of line 7. The mark is checked as section 4.1 describes.
 Words after it are compared from line 7 exactly.
 
+5.1 Test mode
+-------------
+
+The run ``lag_minus7`` resets both domains together and raises ``test_mode``
+while both resets are asserted, because the interface specification makes it
+a static input. The reset is due under the conditions above, except that the
+last beam word must be beam 30 of the range sample that begins 256 words
+before line 7. That is range sample 2 of the last ping before the reset, so
+the lanes are reading the stave memories when it falls. Both resets fall
+1.37 ns after that core edge, ``test_mode`` rises 1 ns after the next core
+edge, and the resets are released as at the start of the run. The streams go
+on as after a core reset, except that the navigation and reference parts
+after lines 9 and 10 wait until both resets have ended. ``test_mode`` stays
+high to the end of the run.
+
+With ``test_mode`` high every SRAM is disabled (block specification, section
+4.5), and each memory keeps the last word that it read on its output, as
+the SRAM models of the PDK do. The case is built so that this word is known
+(Beamformer Test Cases, section 4), and the model forms the beams and
+corrections of the pings after the reset from it.
+
 6. Figures
 ==========
 
@@ -274,26 +297,68 @@ read network and by the bit-exact comparison. The position of a status packet
 among beam words is free in the interface, so only the order of status words
 among themselves is checked.
 
-Some faults in the control logic change nothing that the ports show, so no
-run can catch them. The following table gives the ones that the mutant check
-of sign-off leaves, with the reason.
+Some faults change nothing that the ports show, so no run can catch them.
+The following table gives the ones that the mutant checks of sign-off leave
+in the RTL that both revisions share, with the reason.
 
 =====================================  =====================================================
 Fault                                  Why the ports do not show it
 =====================================  =====================================================
-First stage of the core's copy of      The core's flush ends one cycle early after a core
-the sample reset not reset             reset. No ping is active then, and the ingress stays
-                                       in its own flush and settle for longer.
-Stave read enable not reset            The enable falls at the first core edge in reset
-                                       instead of at once. The one extra read is of no use
-                                       to any unit after the reset.
-Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data is taken
-                                       only in cycles in which the bank is read on purpose.
-Correction taken at a block without    The pending correction is cleared early. Its block
-reference or after a time-out          number can no longer match a later block boundary,
-                                       so it is never applied.
-Pointer valid for one more cycle at    In simulation the synchronized pointers and counts
-the start of a flush                   already hold their cleared values then, so the copy
-                                       taken is the same. Only a synchronizer that resolves
-                                       late would show it.
+First stage of the core's copy of      The stage keeps the high ``rst_sample_n`` through a
+the sample reset not reset             core reset, so the core's flush ends one cycle early
+                                       and the core takes the ingress pointers and ping
+                                       toggle one cycle early. The ingress has cleared
+                                       them by then, and the cleared values have passed
+                                       the synchronizers.
+Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data reaches
+                                       the products and sums only under the tag of a read
+                                       that the correlator issued three cycles earlier.
+                                       In test mode the wrapper disables the bank anyway.
+Correction taken at a block without    The fault acts at the first dispatch of block
+reference or after a time-out          ``k + 1``. A correction pending then belongs to
+                                       block ``k`` or an earlier one, because block
+                                       ``k + 1`` is not yet written. Clearing it early
+                                       changes nothing, because its block number never
+                                       matches a later block boundary of the ping.
+Pointer valid for one more cycle at    In that cycle the flush has cleared the ping, the
+the start of a flush                   correlator's run and the ping answer, so nothing
+                                       starts. The status copy of the discarded sample
+                                       count takes the same value, because the ingress
+                                       clears the count at the reset and its synchronizer
+                                       passes the cleared count a cycle before the flush.
+Clock gate of delay generator 1        The gate opens in nearly every cycle outside a
+open outside a flush, not in it        flush, which costs power only, because the data
+                                       registers that load then are read only under a
+                                       valid flag. Each flag holds the gate open itself,
+                                       so the flush still clears every flag that is set.
+Correlator datapath clock gate         The products and sums load in every cycle, but each
+always enabled                         result is taken only under a valid tag, and the tags
+                                       run on the ungated clock. The gate is open whenever
+                                       a tag is valid. Sign-off sets this fault aside when
+                                       its analysis of idle RAM pins finishes in time.
+A BIST input of the coefficient        A tie cell holds every BIST input of the wrapper low,
+memory stuck at 0                      so the fault gives the pin the value it has. No port
+                                       reaches the BIST inputs.
+Bit 4 of the block two ahead of the    That comparison is used only while the two banks hold
+correlator stuck at 0 in the header    the correlator's block and the next one. No bank is
+comparison                             free then, so the header is held whatever the
+                                       comparison gives.
 =====================================  =====================================================
+
+Each reason was checked in a scratch copy of the RTL, outside the
+repository, with the fault applied by hand, except that of the BIST input,
+which keeps its tied value. Every run passes with the fault. Where it acts
+only in rare cycles, the copy also printed the state in those cycles. The early pointer valid after a core reset met cleared synchronized
+pointers and toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
+extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
+and correlator and equal counts. The early correction taken cleared a pending
+correction once, in the tie of the time-out and the correction in
+``ref_timeout`` of the clamp revision.
+
+Two faults that the same draws had left are caught by ``lag_minus7`` in test
+mode, and were seen to fail it in such copies. A stave read enable that is
+not reset reads stave address 0 at the reset, and the run fails at word
+33,408, the first beam after the reset. A reference bank whose wrapper ignores ``test_mode``
+takes the bright windows, and the run fails at word 57,984 (bank 0, range
+sample 64 of the second ping in test mode) or 66,176 (bank 1, range sample
+128).

@@ -161,8 +161,18 @@ def beam_word(n, beam, i, q):
     return (WORD_BEAM << 62) | ((n & 127) << 55) | (beam << 48) | (wrap(i, 24) << 24) | wrap(q, 24)
 
 
+class HeldWord:
+    """Read side of a disabled SRAM: every address gives the word on its output."""
+
+    def __init__(self, word):
+        self.word = word
+
+    def __getitem__(self, address):
+        return self.word
+
+
 def form_range_sample(memory, coefficients, pointer, n, motion, slope,
-                      correction, carrier_ratio, focus_offset):
+                      correction, carrier_ratio, focus_offset, reads=None):
     high = 256 * min(CLAMP_LIMIT, n)
     scale = focus_scale(n, focus_offset)
     words = []
@@ -182,6 +192,8 @@ def form_range_sample(memory, coefficients, pointer, n, motion, slope,
             stored = memory[column][row_base | ((pointer - (delay >> 8)) & 255)]
             if stored is None:
                 raise UnspecifiedError("tap reads an unwritten stave word")
+            if reads is not None:
+                reads[column].add(stored)
             i, q = stored
             sine, cosine = PHASORS[((delay * carrier_ratio) >> PHASE_SHIFT) & 255]
             total_i += (i * cosine + q * sine) >> 11
@@ -311,6 +323,11 @@ class BeamformerModel:
         self.ingress_discarding = True
         self.reference_queue = deque()
         self.banks = [Bank(), Bank()]
+        self.test_mode = False
+        self.stave_reads = [set() for _ in range(COLUMNS)]
+        self.coefficient_reads = set()
+        self.held_staves = None
+        self.held_coefficient = None
         self._reset_core_registers()
 
     # -------------------------------------------------------------------------
@@ -390,6 +407,29 @@ class BeamformerModel:
         self._clear_correlator()
 
     # -------------------------------------------------------------------------
+    # Test mode
+    # -------------------------------------------------------------------------
+
+    def set_test_mode(self, on):
+        """test_mode, changed only while both domains are in reset.
+
+        Every SRAM is then disabled. It keeps its contents and the last word it
+        read stays on its output, so that word must be known. It is known when
+        every read of the last ping gave one value."""
+        if on and not self.test_mode:
+            held = []
+            for column, values in enumerate(self.stave_reads):
+                if len(values) != 1:
+                    raise UnspecifiedError("stave memory %d holds an unknown word in test mode"
+                                           % column)
+                held.append(HeldWord(next(iter(values))))
+            if len(self.coefficient_reads) != 1:
+                raise UnspecifiedError("coefficient memory holds an unknown word in test mode")
+            self.held_staves = held
+            self.held_coefficient = HeldWord(next(iter(self.coefficient_reads)))
+        self.test_mode = on
+
+    # -------------------------------------------------------------------------
     # Sample port
     # -------------------------------------------------------------------------
 
@@ -411,7 +451,8 @@ class BeamformerModel:
         address = self.write_pointer & 255
         for stave, word in enumerate(self.ingress_words):
             row, column = divmod(stave, COLUMNS)
-            self.stave_memory[column][(row << 8) | address] = shade(word, column)
+            if not self.test_mode:
+                self.stave_memory[column][(row << 8) | address] = shade(word, column)
         self.ingress_words = []
         self.write_pointer += 1
         self._advance_core()
@@ -432,6 +473,8 @@ class BeamformerModel:
         self.next_without_reference = False
         self.ping_base = self.write_pointer
         self.next_sample = 0
+        self.stave_reads = [set() for _ in range(COLUMNS)]
+        self.coefficient_reads = set()
         for bank in self.banks:
             bank.free()
         self._clear_correlator()
@@ -448,9 +491,14 @@ class BeamformerModel:
         if n % BLOCK == 0:
             self._load_correction(n // BLOCK)
         pointer = self.ping_base + n
+        if self.test_mode:
+            memory, coefficients, reads = self.held_staves, self.held_coefficient, None
+        else:
+            memory, coefficients, reads = self.stave_memory, self.coefficients, self.stave_reads
+            self.coefficient_reads.update(self.coefficients)
         self.beam_words.extend(form_range_sample(
-            self.stave_memory, self.coefficients, pointer, n, self.motion_offset,
-            self.motion_slope, self.applied_correction, self.carrier_ratio, self.focus_offset))
+            memory, coefficients, pointer, n, self.motion_offset, self.motion_slope,
+            self.applied_correction, self.carrier_ratio, self.focus_offset, reads))
         self.next_sample += 1
 
     def range_sample_interval(self):
@@ -518,12 +566,20 @@ class BeamformerModel:
         if pointer >= self.write_pointer:
             return False
 
+        # In test mode every lag reads the same held word, so all lags tie and
+        # lag -8 wins whatever that word is. Zero stands in for it.
         if bank.state == "full":
             bank.state = "in use"
-            self.correlator_window = [reference_samples(word) for word in bank.words]
+            words = [0] * WINDOW_WORDS if self.test_mode else bank.words
+            self.correlator_window = [reference_samples(word) for word in words]
         address = pointer & 255
-        current = [[self.stave_memory[column][(row << 8) | address] for row in range(ROWS)]
-                   for column in range(CORRELATOR_COLUMNS)]
+        if self.test_mode:
+            current = [[self.held_staves[column][0]] * ROWS for column in range(CORRELATOR_COLUMNS)]
+        else:
+            current = [[self.stave_memory[column][(row << 8) | address] for row in range(ROWS)]
+                       for column in range(CORRELATOR_COLUMNS)]
+            for column in range(CORRELATOR_COLUMNS):
+                self.stave_reads[column].update(current[column])
         correlate_sample(self.correlator_sums, current, self.correlator_window, self.correlator_count)
         self.correlator_count += 1
         if self.correlator_count == BLOCK:
@@ -601,7 +657,7 @@ class BeamformerModel:
             self.discarded_reference_words = wrap(self.discarded_reference_words + 1, 16)
             return True
         bank = self.window["bank"]
-        if bank is not None:
+        if bank is not None and not self.test_mode:
             bank.words[self.window["count"]] = data
         self.window["count"] += 1
         if self.window["count"] == WINDOW_WORDS:
@@ -653,7 +709,8 @@ class BeamformerModel:
             if packet["high"] is None:
                 packet["high"] = data
             else:
-                self.coefficients[packet["address"]] = (packet["high"] << 32) | data
+                if not self.test_mode:
+                    self.coefficients[packet["address"]] = (packet["high"] << 32) | data
                 packet["address"] = (packet["address"] + 1) & 0xFF
                 packet["high"] = None
         elif len(packet["words"]) > PACKET_LENGTH[kind]:

@@ -226,8 +226,12 @@ class Case:
                        len(self.nav_lines), len(self.ref_lines))
         if kind == "core":
             self.model.core_reset()
-        else:
+        elif kind == "sample":
             self.model.sample_reset()
+        else:
+            self.model.core_reset()
+            self.model.sample_reset()
+            self.model.set_test_mode(True)
 
     def leave_unchecked(self, packet, word, bits):
         self.unchecked_status.append((packet, word, bits))
@@ -454,7 +458,41 @@ def case_lag_minus7(lanes):
     case.ping(second, windows)
     case.finish(0x1102, 129, 1820)
     case.check_corrections(0x1101, {0: -7, 1: -7})
+
+    # One coefficient word and one sample word everywhere, so that every SRAM
+    # output holds a known word when test mode disables the memories. Stave
+    # address 0 still holds range sample 128 of ping 0x1101.
+    held = steering_word(256 * 40 + 77, 300)
+    case.packet(coefficient_packet(0, [held] * 256))
+    case.packet(ping_header(0x1103, False, 0))
+    constant = bf.join_word(0x7FFF, -0x4000)
+    for n in range(4):
+        for stave in range(bf.STAVES):
+            case.sample_word(constant, first=(n == 0 and stave == 0))
+    case.samples += 4
+
+    # Both resets with test_mode raised, which the testbench asserts while the
+    # lanes read range sample 2. The windows hold a single bright sample that
+    # only lag +8 reaches, and the disabled banks never see it.
+    case.reset("test")
+    case.packet(control_packet(0x58C0, 60, bf.RESET_TIMEOUT))
+    case.packet(motion_packet(260, -4))
+    case.packet(ping_header(0x1110, False, 0))
+    case.ping(Scene(1803, 128))
+    case.packet(ping_header(0x1111, True, 128))
+    tested = Scene(1804, 129)
+    case.ping(tested, [(0x1111, block, impulse_window()) for block in range(2)])
+    case.finish(0x1112, 129, 1830)
+    case.check_corrections(0x1111, {0: -8, 1: -8})
     return case
+
+
+def impulse_window():
+    """Zero but for the last sample of every column, 0x7F00 in I of both rows."""
+    words = [0] * bf.WINDOW_WORDS
+    for column in range(bf.CORRELATOR_COLUMNS):
+        words[column * bf.WINDOW_SAMPLES + bf.WINDOW_SAMPLES - 1] = (0x7F00 << 48) | (0x7F00 << 16)
+    return words
 
 
 def case_phases(lanes):

@@ -183,5 +183,62 @@ class ScheduleTest(unittest.TestCase):
                 self.assertEqual(lane, beam % lanes)
 
 
+class TestModeTest(unittest.TestCase):
+
+    def ping(self, model, number, micronav, previous_length, words):
+        for index, word in enumerate([0x01000000 | (int(micronav) << 16) | number, previous_length]):
+            model.nav_word(word, index == 0, index == 1)
+        for index, word in enumerate(words):
+            model.sample_word(word, first=(index == 0))
+
+    def test_memories_hold_their_last_word(self):
+        # Beams in test mode equal those of stave memories full of the held word
+        results = []
+        for test_mode in (True, False):
+            model = bf.BeamformerModel()
+            model.coefficients = [steering(2560, 40)] * 256
+            self.ping(model, 1, False, 0, [0x40002000] * bf.STAVES)
+            model.core_reset()
+            model.sample_reset()
+            model.set_test_mode(test_mode)
+            words = 0x40002000
+            if test_mode:
+                self.send_coefficient(model)
+                self.assertEqual(model.coefficients[7], steering(2560, 40))
+                words = 0x12345678
+            self.ping(model, 2, False, 0, [words] * (2 * bf.STAVES))
+            results.append(model.beam_words[bf.BEAMS:])
+        self.assertEqual(results[0], results[1])
+
+    def send_coefficient(self, model):
+        for index, word in enumerate([0x03000007, 0xFFFFFFFF, 0xFFFFFFFF]):
+            model.nav_word(word, index == 0, index == 2)
+
+    def test_unknown_held_word(self):
+        # taps of zero, so each range sample reads its own words
+        model = bf.BeamformerModel()
+        model.coefficients = [0] * 256
+        self.ping(model, 1, False, 0, [0x40002000] * bf.STAVES + [0x10001000] * bf.STAVES)
+        model.core_reset()
+        model.sample_reset()
+        with self.assertRaises(bf.UnspecifiedError):
+            model.set_test_mode(True)
+
+    def test_disabled_banks_tie_at_lag_minus_8(self):
+        model = bf.BeamformerModel()
+        model.coefficients = [steering(2560, 40)] * 256
+        self.ping(model, 1, False, 0, [0x40002000] * bf.STAVES)
+        model.core_reset()
+        model.sample_reset()
+        model.set_test_mode(True)
+        self.ping(model, 2, False, 0, [0] * bf.STAVES)
+        model.ref_word((3 << 16) | 0, first=True)
+        rng = random.Random(11)
+        for _ in range(bf.WINDOW_WORDS):
+            model.ref_word(rng.getrandbits(64))
+        self.ping(model, 3, True, 64, [0] * (bf.BLOCK * bf.STAVES))
+        self.assertEqual(model.correction_log[-1][1:], (0, -2048, "finished"))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -27,7 +27,7 @@ module sas_beamformer_tb;
   localparam int  STALL_SHORT_CYCLES  = 2500;
 
   typedef enum int {PACE_STEADY, PACE_RANDOM, PACE_PHASES} pacing_t;
-  typedef enum int {RESET_NONE, RESET_CORE, RESET_SAMPLE} reset_t;
+  typedef enum int {RESET_NONE, RESET_CORE, RESET_SAMPLE, RESET_TEST} reset_t;
 
   // ==========================================================================
   // Ports and design
@@ -187,6 +187,7 @@ module sas_beamformer_tb;
       "reset_core":   reset_kind = RESET_CORE;
       "nav_errors":   reset_kind = RESET_CORE;
       "reset_sample": reset_kind = RESET_SAMPLE;
+      "lag_minus7":   reset_kind = RESET_TEST;
       default:        reset_kind = RESET_NONE;
     endcase
 
@@ -248,6 +249,9 @@ module sas_beamformer_tb;
     end
     status_before_reset = (4 * requests < status_count) ? 4 * requests : status_count;
     reset_target = expect_resume / 2;
+    if (reset_kind == RESET_TEST) begin
+      reset_target = expect_resume - 256;
+    end
     cycle_limit = 64'd400000 + 64'd2500 * longint'(sample_count / 24 + expect_count / 128);
 
     setup_done = 1'b1;
@@ -341,6 +345,24 @@ module sas_beamformer_tb;
       rst_core_n = 1'b0;
       repeat (RESET_CORE_CYCLES) @(posedge clk_core);
       #2.9 rst_core_n = 1'b1;
+    end
+    else if (reset_kind == RESET_TEST) begin
+      // test_mode is static, so it changes only while both domains are in
+      // reset. Both are then released as at the start of the run.
+      rst_core_n   = 1'b0;
+      rst_sample_n = 1'b0;
+      @(posedge clk_core);
+      #1.0 test_mode = 1'b1;
+      fork
+        begin
+          repeat (RESET_CORE_CYCLES) @(posedge clk_core);
+          #2.9 rst_core_n = 1'b1;
+        end
+        begin
+          repeat (RESET_SAMPLE_CYCLES) @(posedge clk_sample);
+          #7.1 rst_sample_n = 1'b1;
+        end
+      join
     end
     else begin
       rst_sample_n = 1'b0;
@@ -695,12 +717,12 @@ module sas_beamformer_tb;
     core_reset_event = !rst_core_n;
 
     // segment switch at a core reset
-    if (reset_kind == RESET_CORE && reset_asserted && !post_phase) begin
+    if ((reset_kind == RESET_CORE || reset_kind == RESET_TEST) && reset_asserted && !post_phase) begin
       post_phase = 1'b1;
       post_index = expect_resume;
     end
     if (reset_asserted && !ref_restarted) begin
-      if (reset_kind == RESET_CORE) begin
+      if (reset_kind == RESET_CORE || reset_kind == RESET_TEST) begin
         ref_offering = 1'b0;
       end
       if (!ref_offering) begin
