@@ -192,8 +192,9 @@ and each 128 expected words.
 5. Resets in Mid-Run
 ====================
 
-The runs ``reset_core`` and ``nav_errors`` reset the core, and
-``reset_sample`` resets the sample domain. Lines 7 to 10 of ``case.hex`` split
+The runs ``reset_core`` and ``nav_errors`` reset the core,
+``reset_sample`` resets the sample domain, and ``lag_minus7`` resets both
+(section 5.1). Lines 7 to 10 of ``case.hex`` split
 each stream into the part before the reset and the part after it. The reset
 is due once all of these hold:
 
