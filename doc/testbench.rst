@@ -311,10 +311,10 @@ the sample reset not reset             core reset, so the core's flush ends one 
                                        toggle one cycle early. The ingress has cleared
                                        them by then, and the cleared values have passed
                                        the synchronizers.
-Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data reaches
-                                       the products and sums only under the tag of a read
-                                       that the correlator issued three cycles earlier.
-                                       In test mode the wrapper disables the bank anyway.
+Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data enters
+                                       the lag sums only under the tag of a read that the
+                                       correlator issued three cycles earlier. In test
+                                       mode the wrapper disables the bank anyway.
 Correction taken at a block without    The fault acts at the first dispatch of block
 reference or after a time-out          ``k + 1``. A correction pending then belongs to
                                        block ``k`` or an earlier one, because block
