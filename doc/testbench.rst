@@ -349,8 +349,9 @@ comparison                             free then, so the header is held whatever
 Each reason was checked in a scratch copy of the RTL, outside the
 repository, with the fault applied by hand, except that of the BIST input,
 which keeps its tied value. Every run passes with the fault. Where it acts
-only in rare cycles, the copy also printed the state in those cycles. The early pointer valid after a core reset met cleared synchronized
-pointers and toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
+only in rare cycles, the copy also printed the state in those cycles. The
+early pointer valid after a core reset met cleared synchronized pointers and
+toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
 extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
 and correlator and equal counts. The early correction taken cleared a pending
 correction once, in the tie of the time-out and the correction in
@@ -359,7 +360,7 @@ correction once, in the tie of the time-out and the correction in
 Two faults that the same draws had left are caught by ``lag_minus7`` in test
 mode, and were seen to fail it in such copies. A stave read enable that is
 not reset reads stave address 0 at the reset, and the run fails at word
-33,408, the first beam after the reset. A reference bank whose wrapper ignores ``test_mode``
-takes the bright windows, and the run fails at word 57,984 (bank 0, range
+33,408, the first beam after the reset. A reference bank whose wrapper
+ignores ``test_mode`` takes the bright windows, and the run fails at word 57,984 (bank 0, range
 sample 64 of the second ping in test mode) or 66,176 (bank 1, range sample
 128).
