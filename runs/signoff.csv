@@ -1,36 +1,36 @@
 name,figure,value
 sas_beamformer,bench_lanes,2
 sas_beamformer,bench_range_sample_cycles,768
-sas_beamformer,cell_area_um2,835927
+sas_beamformer,cell_area_um2,851752
 sas_beamformer,core_area_um2,5.95514e+06
 sas_beamformer,die_area_um2,6.06356e+06
 sas_beamformer,die_aspect_ratio,1.49379
 sas_beamformer,excepted_endpoints,8202
 sas_beamformer,exceptions,30
-sas_beamformer,hold_slack_ns,0.031865
+sas_beamformer,hold_slack_ns,0.082317
 sas_beamformer,max_delays_ns,8
 sas_beamformer,period_ns,8.333
-sas_beamformer,power_mw,49.8672
+sas_beamformer,power_mw,50.1578
 sas_beamformer,range_sample_overhead_cycles,0
-sas_beamformer,setup_slack_ns,0.534293
+sas_beamformer,setup_slack_ns,0.524571
 sas_beamformer,synth_cells,84865
-sas_beamformer,timed_endpoints,34033
-sas_beamformer,wire_length_um,3.63309e+06
+sas_beamformer,timed_endpoints,34025
+sas_beamformer,wire_length_um,3.69618e+06
 sas_beamformer-eco,bench_lanes,2
 sas_beamformer-eco,bench_range_sample_cycles,768
-sas_beamformer-eco,cell_area_um2,837852
+sas_beamformer-eco,cell_area_um2,853804
 sas_beamformer-eco,core_area_um2,5.95514e+06
 sas_beamformer-eco,die_area_um2,6.06356e+06
 sas_beamformer-eco,die_aspect_ratio,1.49379
-sas_beamformer-eco,eco_instances,139
-sas_beamformer-eco,excepted_endpoints,8230
+sas_beamformer-eco,eco_instances,143
+sas_beamformer-eco,excepted_endpoints,8222
 sas_beamformer-eco,exceptions,30
-sas_beamformer-eco,hold_slack_ns,0.058069
+sas_beamformer-eco,hold_slack_ns,0.053836
 sas_beamformer-eco,max_delays_ns,8
 sas_beamformer-eco,period_ns,8.333
-sas_beamformer-eco,power_mw,49.9764
+sas_beamformer-eco,power_mw,50.2846
 sas_beamformer-eco,range_sample_overhead_cycles,0
-sas_beamformer-eco,setup_slack_ns,0.374761
+sas_beamformer-eco,setup_slack_ns,0.393292
 sas_beamformer-eco,synth_cells,84565
-sas_beamformer-eco,timed_endpoints,34093
-sas_beamformer-eco,wire_length_um,3.66119e+06
+sas_beamformer-eco,timed_endpoints,34085
+sas_beamformer-eco,wire_length_um,3.72625e+06
