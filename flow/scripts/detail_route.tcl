@@ -21,11 +21,28 @@ detailed_route {*}$route_arguments
 # -----------------------------------------------------------------------------
 # The repair at global route leaves a few long nets over the limit. Each
 # further round places diodes and reroutes the design.
+set firm_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend firm_insts $inst
+    }
+}
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}$route_arguments
 }
 set_thread_count 4
+
+# repair_antennas legalizes with every cell PLACED, the hold delay cells
+# in front of the SRAM pins too, so they are set FIRM again.
+set refirmed 0
+foreach inst $firm_insts {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr refirmed
+    }
+}
+puts "detail_route: $refirmed of [llength $firm_insts] FIRM cells set FIRM again"
 
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
