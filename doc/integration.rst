@@ -86,12 +86,12 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean. Figures are from run R3 of release 1.1, measured
+registers about that mean. Figures are from run R4 of release 1.1, measured
 by the project's clock script and its comparison of the two revisions
 (``make check-eco-base``) on the extracted databases, with ``sg13g2_buf_4``
 driving each clock pin and with 5% derates; the typical corner and
-``clk_sample`` were not measured in R3. The clamp revision's ECO routes
-the clock nets again, which moves its arrivals by up to 0.060 ns at slow.
+``clk_sample`` were not measured in R4. The clamp revision's ECO routes
+the clock nets again, which moves its arrivals by up to 0.054 ns at slow.
 
 ==============================  ================  ================
 Figure                          ``clk_core``,     ``clk_core``,
@@ -99,14 +99,14 @@ Figure                          ``clk_core``,     ``clk_core``,
 ==============================  ================  ================
 Period, func                    8.333 ns          8.333 ns
 Period, shift                   40 ns             40 ns
-Mean arrival, slow              1.969 ns          1.954 ns
-Mean arrival, fast              0.933 ns          0.919 ns
-Earliest to latest, slow        1.828 to 2.156    1.836 to 2.120
+Mean arrival, slow              1.969 ns          1.958 ns
+Mean arrival, fast              0.933 ns          0.920 ns
+Earliest to latest, slow        1.828 to 2.157    1.839 to 2.126
                                 ns                ns
-Earliest to latest, fast        0.828 to 1.061    0.829 to 1.020
+Earliest to latest, fast        0.828 to 1.061    0.831 to 1.024
                                 ns                ns
-Skew, slow                      0.327 ns          0.284 ns
-Skew, fast                      0.233 ns          0.191 ns
+Skew, slow                      0.329 ns          0.287 ns
+Skew, fast                      0.233 ns          0.193 ns
 Sinks                           5,965             5,975
 ==============================  ================  ================
 
@@ -165,7 +165,7 @@ TopVia2, at most 200 um apart along it. The block's IR analysis assumes
 exactly that feed, along the full length of every strap (Sonar Line
 Beamformer Front End: Floorplan, section 4). Under that assumption the
 block's static drop is 1.50 mV (0.125% of 1.2 V) on the workload at
-50.2 mW, about 42 mA per net (run R3 of the base; the clamp revision, run R3:
+50.2 mW, about 42 mA per net (run R4 of the base; the clamp revision, run R4:
 1.49 mV at 50.3 mW). The specification allows 3% per net, 36 mV, in all.
 The drops of the levels add, so the chip's grid must keep its own drop to
 the TopMetal1 straps within 34.5 mV. A wider strap
@@ -230,8 +230,8 @@ In shift, both clock pins carry the tester's 25 MHz clock in phase,
 scan port has a budget of 12 ns of the 40 ns period. A load takes at least
 857 shift cycles in the clamp revision and 850 in the base. The shift
 simulation through every chain passed with no mismatch on both databases
-(1,716 cycles on the base in runs C4 and R3, 1,730 on the clamp revision in
-run E5 and 1,728 in run R3) (Sonar Line Beamformer Front End:
+(1,716 cycles on the base in runs C4, R3 and R4, 1,730 on the clamp
+revision in run E5 and 1,728 in runs R3 and R4) (Sonar Line Beamformer Front End:
 Scan and Reset Checks, section 1).
 
 7. Views
@@ -339,15 +339,13 @@ because their paths are false in that mode, and shift mode has no view.
 8. Sign-off State
 =================
 
-Release 1.1 is commit ``0ab5792``, with the project's check scripts of commit
-``6168742``. In its release run R3 (Run Record: Release 1.1) sign-off gave
-SIGNOFF FAIL for the base on one stale recorded figure only (every check
-passed), and for the clamp revision on the data transition limit at 39 pins
-and on recorded figures, with its DRC not finished in the session. The recorded figures were
-renewed after the run. The project's clock, scan shift, reset, SDC and view
-checks passed on both revisions; the floorplan check failed one item on
-both (hold delay cells no longer FIRM) and the clamp revision's base wire
-check failed. Section 9 lists what is not signed off or open.
+Release 1.1 was built by its release run R4 (Run Record: Release 1.1, Runs
+R4 and R5) from a clean checkout of commit ``3164c51`` in one ``make
+signoff``. Sign-off gave SIGNOFF PASS for both revisions. The project's
+clock, scan shift, reset, SDC and view checks passed on both; the floorplan
+check failed one item on both (5 hold delay cells no longer FIRM) and the
+clamp revision's base wire check failed. The release bars of ``make release`` at commit ``6ff0436`` also gave SIGNOFF PASS for both. Section 9 lists what
+is not signed off or open.
 
 9. Not Signed Off
 =================
@@ -360,19 +358,11 @@ The following items are outside sign-off or open.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's clock arrivals differ from the base's by up to
-  0.060 ns at slow and 0.049 ns at fast (section 3.1), because its ECO's detailed route rewrites
-  base wires, clock nets among them (15,155 base nets changed, 537 of them clock nets, in run R3). Three attempts to keep
+  0.054 ns at slow and 0.047 ns at fast (section 3.1), because its ECO's
+  detailed route rewrites base wires, clock nets among them (15,074 base
+  nets changed, 549 of them clock nets, in run R4). Three attempts to keep
   the base's clock wires failed (Run Record: Clamp Revision as an ECO,
   section 9). A chip that changes from one revision to the other must take
   the figures of the revision it reads.
-* Hold at the scan input ports in ``shift`` mode is +0.037 ns at the fast
-  corner in the base (``scan_in[0]``), below the 50 ps that the paths
-  between registers keep, because the routed shift repair does not see
-  paths from the scan ports.
-* 33 of the 875 hold delay cells in front of the SRAM inputs are no longer
-  FIRM after global route, though each lies within 100 um of its pin.
-* The clamp revision exceeds the 1.1 ns data transition limit at 39 pins,
-  worst 1.667 ns at slow (reset pins of new flip-flops and of base
-  flip-flops on the reset nets that they joined), within the Liberty's
-  2.507 ns. A chip that holds the block's SDC to its slew limit must take
-  the base revision or wait for the ECO's slew repair.
+* 5 of the 875 hold delay cells in front of the SRAM inputs are PLACED
+  instead of FIRM in run R4, though each lies within 100 um of its pin.

@@ -254,8 +254,9 @@ stage repairs on the placement estimate only. After the functional repair,
 ``shift.sdc`` is therefore read over ``func.sdc`` and every scan data pin
 with less than 0.12 ns of hold gets a delay cell in front of it alone,
 placed at the pin, in up to four rounds; ``func.sdc`` is then read again.
-The false path of ``func.sdc`` from ``scan_in[*]`` stays in force in that
-reading, so paths from the scan input ports are not repaired there. New
+The false path of ``func.sdc`` from ``scan_in[*]`` is removed in that
+reading, because it would hide the paths from the scan input ports, which
+read +0.037 ns at the fast corner in run R3 and +0.087 ns in run R4. New
 nets have no parasitics in this session, so ``repair_design`` would size a
 new buffer against its load pins alone; ``sg13g2_buf_1`` is kept out of the
 stage for that reason (run R2 of the Run Record: Release 1.1).
@@ -299,10 +300,11 @@ The slowest clock edges are at the inputs of the trunk repeaters, which
 stand about a millimetre apart. Routed and extracted they read 0.25 ns (the
 base built from the sources of release 1.0) and 0.262 ns at the slow corner
 (run R3), so the limit of 0.3 ns holds the tree at its routed quality with
-38 ps to spare. Releases up to run R3 set 0.8 ns, from the placement estimate
-of the tree, which gives those inputs 0.63 ns; the limit is judged on the
-built tree only, so that estimate does not bind it. Sign-off holds every
-clock pin to 150 ps at the typical corner. OpenSTA applies a clock path limit to ideal clocks only.
+38 ps to spare, and again 0.262 ns in run R4. Releases up to run R3 set
+0.8 ns, from the placement estimate of the tree, which gives those inputs
+0.63 ns; the limit is judged on the built tree only, so that estimate does
+not bind it. Sign-off holds every clock pin to 150 ps at the typical
+corner. OpenSTA applies a clock path limit to ideal clocks only.
 ``scripts/clock_report.tcl`` therefore reads the limit from ``func.sdc`` and
 holds every pin of both built trees to it.
 

@@ -562,3 +562,61 @@ signal nets but moves every clock arrival. The check above is not yet part
 of ``make signoff`` and would fail on E5's method. Sign-off did not run on
 any attempt, and the check was not shown on a database with exactly one
 clock net routed again.
+
+10. Runs E6 and R4: Data Slew of the Patch
+==========================================
+
+10.1 Cause
+----------
+
+In run R3 the clamp revision read 39 pins over the 1.1 ns data transition
+limit at slow, worst 1.667 ns, while the base passed with 1.073 ns. The ECO
+ran no slew repair, and two kinds of net broke the limit:
+
+* Reset nets. A flop placed beside its clock leaf had taken its reset net
+  at the place of its logic, up to 1.2 mm away. The reset buffers
+  ``place11279`` and ``place11247`` then drove their own flops and one new
+  flop at the far end, 1.65 ns at every pin of those nets.
+* Base gates with a new patch load. ``_110214_`` drove a base buffer and
+  ``eco_cell_129`` (1.543 ns), ``_148118_`` and ``_117093_`` likewise
+  (1.213 and 1.170 ns).
+
+10.2 Fix
+--------
+
+``eco/eco.tcl`` gained three steps:
+
+* A flop placed beside its leaf chooses its connections to existing nets
+  again at its new place, from the same nets of equal function.
+* After the first global route, each touched net that reads more than 80%
+  of the limit and has a base driver gives its patch loads to an
+  ``sg13g2_buf_8`` placed beside the driver, as for the moved flops' data
+  wires. Base drivers and base loads stay as they are.
+* ``repair_design`` runs on the patch's own nets, with a slew and
+  capacitance margin of 20% as at placement. A touched net with base loads
+  is held while it runs, because the resizer cannot place a buffer in
+  front of a held cell (RSZ-3006, seen in the first trial).
+
+The base's FIRM cells are also set FIRM again before the database is
+written (Run Record: Release 1.1, Runs R4 and R5, section 3.3, gives the cause).
+
+10.3 Trial E6
+-------------
+
+Run E6 ran the new ``eco/eco.tcl`` (commit ``5e0b2b7``) on R3's base
+database and patch, up to the repair, on 4 threads. It placed 7 buffers
+beside base drivers and ``repair_design`` 2 more, and no pin read over
+1.1 ns on the global routes afterwards. The shorter reset nets also took
+the worst setup slack before the timing repair from -0.664 ns to
++0.486 ns; hold before the repair was -0.449 ns in both. Detailed routing
+and sign-off were not run on E6; run R4 is the full run.
+
+10.4 Run R4
+-----------
+
+In run R4 the ECO placed the same 7 buffers beside base drivers and
+``repair_design`` 2 more, and sign-off of the clamp revision passed its
+electrical check: 0 pins over the 1.1 ns limit at slow, worst 1.074 ns at
+the base pin ``_123432_/C1``, against 39 pins and 1.667 ns in R3. Setup
+after the ECO is +0.393 ns and hold +0.054 ns, and the ECO changed 143
+instances (Run Record: Release 1.1, Runs R4 and R5, section 4).

@@ -60,6 +60,10 @@ R2     41b8294     release 1.1 base,   GDS, own       +0.511    0.000       +0.0
                    first build         readings
 R3     0ab5792     release 1.1, both   sign-off, own  +0.525    0.000       +0.037   0          0      851,650     ``r3_release.rst``
                    revisions           checks
+E6     5e0b2b7     ECO slew repair on  ECO global     +0.486    0.000       -0.449   n/a        n/a    n/a         ``eco_clamp.rst``
+                   R3's base           route (trial)
+R4     3164c51     release 1.1 from    sign-off, own  +0.525    0.000       +0.082   0          0      851,752     ``r4_release.rst``
+                   empty build/        checks; PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -71,9 +75,11 @@ flops' data wires). R1's row is the base revision; its clamp revision's
 figures equal E5's (Run Record: Release 1.0). X1 is the trial of ways to
 keep the SRAM wrappers' hold delay cells (placement only, setup from the
 placement estimate). B1, R2 and R3 are described in the Run Record: Release
-1.1; B1's and R2's figures are the flow's final report and readings on its
-extraction, R3's row is the base's sign-off (the clamp revision's figures
-are in that record).
+1.1 (Runs R2, R3), and R4 and R5 in the Run Record: Release 1.1, Runs R4
+and R5. B1's and R2's figures are the flow's final report and readings on
+its extraction. The rows of R3 and R4 are the base's sign-off, and the
+clamp revision's figures are in their records. E6's row is the ECO's timing
+on the global routes before its timing repair, with every base net held.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

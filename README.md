@@ -11,9 +11,9 @@ delivered in two revisions: the base, and a clamp revision that limits the
 micronavigation correction, made as a functional ECO on the base's routed
 database.
 
-![Routed layout, run R3](runs/r3_routed.png)
+![Routed layout, run R4](runs/r4_routed.png)
 
-The picture is the routed base revision of run R3: stave memories in a 3
+The picture is the routed base revision of run R4: stave memories in a 3
 by 4 array east of the ingress strip, reference and coefficient memories
 along the north edge, lanes and egress in the east region. The thin rows
 along the memories' pin edges hold the hold delay cells of the SRAM
@@ -21,65 +21,63 @@ wrappers.
 
 ## Status
 
-**Release 1.1** is commit `0ab5792`, with the project's check scripts of
-commit `6168742`. Run R3 is its release run. Its base continues run R2,
-which began from a clean checkout with an empty `build/`, from R2's routed
-database on, whose inputs are unchanged. The clamp revision, the hand-off
-views of both revisions, `signoff run` on both configurations and the
-project's checks then ran as `make signoff` runs them, started by hand in
-parts so that they fitted one session (Run Record: Release 1.1, section 2).
-Release 1.1 keeps the frozen RTL and outline of release 1.0 (commit
-`66c46c7`, run R1) and changes the flow, the constraints, the timing views
-and the clamp revision's tests and checks.
+**Release 1.1** keeps the frozen RTL and outline of release 1.0 (commit
+`66c46c7`, run R1) and changes the flow, the constraints, the timing views,
+the clamp ECO and the tests. Run R4 is its release run: a clean clone of
+commit `3164c51` with an empty `build/` ran `make signoff` once, from
+synthesis to both revisions' GDS, views, `signoff run` and the project's
+checks, with no step by hand (Run Record: Release 1.1, Runs R4 and R5).
 
-| Revision | `signoff run` | Project checks |
+| Revision | `signoff run` (R4) | Project checks (R4) |
 |---|---|---|
-| base (`sas_beamformer`) | SIGNOFF FAIL: 29 passed, failed: record only (excepted endpoints 8,202 against 8,218 recorded at release 1.0; figures renewed after the run) | clock, scan shift, reset, SDC and view checks passed; floorplan failed one item (33 hold delay cells not FIRM, pending) |
-| clamp (`sas_beamformer-eco`) | SIGNOFF FAIL without DRC: 28 passed, failed: electrical (39 pins over the 1.1 ns data limit, pending) and record (figures renewed after the run); DRC not finished in the session | clock, scan shift, reset, SDC and view checks passed; floorplan failed one item (35 hold delay cells not FIRM), base wire check failed (both pending) |
+| base (`sas_beamformer`) | SIGNOFF PASS: 29 passed, none failed | clock, scan shift, reset, SDC and view checks passed; floorplan failed one item (5 of 875 hold delay cells PLACED instead of FIRM, pending) |
+| clamp (`sas_beamformer-eco`) | SIGNOFF PASS: 30 passed, none failed | clock, scan shift, reset, SDC and view checks passed; floorplan failed the same item; base wire and clock arrival check failed (pending) |
 
-Release 1.1 is therefore not signed off: only SIGNOFF PASS is, and R3 gave
-none. The base failed only on a recorded figure; a second run on the same
-database with the renewed `runs/signoff.csv` and every check but DRC (which
-had passed in the first) gave SIGNOFF PARTIAL with all 29 checks passed,
-record included (`runs/r3/signoff_base_again.txt`), but no single run gave
-SIGNOFF PASS. Release 1.0 (run R1) remains the last signed-off release of
-both revisions.
+The release bars (`make release` at commit `6ff0436`, on R4's databases
+with the renewed record and the test-mode part of `lag_minus7`) gave
+SIGNOFF PASS for both revisions too (`runs/r4/release_*.txt`). Release 1.1
+is commit `6ff0436`. `signoff run` thus signs off both revisions; the
+project's own checks leave two items open, both in `signoff/pending`: 5 of
+the 875 hold delay cells lost their FIRM status in the detailed route's
+antenna rounds (both revisions), and the clamp ECO rewrites base wires
+(clamp revision). By the project's rule a revision is closed only when
+those checks pass too, so neither revision is closed yet. Commit `b454eda` sets those cells FIRM again; run R5 rebuilds from the detailed route with it (Run Record: Release 1.1, Runs R4 and R5, section 6.2).
 
 The following table gives each target of the base revision against the
-measured result of run R3, commit `0ab5792`. Sign-off's figures are from
+measured result of run R4, commit `3164c51`. Sign-off's figures are from
 `build/signoff/base`, the clock figures from the project's clock report,
 the loop slack from the flow's final report; run records are in `runs/`,
 the run table in `runs/runs.rst`.
 
 | Target | Limit | Measured, base | Run, commit |
 |---|---|---|---|
-| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.525 ns (func, slow); met at slow, typical and fast in both modes | R3, 0ab5792 |
-| Hold, every corner and mode, 50 ps uncertainty in | >= 0 | +0.037 ns (shift, fast, from `scan_in[0]`), +0.082 ns (func, fast) | R3, 0ab5792 |
-| Delay recursion loop, worst slack | >= 0 | +2.107 ns at slow, extracted | R3, 0ab5792 |
-| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R3, 0ab5792 |
+| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.525 ns (func, slow); met at slow, typical and fast in both modes | R4, 3164c51 |
+| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.082 ns (func, fast), +0.087 ns (shift, fast) | R4, 3164c51 |
+| Delay recursion loop, worst slack | >= 0 | +2.107 ns at slow, extracted | R4, 3164c51 |
+| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R4, 3164c51 |
 | Lane count | 2 to 4, nearest 32,000 cells | 2; 42,754 logic cells after layout, the estimate corrected | C3, c953c67 |
-| Utilization | 52% at RTL freeze | 51.3% (cell area 851,654 um2) | R3, 0ab5792 |
-| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R3, 0ab5792 |
-| Core insertion delay | <= 3.0 ns | 2.156 ns at slow, 1.061 ns at fast | R3, 0ab5792 |
-| Core clock skew | <= 0.6 ns | 0.327 ns at slow, 0.233 ns at fast | R3, 0ab5792 |
-| SRAM clock lead | <= 0.1 ns | 0.018 ns | R3, 0ab5792 |
-| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.134 ns | R3, 0ab5792 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.073 ns worst (slow, `_123432_/C1`); 5 nets above 1.0 ns (flow extraction) | R3, 0ab5792 |
-| Clock path transition (SDC, clock report) | <= 0.8 ns | 0.262 ns (input of a trunk repeater) | R3, 0ab5792 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R3, 0ab5792 |
-| Hold delay cells of the SRAM wrappers | all kept | 875 of 875, FIRM at their SRAM pins | R3, 0ab5792 |
-| Static IR drop | <= 3% per rail | 0.125% (1.50 mV), fed along the TopMetal1 pins | R3, 0ab5792 |
-| Power on the workload | none | 50.2 mW | R3, 0ab5792 |
-| DRC | clean | passed (3 of 3, with the kit's extra rules) | R3, 0ab5792 |
-| LVS | clean | passed (12 of 12) | R3, 0ab5792 |
-| Antenna | clean | passed | R3, 0ab5792 |
-| Equivalence, RTL comparison, gate-level simulation | pass | pass | R3, 0ab5792 |
-| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R3, 0ab5792 |
-| Coverage | 90% lines and branches | passed | R3, 0ab5792 |
-| Mutants | 85% all, 70% control | passed (2 of 2 items) | R3, 0ab5792 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold (2,466 port slacks) | R3, 0ab5792 |
-| Scan shift through every chain | all chains | 8 chains, 6,239 flops, 1,716 shift cycles, 0 mismatches | R3, 0ab5792 |
-| No control output unknown after reset | none | none (6 control outputs checked) | R3, 0ab5792 |
+| Utilization | 52% at RTL freeze | 51.3% (cell area 851,752 um2) | R4, 3164c51 |
+| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R4, 3164c51 |
+| Core insertion delay | <= 3.0 ns | 2.157 ns at slow, 1.061 ns at fast | R4, 3164c51 |
+| Core clock skew | <= 0.6 ns | 0.329 ns at slow, 0.233 ns at fast | R4, 3164c51 |
+| SRAM clock lead | <= 0.1 ns | 0.018 ns | R4, 3164c51 |
+| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.135 ns | R4, 3164c51 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.073 ns worst (slow, `_123432_/C1`); 5 nets above 1.0 ns (STA on the flow's extraction) | R4, 3164c51 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.262 ns (input of a trunk repeater) | R4, 3164c51 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R4, 3164c51 |
+| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept, all within 100 um of their pin; 870 FIRM (open) | R4, 3164c51 |
+| Static IR drop | <= 3% per rail | 0.125% (1.50 mV), fed along the TopMetal1 pins | R4, 3164c51 |
+| Power on the workload | none | 50.2 mW | R4, 3164c51 |
+| DRC | clean | passed (3 of 3, with the kit's extra rules) | R4, 3164c51 |
+| LVS | clean | passed (12 of 12) | R4, 3164c51 |
+| Antenna | clean | passed | R4, 3164c51 |
+| Equivalence, RTL comparison, gate-level simulation | pass | pass | R4, 3164c51 |
+| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R4, 3164c51 |
+| Coverage | 90% lines and branches | 99.23% lines, 98.60% branches; 99.54% and 99.30% with the test-mode part of `lag_minus7` | R4, 3164c51; b9ee93c |
+| Mutants | 85% all, 70% control | 26 of 30 and 15 of 20; 27 of 30 and 16 of 20 with the test-mode part of `lag_minus7` | R4, 3164c51; b9ee93c |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold (2,466 port slacks) | R4, 3164c51 |
+| Scan shift through every chain | all chains | 8 chains, 6,239 flops, 1,716 shift cycles, 0 mismatches | R4, 3164c51 |
+| No control output unknown after reset | none | none (6 control outputs checked) | R4, 3164c51 |
 
 ## Clamp revision
 
@@ -92,76 +90,68 @@ routed database: `eco/clamp.patch` is applied to a copy of the committed
 tree, the copy is synthesized, and `eco/eco.tcl` copies the changed
 registers' cones into the base database with every base cell held, hangs
 each new flop on a `clk_core` leaf with room (placing it beside that leaf
-where the leaf is over 40 um away, with buffers on its data wires), stitches
-it into the nearest `clk_core` scan chain, and routes the changed nets
-(Run Record: Clamp Revision as an ECO, section 8).
+where the leaf is over 40 um away, with buffers on its data wires and its
+reset taken beside it), stitches it into the nearest `clk_core` scan chain,
+routes the changed nets and repairs their slew with buffers beside the base
+drivers (Run Record: Clamp Revision as an ECO, sections 8 and 10).
 
-The following table gives the clamp revision's targets against run R3,
-commit `0ab5792`.
+The following table gives the clamp revision's targets against run R4,
+commit `3164c51`.
 
 | Target | Limit | Measured, clamp | Run, commit |
 |---|---|---|---|
-| Instances changed by the ECO | <= 250 | 139 (126 added, 13 removed, 0 resized, 0 moved) | R3, 0ab5792 |
-| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R3, 0ab5792 |
-| Base wires and clock arrivals (project's check) | < 500 nets, no clock net, 5 ps | missed: 15,155 base nets changed, 537 of them clock nets; base sink arrivals moved up to 0.060 ns at slow and 0.049 ns at fast (open, in `signoff/pending`) | R3, 0ab5792 |
-| Equivalence to the patched RTL | pass | pass | R3, 0ab5792 |
-| Setup, every corner and mode | >= 0 | +0.329 ns | R3, 0ab5792 |
-| Hold, every corner and mode | >= 0 | +0.051 ns | R3, 0ab5792 |
-| Delay recursion loop, worst slack | >= 0 | +2.083 ns at slow, extracted (ECO final report) | R3, 0ab5792 |
-| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.120 ns and 0.284 ns at slow, 1.020 ns and 0.191 ns at fast | R3, 0ab5792 |
-| Clock slew at typical | <= 150 ps | 94.8 ps | R3, 0ab5792 |
-| Slew, capacitance, fanout | Liberty and SDC limits | missed: 39 pins over the 1.1 ns data limit, worst 1.667 ns (reset nets that the new flops joined, patch nets); capacitance and fanout met (open, in `signoff/pending`) | R3, 0ab5792 |
-| Static IR drop | <= 3% per rail | 0.125% (1.49 mV) | R3, 0ab5792 |
-| Power on the workload | none | 50.3 mW | R3, 0ab5792 |
-| DRC, LVS | clean | DRC not finished in the session (front-end, well and extra-rule decks ended with no marker, back-end deck still running), LVS passed (12 of 12) | R3, 0ab5792 |
-| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case and the C4 tie in `ref_timeout`; passed (bench 16 of 16, coverage, mutants 2 of 2) | R3, 0ab5792 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold | R3, 0ab5792 |
-| Scan shift through every chain | all chains | 8 chains, 6,249 flops, 1,728 shift cycles, 0 mismatches | R3, 0ab5792 |
+| Instances changed by the ECO | <= 250 | 143 (130 added, 13 removed, 0 resized, 0 moved) | R4, 3164c51 |
+| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R4, 3164c51 |
+| Base wires and clock arrivals (project's check) | < 500 nets, no clock net, 5 ps | missed: 15,074 base nets changed, 549 of them clock nets; base sink arrivals moved up to 0.054 ns at slow and 0.047 ns at fast (open, in `signoff/pending`) | R4, 3164c51 |
+| Equivalence to the patched RTL | pass | pass | R4, 3164c51 |
+| Setup, every corner and mode | >= 0 | +0.393 ns | R4, 3164c51 |
+| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.054 ns at fast in both modes | R4, 3164c51 |
+| Delay recursion loop, worst slack | >= 0 | +2.049 ns at slow, extracted (ECO final report) | R4, 3164c51 |
+| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.126 ns and 0.287 ns at slow, 1.024 ns and 0.193 ns at fast | R4, 3164c51 |
+| Clock slew at typical | <= 150 ps | 95.5 ps | R4, 3164c51 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.074 ns worst (slow, the base pin `_123432_/C1`); 4 nets above 1.0 ns (STA on the flow's extraction) | R4, 3164c51 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.251 ns | R4, 3164c51 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R4, 3164c51 |
+| Static IR drop | <= 3% per rail | 0.125% (1.49 mV) | R4, 3164c51 |
+| Power on the workload | none | 50.3 mW | R4, 3164c51 |
+| DRC, LVS | clean | passed (3 of 3, 12 of 12) | R4, 3164c51 |
+| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case and the C4 tie in `ref_timeout`; passed (bench 16 of 16, coverage, mutants 26 of 30 and 15 of 20); with the test-mode part of `lag_minus7`, 27 of 30 and 16 of 20 | R4, 3164c51; b9ee93c |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold | R4, 3164c51 |
+| Scan shift through every chain | all chains | 8 chains, 6,249 flops, 1,728 shift cycles, 0 mismatches | R4, 3164c51 |
 
 ## Closed and open
 
 Closed: specification, interface specification and review tables (plan,
 second review and the clamp revision); bit-exact reference model and its
 cases; frozen RTL; testbench with coverage and mutants in CI for both
-revisions, with the clamp's time-out tie (review case C4) tested; constraints
-for `func` and `shift` with data and clock transition limits; the flow from
-synthesis to GDS with pin-rooted clock trunks found by query, own cluster
-trees, the SRAM wrappers' hold delay cells kept at their pins, and a repair
-of both modes on sign-off's own parasitics; the clamp ECO within the
-instance limit, with its loop slack reported; hand-off views of both
+revisions, with the clamp's time-out tie (review case C4) and a test-mode
+part tested; constraints for `func` and `shift` with data (1.1 ns) and
+clock path (0.3 ns) transition limits; the flow from synthesis to GDS with
+pin-rooted clock trunks found by query, own cluster trees, the SRAM
+wrappers' hold delay cells kept at their pins, and a repair of both modes
+on sign-off's own parasitics; the clamp ECO within the instance limit and
+the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per corner checked against flat
 timing and stand-alone SDC, all checked by `make signoff`; integration
-notes. In run R3 every sign-off check of the base passed but the record of
-its figures, which was renewed after the run; the clamp revision's misses
-are listed below.
+notes. In run R4 every sign-off check of both revisions passed.
 
 Open and weak points:
-- the clamp revision misses the 1.1 ns data transition limit at 39 pins,
-  worst 1.667 ns at the reset pin of `config_unit.correction_limit[4]`: the
-  ECO holds every base net while it repairs and runs no slew repair, so the
-  new flops' reset loads push base reset buffer nets over the limit (R3; in
-  `signoff/pending`);
-- the ECO's detailed route rewrites base wires, 15,155 base nets of which
-  537 are clock nets, and base `clk_core` arrivals move by up to 0.060 ns at
-  slow and 0.049 ns at fast (`make check-eco-base`, R3; in
+- 5 of the 875 hold delay cells are PLACED instead of FIRM in both
+  revisions, set so by `repair_antennas` in the detailed route's antenna
+  rounds, though each stays within 100 um of its SRAM pin (R4;
+  `check-floorplan`, in `signoff/pending`); commit `b454eda` sets them FIRM again, and run R5 is its test;
+- the ECO's detailed route rewrites base wires, 15,074 base nets of which
+  549 are clock nets, and base `clk_core` arrivals move by up to 0.054 ns at
+  slow and 0.047 ns at fast (`make check-eco-base`, R4; in
   `signoff/pending`); the router's log gives the cause (`pin_access` on the
   whole block and `repair_antennas` before the route), and three attempts to
   keep the base clock wires failed (Run Record: Clamp Revision as an ECO,
-  section 9);
-- hold in `shift` at the fast corner is +0.037 ns at three scan input
-  ports, below the 50 ps aim, because the routed shift repair reads
-  `func.sdc`'s false path from `scan_in[*]`; paths between registers keep
-  +0.09 ns and more;
-- 33 of the 875 hold delay cells (35 in the clamp revision) are reset from
-  FIRM to PLACED by the resizer from global route on, though each stays
-  within 100 um of its SRAM pin (`check-floorplan`, in `signoff/pending`);
-- the clamp revision's mutant bar (26 of 30) rests on one mutant that
-  sign-off sets aside by an analysis that did not finish on a loaded machine
-  (a CI trial gave 25 of 30); its four survivors have no better test yet;
-- the clock path transition limit of the SDC (0.8 ns) was set from the
-  tree's placement estimate and is three times the routed tree's worst
-  edge (0.262 ns, R3); 0.3 ns would hold the tree at its routed quality and
-  needs a rebuild of the base (layout description, section 2.5);
+  section 9); by the project's rule the clamp revision is therefore not
+  signed off, though `signoff run` passes;
+- seven mutants of sign-off's draws survive in both revisions with the
+  test-mode part of `lag_minus7` (four control, three over all modules);
+  each is listed as not observable at the ports, with a reason checked in a
+  scratch copy of the RTL (testbench description, section 7);
 - the sequencer judges the dispatch time-out at the lane slot of beam 0, so
   a correction that becomes ready up to 11 cycles before the time-out
   expires can be dropped where the specification has it used (review case
@@ -173,10 +163,7 @@ Open and weak points:
 - the timing views' input arcs hold one value each, exact for the
   `sg13g2_buf_4` driver of the delivered SDC; a weaker driver makes them
   optimistic, up to 0.118 ns with `sg13g2_buf_1`, and shift mode has no
-  view (integration notes, section 7.3);
-- R3 took R2's build up to the routed database, whose inputs are the same
-  files, instead of starting from an empty `build/` (Run Record: Release
-  1.1, section 2).
+  view (integration notes, section 7.3).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -220,4 +207,4 @@ from Content).
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release run's sign-off excerpts (`runs/r1/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`) |
