@@ -344,8 +344,13 @@ R4 and R5) from a clean checkout of commit ``3164c51`` in one ``make
 signoff``. Sign-off gave SIGNOFF PASS for both revisions. The project's
 clock, scan shift, reset, SDC and view checks passed on both; the floorplan
 check failed one item on both (5 hold delay cells no longer FIRM) and the
-clamp revision's base wire check failed. The release bars of ``make release`` at commit ``6ff0436`` also gave SIGNOFF PASS for both. Section 9 lists what
-is not signed off or open.
+clamp revision's base wire check failed. Run R5 at commit ``b454eda`` keeps
+those cells FIRM and is otherwise identical to R4; its ``make release`` gave
+SIGNOFF PASS for both revisions at the release bars, and every project check
+passed but the clamp revision's base wire check. Release 1.1 is commit
+``b454eda``. The base revision is signed off, and the clamp revision is not
+while its base wire check fails. Section 9 lists what is not signed off or
+open.
 
 9. Not Signed Off
 =================
@@ -364,5 +369,3 @@ The following items are outside sign-off or open.
   the base's clock wires failed (Run Record: Clamp Revision as an ECO,
   section 9). A chip that changes from one revision to the other must take
   the figures of the revision it reads.
-* 5 of the 875 hold delay cells in front of the SRAM inputs are PLACED
-  instead of FIRM in run R4, though each lies within 100 um of its pin.

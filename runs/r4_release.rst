@@ -135,8 +135,8 @@ stage: the antenna rounds of the detailed route (``detail_route.tcl``) call
 ``repair_antennas``, which legalizes with every cell PLACED. The repair
 rounds on sign-off parasitics keep FIRM only for cells that were FIRM when
 they start, so the 5 stayed PLACED. All 5 still lie within 100 um of their
-SRAM pin. Commit ``b454eda`` sets FIRM again after the antenna rounds too.
-Run R5 (section 6) is its test.
+SRAM pin. Commit ``b454eda`` sets FIRM again after the antenna rounds too,
+and in run R5 all 875 stayed FIRM to the final database (section 6.2).
 
 4. Clamp Revision
 =================
@@ -269,21 +269,41 @@ floorplan item and the base wire check failing as listed in
 6.2 Run R5
 ----------
 
-R5 began at 01:26 UTC on a copy of R4's ``build/`` at commit ``b454eda``.
-Its detailed route set the 5 cells FIRM again (``detail_route: 5 of 890
-FIRM cells set FIRM again``) and wrote a ``5_route.odb`` of exactly R4's
-size. At the time of this record's first commit R5 was in its repair rounds,
-and no result of it is given here.
+R5 ran ``make -j2 release`` at commit ``b454eda`` on a copy of R4's
+``build/`` from 01:26 to 03:24 UTC. The stages rerun by content from the
+detailed route on, and the detailed route set the 5 cells FIRM again
+(``detail_route: 5 of 890 FIRM cells set FIRM again``). Every later database
+equals R4's but for those cells: the final netlists of both revisions are
+identical to R4's, and their final DEF files differ from R4's in exactly 5
+lines, the 5 cells' status (``FIXED`` for ``PLACED``). Sign-off's figures of
+both revisions equal R4's, and only the test figures differ, by the new
+test of section 5 (``runs/r5/release_base.txt``,
+``runs/r5/release_eco.txt``)::
+
+    SIGNOFF PASS sas_beamformer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sas_beamformer-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's checks (``runs/r5/project_checks.txt``) passed on both
+revisions but for the clamp revision's base wire check, which gave R4's
+figures. The floorplan check of each revision ended::
+
+    pass   hold_delay_cells_firm        875 of 875 FIRM, 0 not
+    check_floorplan: all passed
+
+and ``make release`` ended::
+
+    make release: open, listed in signoff/pending: eco:check-eco-base
+    make release: every check passed but those listed in signoff/pending
+
+The floorplan row was then removed from ``signoff/pending``.
 
 7. Not Run or Open
 ==================
 
 * The clamp revision's base wire check fails (section 4.3), in
   ``signoff/pending`` after three attempts.
-* In R4, 5 hold delay cells of each revision are PLACED instead of FIRM
-  (section 3.3).
+* R5 did not start from an empty ``build/``: it reran R4's build by content
+  from the detailed route on. R4 is the run from an empty ``build/``.
 * Four control mutants and three of all modules survive the new test and
   are listed as not observable at the ports, each with a reason checked in a
-  scratch copy of the RTL (testbench description, section 7). Gate-level
-  simulation of the new test on the clamp revision's netlist ran only in the
-  release run.
+  scratch copy of the RTL (testbench description, section 7).

@@ -64,6 +64,9 @@ E6     5e0b2b7     ECO slew repair on  ECO global     +0.486    0.000       -0.4
                    R3's base           route (trial)
 R4     3164c51     release 1.1 from    sign-off, own  +0.525    0.000       +0.082   0          0      851,752     ``r4_release.rst``
                    empty build/        checks; PASS
+R5     b454eda     FIRM kept after     release bars,  +0.525    0.000       +0.082   0          0      851,752     ``r4_release.rst``
+                   antenna rounds      own checks;
+                                       PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P

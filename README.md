@@ -35,16 +35,27 @@ checks, with no step by hand (Run Record: Release 1.1, Runs R4 and R5).
 
 The release bars (`make release` at commit `6ff0436`, on R4's databases
 with the renewed record and the test-mode part of `lag_minus7`) gave
-SIGNOFF PASS for both revisions too (`runs/r4/release_*.txt`). Release 1.1
-is commit `6ff0436`. `signoff run` thus signs off both revisions; the
-project's own checks leave two items open, both in `signoff/pending`: 5 of
-the 875 hold delay cells lost their FIRM status in the detailed route's
-antenna rounds (both revisions), and the clamp ECO rewrites base wires
-(clamp revision). By the project's rule a revision is closed only when
-those checks pass too, so neither revision is closed yet. Commit `b454eda` sets those cells FIRM again; run R5 rebuilds from the detailed route with it (Run Record: Release 1.1, Runs R4 and R5, section 6.2).
+SIGNOFF PASS for both revisions too (`runs/r4/release_*.txt`), but the
+floorplan check still found 5 of the 875 hold delay cells PLACED instead of
+FIRM, left so by the detailed route's antenna rounds. Commit `b454eda` sets
+them FIRM again, and run R5 ran `make release` with it on a copy of R4's
+build, rebuilding by content from the detailed route on. Its databases equal
+R4's but for the status of those 5 cells, and it gave SIGNOFF PASS for both
+revisions at the release bars, with every project check passed but the
+clamp revision's base wire check (`runs/r5/`).
+
+**Release 1.1 is commit `b454eda`**, built from an empty `build/` in R4 and
+completed by R5; the later commits add the run records and documents and
+correct one sentence of the clamp patch's testbench text. The base revision
+is signed off: `signoff run` passes and so do the project's own checks. The
+clamp revision passes `signoff run`, but its base wire and clock arrival
+check fails (the ECO's detailed route rewrites base wires, open in
+`signoff/pending` after three attempts), so by the project's rule the clamp
+revision is not signed off.
 
 The following table gives each target of the base revision against the
-measured result of run R4, commit `3164c51`. Sign-off's figures are from
+measured result of run R4, commit `3164c51`; run R5 gave the same figures
+but where the table names it. Sign-off's figures are from
 `build/signoff/base`, the clock figures from the project's clock report,
 the loop slack from the flow's final report; run records are in `runs/`,
 the run table in `runs/runs.rst`.
@@ -65,7 +76,7 @@ the run table in `runs/runs.rst`.
 | Data transition (SDC, both modes) | <= 1.1 ns | 1.073 ns worst (slow, `_123432_/C1`); 5 nets above 1.0 ns (STA on the flow's extraction) | R4, 3164c51 |
 | Clock path transition (SDC, clock report) | <= 0.3 ns | 0.262 ns (input of a trunk repeater) | R4, 3164c51 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R4, 3164c51 |
-| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept, all within 100 um of their pin; 870 FIRM (open) | R4, 3164c51 |
+| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept and FIRM, all within 100 um of their pin (870 FIRM in R4) | R5, b454eda |
 | Static IR drop | <= 3% per rail | 0.125% (1.50 mV), fed along the TopMetal1 pins | R4, 3164c51 |
 | Power on the workload | none | 50.2 mW | R4, 3164c51 |
 | DRC | clean | passed (3 of 3, with the kit's extra rules) | R4, 3164c51 |
@@ -96,7 +107,7 @@ routes the changed nets and repairs their slew with buffers beside the base
 drivers (Run Record: Clamp Revision as an ECO, sections 8 and 10).
 
 The following table gives the clamp revision's targets against run R4,
-commit `3164c51`.
+commit `3164c51`; run R5 gave the same figures.
 
 | Target | Limit | Measured, clamp | Run, commit |
 |---|---|---|---|
@@ -133,13 +144,10 @@ on sign-off's own parasitics; the clamp ECO within the instance limit and
 the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per corner checked against flat
 timing and stand-alone SDC, all checked by `make signoff`; integration
-notes. In run R4 every sign-off check of both revisions passed.
+notes. In runs R4 and R5 every sign-off check of both revisions passed, and
+in R5 every project check of the base.
 
 Open and weak points:
-- 5 of the 875 hold delay cells are PLACED instead of FIRM in both
-  revisions, set so by `repair_antennas` in the detailed route's antenna
-  rounds, though each stays within 100 um of its SRAM pin (R4;
-  `check-floorplan`, in `signoff/pending`); commit `b454eda` sets them FIRM again, and run R5 is its test;
 - the ECO's detailed route rewrites base wires, 15,074 base nets of which
   549 are clock nets, and base `clk_core` arrivals move by up to 0.054 ns at
   slow and 0.047 ns at fast (`make check-eco-base`, R4; in
@@ -207,4 +215,4 @@ from Content).
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`) |
