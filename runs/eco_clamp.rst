@@ -561,7 +561,8 @@ holds every base wire but leaves 155 markers; H1 stays under 500 changed
 signal nets but moves every clock arrival. The check above is not yet part
 of ``make signoff`` and would fail on E5's method. Sign-off did not run on
 any attempt, and the check was not shown on a database with exactly one
-clock net routed again.
+clock net routed again. That was shown after run R5 (Run Record: Release
+1.1, Runs R4 and R5, section 4.4).
 
 10. Runs E6 and R4: Data Slew of the Patch
 ==========================================

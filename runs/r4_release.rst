@@ -211,6 +211,31 @@ base ``clk_core`` arrivals move by up to 0.054 ns at slow and 0.047 ns at
 fast. ``make signoff`` reports the check as open, since it stands in
 ``signoff/pending``.
 
+4.4 Base wire check on one rerouted clock net
+---------------------------------------------
+
+The base wire check had been shown passing on the base against itself and
+failing on whole-block routes, but not on a database with exactly one clock
+net routed again. After R5, the base's final DEF was copied and one segment
+of the leaf clock net ``clknet_tree_124`` (``Metal3 ( 1589280 1569960 )
+( 1607520 * )``) was replaced by a detour of about 600 um over Metal2 and
+Metal3 with two vias. An openroad session read the copy with the kit's LEF
+files into a database, ``flow/scripts/handoff_spef.tcl`` extracted it at the
+three corners, and ``make check-eco-base ECO_FLOW_DIR=build/onenet/flow
+ECO_HANDOFF_DIR=build/onenet/handoff`` compared it with R5's base. It
+failed as it should, on that net and on its 7 sinks only
+(``runs/r5/one_clock_net.txt``)::
+
+    clock  nets    1126  same    1125  extended     0  changed      1  removed    0
+    FAIL   1 base clock nets changed, at most 0
+    FAIL   arrival/slow   5965 base sinks, worst +0.0568 ns at sequencer_unit.ping_start$_DFF_PN0_/CLK, 7 over 0.005 ns
+    FAIL   arrival/fast   5965 base sinks, worst +0.0232 ns at sequencer_unit.ping_start$_DFF_PN0_/CLK, 7 over 0.005 ns
+
+Every signal net and the other 1,125 clock nets read the same, and the other
+5,958 sinks stayed within 5 ps, so the round trip through DEF moved nothing
+else. The edited DEF and the scripts of this test are scratch files and are
+not kept.
+
 5. Tests of the Surviving Mutants
 =================================
 
