@@ -56,7 +56,7 @@ the file was committed (``6ff0436``).
 The release bars were then run with ``make -j2 release`` on a copy of R4's
 ``build/`` at commit ``6ff0436``, which adds the renewed record and the new
 ``lag_minus7`` test. The flow's stages rerun by content, and none of their
-inputs had changed: the clamp revision's patched copy was laid again, and
+inputs had changed: the clamp revision's patched copy was made again, and
 its RTL and constraints gave the same synthesis stamp, so no database was
 rebuilt.
 
