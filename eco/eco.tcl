@@ -525,11 +525,32 @@ check_placement
 # -----------------------------------------------------------------------------
 set core_root [[$block findBTerm clk_core] getNet]
 set core_tree [clock_nets $core_root]
+# A leaf keeps its routed wire: the route joins each new flop to it by a
+# stub from the leaf's via on the nearest sink (eco/eco_route.tcl). The
+# incremental global route destroys the wire of a net whose pins changed, so
+# a copy of each leaf's wire waits on a net without pins until the route.
+set clock_joins {}
 foreach item $new_flops {
     set inst [lindex $item 0]
     set leaf [dict get $leaf_choice [$inst getName]]
+    set copy_name eco_leaf_wire.[$leaf getName]
+    if {[$block findNet $copy_name] eq "NULL"} {
+        set copy [odb::dbWire_create [odb::dbNet_create $block $copy_name]]
+        $copy append [$leaf getWire]
+    }
+    set sink ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set far [distance [[$iterm getInst] getLocation] [$inst getLocation]]
+        if {$sink eq "" || $far < $sink_distance} {
+            set sink $iterm
+            set sink_distance $far
+        }
+    }
     [$inst findITerm CLK] connect $leaf
-    touch $leaf
+    lappend clock_joins [list [$leaf getName] [$inst getName] [[$sink getInst] getName] [[$sink getMTerm] getName]]
     puts [format "eco: %s on %s, %.1f um from its buffer, %.1f um from its nearest other pin" [$inst getName] \
         [$leaf getName] [expr {[distance [driver_location $leaf] [$inst getLocation]] / double($dbu)}] \
         [expr {[lindex [nearest_pin $leaf [$inst getLocation] $inst] 0] / double($dbu)}]]
@@ -836,9 +857,6 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 detailed_placement -max_displacement {500 100}
-# The router keeps access points from the base's own pin_access run, and
-# cells without them stop detailed routing (DRT-1231).
-pin_access
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repair.rpt
 puts "eco: [expr {[llength [$block getInsts]] - $base_count}] instances added by repair"
 
@@ -847,45 +865,47 @@ report_worst_slack -max -digits 3 >> $reports_dir/eco_global.rpt
 report_worst_slack -min -digits 3 >> $reports_dir/eco_global.rpt
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco_*]] -digits 3 >> $reports_dir/eco_global.rpt
 report_checks -path_delay min -through [get_pins -of_objects [get_cells eco_*]] -digits 3 >> $reports_dir/eco_global.rpt
-
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement
 
 # -----------------------------------------------------------------------------
-# Detailed route, antennas and fill
+# Route plan
 # -----------------------------------------------------------------------------
-write_db $flow_dir/eco_grt.odb
-
-set route_arguments [list -output_drc $reports_dir/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_arguments
-}
-check_antennas -report_file $reports_dir/eco_antennas.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Final database, DEF and netlist
-# -----------------------------------------------------------------------------
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
+# Neither pin_access on the block nor antenna repair on the global routes
+# runs here: either makes the router take up every base net (run H1).
+set held_clock [dict create]
+foreach port {clk_core clk_sample} {
+    foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+        dict set held_clock [$net getName] 1
     }
 }
-# The base's FIRM cells (macros and the RTL's hold delay cells) stay FIRM,
-# also where the resizer set one PLACED (2 hold delay cells in run R3).
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $patch_names [$net getName]]} {
+        dict set held_clock [$net getName] 1
+    }
+}
+set plan [open $reports_dir/eco_route_plan.txt w]
+foreach name [lsort [dict keys $held_clock]] {
+    puts $plan "held $name"
+}
+foreach join $clock_joins {
+    puts $plan "join [join $join { }]"
+}
 foreach name $firm {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "FIRM"} {
-        $inst setPlacementStatus FIRM
-        puts "eco: $name set FIRM again"
-    }
+    puts $plan "firm $name"
 }
-write_db      $flow_dir/6_final.odb
-write_def     $flow_dir/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/6_final.v
+foreach name $locked {
+    puts $plan "locked $name"
+}
+close $plan
+
+set leaves [open $reports_dir/eco_clock_leaves.txt w]
+puts $leaves "# clock leaves that gain a new flop, from eco/eco.tcl"
+foreach name [lsort -unique [lmap join $clock_joins {lindex $join 0}]] {
+    puts $leaves $name
+}
+close $leaves
+puts "eco: [dict size $held_clock] clock nets held, [llength $clock_joins] new flops joined by stubs"
+
+write_db     $flow_dir/eco_grt.odb
+write_def    $flow_dir/eco_grt.def
+write_guides $flow_dir/eco_grt.guide

@@ -1,0 +1,256 @@
+# =============================================================================
+# eco_route.tcl : clamp revision's route with the base clock wires held
+# =============================================================================
+
+# The route runs on the DEF of the ECO's global route: on the database
+# itself the router crashed on writing access points with nets held special.
+set flow_dir    $::env(FLOW_DIR)
+set reports_dir $flow_dir/reports
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $flow_dir/eco_grt.def
+read_guides $flow_dir/eco_grt.guide
+
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# -----------------------------------------------------------------------------
+# Route plan
+# -----------------------------------------------------------------------------
+set held  {}
+set joins {}
+set firm  {}
+set locked {}
+set plan [open $reports_dir/eco_route_plan.txt]
+foreach line [split [read $plan] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+        held    { lappend held   [lindex $fields 1] }
+        join    { lappend joins  [lrange $fields 1 end] }
+        firm    { lappend firm   [lindex $fields 1] }
+        locked  { lappend locked [lindex $fields 1] }
+        default { error "eco_route: unknown line in the route plan: $line" }
+    }
+}
+close $plan
+if {![llength $held] || ![llength $joins]} {
+    error "eco_route: the route plan names no held clock net or no new flop"
+}
+
+# -----------------------------------------------------------------------------
+# Held clock nets
+# -----------------------------------------------------------------------------
+# The router moves any regular wire that it finds in its way, clock wires
+# and those of FIXED type too, and rebuilt the base's clock_double nets with
+# widened segments (run H1). A special net is never rerouted, so each held
+# clock net gets its own shapes again as special wires, and loses its global
+# route, which the router would otherwise check against its pins. Its
+# regular wire stays in the database, unseen by the router, and is its wire
+# again once the special copy is taken off after the route.
+proc wire_shapes {net} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            set point [$piece cget -point]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via $via [$point x] [$point y] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Leaves that gain a flop take back the wire that waited on a copy net.
+foreach item $joins {
+    set leaf [$block findNet [lindex $item 0]]
+    set copy [$block findNet eco_leaf_wire.[$leaf getName]]
+    if {$copy eq "NULL"} {
+        continue
+    }
+    if {[$leaf getWire] ne "NULL"} {
+        odb::dbWire_destroy [$leaf getWire]
+    }
+    [odb::dbWire_create $leaf] append [$copy getWire]
+    odb::dbNet_destroy $copy
+}
+
+set special_wires {}
+foreach name $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco_route: held clock net $name has no routed wire"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            # The router extends a special rectangle by half its width along
+            # its length, as a path, so it gets the path's centre line.
+            lassign $shape kind layer x1 y1 x2 y2
+            set half_width [expr {min($x2 - $x1, $y2 - $y1) / 2}]
+            if {$x2 - $x1 > $y2 - $y1} {
+                incr x1 $half_width
+                incr x2 -$half_width
+            } elseif {$y2 - $y1 > $x2 - $x1} {
+                incr y1 $half_width
+                incr y2 -$half_width
+            }
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend special_wires $swire
+}
+puts "eco_route: [llength $held] clock nets held as special wires"
+
+# -----------------------------------------------------------------------------
+# Stubs to the new flops
+# -----------------------------------------------------------------------------
+# A new flop's clock pin is joined to the via of its leaf on the nearest
+# sink. For the route the pin is moved to a stub net whose other end is a
+# temporary pin on that via's Metal2 pad, so the router draws only the stub.
+# The stub must start exactly at the via: a via of its own on the shared
+# sink pin left the leaf in two pieces after extraction.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set stubs {}
+set index 0
+foreach item $joins {
+    lassign $item leaf_name flop_name sink_name sink_pin
+    set leaf [$block findNet $leaf_name]
+    set flop_clock [[$block findInst $flop_name] findITerm CLK]
+    set sink_box [[[$block findInst $sink_name] findITerm $sink_pin] getBBox]
+    set pad ""
+    foreach shape [wire_shapes $leaf] {
+        if {[lindex $shape 0] ne "via" || ![string match Via1* [[lindex $shape 1] getName]]} {
+            continue
+        }
+        lassign $shape kind via x y box
+        if {$x >= [$sink_box xMin] && $x <= [$sink_box xMax] && $y >= [$sink_box yMin] && $y <= [$sink_box yMax]} {
+            set pad [list $x $y $box]
+            break
+        }
+    }
+    if {$pad eq ""} {
+        error "eco_route: no Via1 of $leaf_name on $sink_name/$sink_pin"
+    }
+    $flop_clock disconnect
+    set stub [odb::dbNet_create $block eco_clock_stub_$index]
+    $flop_clock connect $stub
+    set terminal [odb::dbBTerm_create $stub eco_clock_stub_pin_$index]
+    $terminal setIoType INPUT
+    set pin [odb::dbBPin_create $terminal]
+    lassign [lindex $pad 2] x1 y1 x2 y2
+    odb::dbBox_create $pin $metal2 $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
+    lappend stubs [list $stub $terminal $flop_clock $leaf [lindex $pad 0] [lindex $pad 1]]
+    incr index
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route and antennas
+# -----------------------------------------------------------------------------
+# The thread count is fixed, because the router's result depends on it.
+set_thread_count 4
+set route_arguments [list -output_drc $reports_dir/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_arguments
+}
+
+# -----------------------------------------------------------------------------
+# Held wires and stubs back on their leaves
+# -----------------------------------------------------------------------------
+foreach swire $special_wires {
+    set net [$swire getNet]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+}
+# The stub's path must begin on the via's centre, where extraction joins it
+# to the leaf.
+proc path_points {net} {
+    set points {}
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        set point [$path cget -point]
+        lappend points [list [[$path cget -layer] getName] [$point x] [$point y]]
+        while {[$paths getNextShape $piece]} {
+            set point [$piece cget -point]
+            lappend points [list [[$piece cget -layer] getName] [$point x] [$point y]]
+        }
+    }
+    return $points
+}
+foreach item $stubs {
+    lassign $item stub terminal flop_clock leaf x y
+    if {[$stub getWire] eq "NULL"} {
+        error "eco_route: [$stub getName] was not routed"
+    }
+    set points [path_points $stub]
+    puts "eco_route: [$stub getName] to [$leaf getName] at $x $y: $points"
+    if {[lsearch -exact $points [list Metal2 $x $y]] < 0} {
+        error "eco_route: [$stub getName] does not start on the via of [$leaf getName] at $x $y"
+    }
+    [$leaf getWire] append [$stub getWire]
+    odb::dbWire_destroy [$stub getWire]
+    $flop_clock disconnect
+    $flop_clock connect $leaf
+    odb::dbBTerm_destroy $terminal
+    odb::dbNet_destroy $stub
+}
+check_antennas -report_file $reports_dir/eco_antennas.rpt
+
+# -----------------------------------------------------------------------------
+# Fill and placement status
+# -----------------------------------------------------------------------------
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+# The base's FIRM cells (macros and the RTL's hold delay cells) stay FIRM,
+# also where the resizer or the diode placement set one PLACED.
+foreach name $firm {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        puts "eco_route: $name set FIRM again"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# -----------------------------------------------------------------------------
+write_db      $flow_dir/6_final.odb
+write_def     $flow_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/6_final.v
