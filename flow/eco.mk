@@ -121,11 +121,15 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
 # extracted at slow and fast, with the base revision. Neither database is a
 # prerequisite, so a check never starts a flow stage, and a missing file
 # fails it.
+#
+# New flops join existing clock leaves, so the ECO's own list of those leaves
+# names the only base clock nets that may change. They may gain wire but keep
+# every base shape, and their sinks may move by the wider leaf limit.
 ECO_BASE_HANDOFF_DIR ?= $(HANDOFF_DIR)
 ECO_CHECK_DIR         = $(ECO_FLOW_DIR)/reports
+ECO_CLOCK_LEAVES      = $(ECO_CHECK_DIR)/eco_clock_leaves.txt
 ECO_TECH_LEF          = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-ECO_WIRE_LIMIT        = 500
-ECO_CLOCK_WIRE_LIMIT  = 0
+ECO_SIGNAL_LIMIT      = 500
 
 eco_compare_session = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(ECO_THREADS) WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs \
@@ -138,9 +142,11 @@ check-eco-base:
 	rm -f $(ECO_CHECK_DIR)/clock_base.txt $(ECO_CHECK_DIR)/clock_eco.txt
 	status=0; \
 	python3 scripts/wire_compare.py $(ECO_TECH_LEF) $(ECO_BASE_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def \
-	    --report $(ECO_CHECK_DIR)/eco_wires.rpt --max-changed $(ECO_WIRE_LIMIT) \
-	    --max-clock-changed $(ECO_CLOCK_WIRE_LIMIT) || status=1; \
+	    --leaves $(ECO_CLOCK_LEAVES) --report $(ECO_CHECK_DIR)/eco_wires.rpt \
+	    --signal-limit $(ECO_SIGNAL_LIMIT) || status=1; \
 	$(call eco_compare_session,base,$(ECO_BASE_ODB),$(ECO_BASE_HANDOFF_DIR)) || status=1; \
 	$(call eco_compare_session,eco,$(ECO_FLOW_DIR)/6_final.odb,$(ECO_HANDOFF_DIR)) \
-	    CLOCK_BASE_TABLE=$(abspath $(ECO_CHECK_DIR))/clock_base.txt || status=1; \
+	    CLOCK_BASE_TABLE=$(abspath $(ECO_CHECK_DIR))/clock_base.txt CLOCK_LEAVES=$(abspath $(ECO_CLOCK_LEAVES)) \
+	    || status=1; \
 	exit $$status
+

@@ -78,6 +78,7 @@ sta::worst_slack_cmd max
 # -----------------------------------------------------------------------------
 # Arrival table
 # -----------------------------------------------------------------------------
+# Each line holds the corner, the sink, its arrival in ns and its clock net.
 set arrival [dict create]
 set table [open $::env(CLOCK_TABLE) w]
 foreach corner $corners {
@@ -85,7 +86,7 @@ foreach corner $corners {
         set name [get_full_name $pin]
         set time [arrival_at $pin $corner]
         dict set arrival $corner $name $time
-        puts $table [format "%s %s %.6f" $corner $name $time]
+        puts $table [format "%s %s %.6f %s" $corner $name $time [get_full_name [$pin net]]]
     }
 }
 close $table
@@ -95,16 +96,47 @@ if {![info exists ::env(CLOCK_BASE_TABLE)]} {
 }
 
 # -----------------------------------------------------------------------------
+# Leaves that gain a flop
+# -----------------------------------------------------------------------------
+set leaf_limit 0.015
+if {[info exists ::env(CLOCK_LIMIT_LEAF)]} {
+    set leaf_limit $::env(CLOCK_LIMIT_LEAF)
+}
+if {![info exists ::env(CLOCK_LEAVES)] || ![file exists $::env(CLOCK_LEAVES)]} {
+    error "no list of the leaves that gain a flop"
+}
+set leaves {}
+set channel [open $::env(CLOCK_LEAVES)]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 1} {
+        error "unreadable line in $::env(CLOCK_LEAVES): $line"
+    }
+    lappend leaves $line
+}
+close $channel
+if {![llength $leaves]} {
+    error "$::env(CLOCK_LEAVES) lists no leaf, but the ECO adds flops"
+}
+
+# -----------------------------------------------------------------------------
 # Against the base
 # -----------------------------------------------------------------------------
+# A base sink on a listed leaf, as the base database connects it, is held to
+# the leaf limit, every other base sink to the common one.
 set base [dict create]
+set on_leaf [dict create]
 set channel [open $::env(CLOCK_BASE_TABLE)]
 foreach line [split [string trim [read $channel]] "\n"] {
-    if {[llength $line] != 3} {
+    if {[llength $line] != 4} {
         error "unreadable line in $::env(CLOCK_BASE_TABLE): $line"
     }
-    lassign $line corner name time
+    lassign $line corner name time net
     dict set base $corner $name $time
+    dict set on_leaf $name [expr {$net in $leaves}]
 }
 close $channel
 
@@ -113,35 +145,52 @@ foreach corner $corners {
     if {![dict exists $base $corner]} {
         error "no $corner arrivals in $::env(CLOCK_BASE_TABLE)"
     }
-    set missing {}
-    set over    {}
-    set worst   {0.0 ""}
-    dict for {name time} [dict get $base $corner] {
-        if {![dict exists $arrival $corner $name]} {
-            lappend missing $name
+    set added 0
+    foreach name [dict keys [dict get $arrival $corner]] {
+        if {![dict exists $base $corner $name]} {
+            incr added
+        }
+    }
+    foreach group {0 1} {
+        set count   0
+        set missing {}
+        set over    {}
+        set worst   {0.0 ""}
+        set bound   [expr {$group ? $leaf_limit : $limit}]
+        dict for {name time} [dict get $base $corner] {
+            if {[dict get $on_leaf $name] != $group} {
+                continue
+            }
+            incr count
+            if {![dict exists $arrival $corner $name]} {
+                lappend missing $name
+                continue
+            }
+            set difference [expr {[dict get $arrival $corner $name] - $time}]
+            if {abs($difference) > abs([lindex $worst 0])} {
+                set worst [list $difference $name]
+            }
+            if {abs($difference) > $bound} {
+                lappend over [list $difference $name]
+            }
+        }
+        if {$group && !$count} {
+            puts [format "note   %-30s no base clk_core sink on the %d listed leaves" "arrival/$corner/leaves" [llength $leaves]]
             continue
         }
-        set difference [expr {[dict get $arrival $corner $name] - $time}]
-        if {abs($difference) > abs([lindex $worst 0])} {
-            set worst [list $difference $name]
+        set ok [expr {![llength $missing] && ![llength $over]}]
+        puts [format "%-6s %-30s %d base sinks, worst %+.4f ns at %s, %d over %.3f ns, %d missing%s" \
+            [expr {$ok ? "pass" : "FAIL"}] "arrival/$corner[expr {$group ? {/leaves} : {}}]" $count \
+            {*}$worst [llength $over] $bound [llength $missing] [expr {$group ? "" : ", $added new sinks"}]]
+        foreach item [lrange [lsort -real -decreasing -index 0 [lmap item $over {list [expr {abs([lindex $item 0])}] {*}$item}]] 0 9] {
+            puts [format "       %+.4f ns  %s" [lindex $item 1] [lindex $item 2]]
         }
-        if {abs($difference) > $limit} {
-            lappend over [list $difference $name]
+        foreach name [lrange $missing 0 9] {
+            puts "       missing  $name"
         }
-    }
-    set added [expr {[dict size [dict get $arrival $corner]] - [dict size [dict get $base $corner]] + [llength $missing]}]
-    set ok [expr {![llength $missing] && ![llength $over]}]
-    puts [format "%-6s %-30s %d base sinks, worst %+.4f ns at %s, %d over %.3f ns, %d missing, %d new sinks" \
-        [expr {$ok ? "pass" : "FAIL"}] "arrival/$corner" [dict size [dict get $base $corner]] \
-        {*}$worst [llength $over] $limit [llength $missing] $added]
-    foreach item [lrange [lsort -real -decreasing -index 0 [lmap item $over {list [expr {abs([lindex $item 0])}] {*}$item}]] 0 9] {
-        puts [format "       %+.4f ns  %s" [lindex $item 1] [lindex $item 2]]
-    }
-    foreach name [lrange $missing 0 9] {
-        puts "       missing  $name"
-    }
-    if {!$ok} {
-        incr failures
+        if {!$ok} {
+            incr failures
+        }
     }
 }
 

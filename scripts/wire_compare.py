@@ -203,6 +203,33 @@ def compare(base, eco):
 
 
 # -----------------------------------------------------------------------------
+# Leaves that gain a flop
+# -----------------------------------------------------------------------------
+def read_leaves(path):
+    try:
+        with open(path) as listing:
+            lines = listing.read().splitlines()
+    except OSError as error:
+        sys.exit(f"wire_compare: no list of leaves: {error}")
+    leaves = set()
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 1:
+            sys.exit(f"wire_compare: unreadable line in {path}: {line}")
+        leaves.add(words[0])
+    if not leaves:
+        sys.exit(f"wire_compare: {path} lists no leaf, but the ECO adds flops")
+    return leaves
+
+
+def named(names, count=10):
+    shown = " ".join(sorted(names)[:count])
+    return shown + (f" and {len(names) - count} more" if len(names) > count else "")
+
+
+# -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
 def main():
@@ -210,11 +237,14 @@ def main():
     parser.add_argument("tech_lef")
     parser.add_argument("base_def")
     parser.add_argument("eco_def")
+    parser.add_argument("--leaves", required=True,
+                        help="clock leaves that gain a flop, one a line, # starts a comment")
     parser.add_argument("--report", help="list of every base net whose wires differ")
-    parser.add_argument("--max-changed", type=int, default=None)
-    parser.add_argument("--max-clock-changed", type=int, default=None)
+    parser.add_argument("--signal-limit", type=int, required=True,
+                        help="changed base signal nets must stay below this count")
     arguments = parser.parse_args()
 
+    leaves = read_leaves(arguments.leaves)
     routing, vias = lef_vias(arguments.tech_lef)
     if not routing or not vias:
         sys.exit(f"wire_compare: no routing layers or vias in {arguments.tech_lef}")
@@ -222,6 +252,7 @@ def main():
     eco = read_nets(arguments.eco_def, routing, dict(vias))
 
     counts = defaultdict(int)
+    states = {}
     listed = []
     for name, net in sorted(base.items()):
         if net["shapes"] is None:
@@ -234,10 +265,12 @@ def main():
         else:
             state = compare(net["shapes"], eco[name]["shapes"])
         counts[kind, state] += 1
+        states[name] = kind, state
         if state != "same":
             added = len(eco[name]["pins"] - net["pins"]) if name in eco else 0
             dropped = len(net["pins"] - eco[name]["pins"]) if name in eco else len(net["pins"])
-            listed.append(f"{kind:6} {state:8} pins +{added} -{dropped}  {name}")
+            leaf = "  leaf" if name in leaves else ""
+            listed.append(f"{kind:6} {state:8} pins +{added} -{dropped}  {name}{leaf}")
 
     if arguments.report:
         with open(arguments.report, "w") as report:
@@ -247,21 +280,34 @@ def main():
         total = sum(counts[kind, state] for state in ("same", "extended", "changed", "removed"))
         print(f"  {kind:6} nets {total:7d}  same {counts[kind, 'same']:7d}  extended {counts[kind, 'extended']:5d}"
               f"  changed {counts[kind, 'changed']:6d}  removed {counts[kind, 'removed']:4d}")
-    for line in listed:
-        if line.startswith("clock"):
-            print("  " + line)
+    unknown = {name for name in leaves if states.get(name, ("", ""))[0] != "clock"}
+    leaf_states = defaultdict(int)
+    for name in leaves:
+        leaf_states["not a routed base clock net" if name in unknown else states[name][1]] += 1
+    print(f"  leaves {len(leaves):5d}  " + "  ".join(f"{state} {count}" for state, count in sorted(leaf_states.items())))
 
-    changed = counts["signal", "changed"] + counts["clock", "changed"]
+    # A listed leaf may gain wire to its new flop but keeps every base shape.
+    # Every other clock net must read the same, extended ones included.
+    broken = {name for name in leaves - unknown if states[name][1] not in ("same", "extended")}
+    moved = {name for name, (kind, state) in states.items()
+             if kind == "clock" and state != "same" and name not in leaves}
+    signal = counts["signal", "changed"] + counts["signal", "removed"]
+
     failures = []
-    if arguments.max_changed is not None and changed > arguments.max_changed:
-        failures.append(f"{changed} base nets changed, at most {arguments.max_changed}")
-    if arguments.max_clock_changed is not None and counts["clock", "changed"] > arguments.max_clock_changed:
-        failures.append(f"{counts['clock', 'changed']} base clock nets changed, at most {arguments.max_clock_changed}")
+    if unknown:
+        failures.append(f"{len(unknown)} listed leaves are not routed base clock nets: {named(unknown)}")
+    if broken:
+        failures.append(f"{len(broken)} listed leaves lost base wire: {named(broken)}")
+    if moved:
+        failures.append(f"{len(moved)} base clock nets changed that are not listed leaves: {named(moved)}")
+    if signal >= arguments.signal_limit:
+        failures.append(f"{signal} base signal nets changed, fewer than {arguments.signal_limit} allowed")
     for failure in failures:
         print(f"FAIL   {failure}")
     if failures:
         sys.exit(1)
-    print(f"wire_compare: {changed} base nets changed, {counts['clock', 'changed']} of them clock nets")
+    print(f"wire_compare: {signal} base signal nets changed, no base clock net changed,"
+          f" {leaf_states['extended']} of {len(leaves)} listed leaves extended")
 
 
 if __name__ == "__main__":
