@@ -15,7 +15,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ECO_RESULTS = $(ECO_DIR)/orfs/results/ihp-sg13g2/sas_beamformer/base
 
-.PHONY: eco-src eco-synth eco check-eco-base
+.PHONY: eco-src eco-synth eco check-eco-base probe-eco-base
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -150,3 +150,63 @@ check-eco-base:
 	    || status=1; \
 	exit $$status
 
+# -----------------------------------------------------------------------------
+# Probe of the base wire check
+# -----------------------------------------------------------------------------
+# Three copies of an ECO database go through check-eco-base. The unchanged
+# copy must pass. Two must fail on the net they alter: one with a base clock
+# net that is not a listed leaf rerouted (clknet_tree_275, one level above
+# the leaves), and one with a base segment of a listed leaf moved aside.
+# Each copy is read back from DEF and extracted as the hand-off is.
+#
+# The detour that replaces a segment is drawn on its own layer without
+# regard to other nets' wires. The wire comparison is not affected, but the
+# arrival figures of a bad copy only show that the arrival part reacts.
+ECO_PROBE_DIR       ?= build/probe
+ECO_PROBE_SOURCE    ?= $(ECO_FLOW_DIR)
+ECO_PROBE_LEAVES    ?= $(ECO_CLOCK_LEAVES)
+ECO_PROBE_CLOCK_NET ?= clknet_tree_275
+ECO_PROBE_LEAF      ?= $(firstword $(shell grep -v '^\#' $(ECO_PROBE_LEAVES) 2>/dev/null))
+
+eco_probe_session = QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(ECO_THREADS) WORK_HOME=$(CURDIR)/$(ECO_PROBE_DIR)/orfs \
+    run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(1)_$(basename $(notdir $(2))) \
+    FLOW_DIR=$(CURDIR)/$(ECO_PROBE_DIR)/$(1)/flow HANDOFF_DIR=$(CURDIR)/$(ECO_PROBE_DIR)/$(1)/handoff
+
+# $(call eco_probe_case,NAME,NET,DETOUR IN UM) leaves the check's exit
+# status in the case's folder.
+define eco_probe_case
+	rm -rf $(ECO_PROBE_DIR)/$(1)
+	mkdir -p $(ECO_PROBE_DIR)/$(1)/flow/reports
+	cp $(ECO_PROBE_LEAVES) $(ECO_PROBE_DIR)/$(1)/flow/reports/eco_clock_leaves.txt
+	$(if $(2),python3 scripts/eco_probe.py $(ECO_BASE_DIR)/6_final.def $(ECO_PROBE_SOURCE)/6_final.def \
+	    $(ECO_PROBE_DIR)/$(1)/flow/6_final.def --net $(2) --detour $(3),\
+	    cp $(ECO_PROBE_SOURCE)/6_final.def $(ECO_PROBE_DIR)/$(1)/flow/6_final.def)
+	$(call eco_probe_session,$(1),scripts/eco_probe.tcl) > $(ECO_PROBE_DIR)/$(1)/database.log 2>&1
+	$(call eco_probe_session,$(1),flow/scripts/handoff_spef.tcl) > $(ECO_PROBE_DIR)/$(1)/extract.log 2>&1
+	$(MAKE) --no-print-directory check-eco-base ECO_DIR=$(ECO_PROBE_DIR)/$(1) ECO_FLOW_DIR=$(ECO_PROBE_DIR)/$(1)/flow \
+	    ECO_HANDOFF_DIR=$(ECO_PROBE_DIR)/$(1)/handoff ECO_CLOCK_LEAVES=$(ECO_PROBE_DIR)/$(1)/flow/reports/eco_clock_leaves.txt \
+	    > $(ECO_PROBE_DIR)/$(1)/check.log 2>&1; \
+	    echo $$? > $(ECO_PROBE_DIR)/$(1)/status
+endef
+
+# A bad copy counts as caught only when a FAIL line names its net.
+probe-eco-base:
+	@if grep -qx '$(ECO_PROBE_CLOCK_NET)' $(ECO_PROBE_LEAVES) || ! grep -qx '$(ECO_PROBE_LEAF)' $(ECO_PROBE_LEAVES); then \
+	    echo "probe: $(ECO_PROBE_CLOCK_NET) must be missing from $(ECO_PROBE_LEAVES), $(ECO_PROBE_LEAF) listed"; exit 1; fi
+	$(call eco_probe_case,copy)
+	$(call eco_probe_case,clock,$(ECO_PROBE_CLOCK_NET),200)
+	$(call eco_probe_case,leaf,$(ECO_PROBE_LEAF),2)
+	@status=0; \
+	for item in "copy:0:" "clock:1:not listed leaves: .*\b$(ECO_PROBE_CLOCK_NET)\b" \
+	        "leaf:1:listed leaves lost base wire: .*\b$(ECO_PROBE_LEAF)\b"; do \
+	    name=$${item%%:*}; rest=$${item#*:}; expected=$${rest%%:*}; pattern=$${rest#*:}; \
+	    result=$$(cat $(ECO_PROBE_DIR)/$$name/status); \
+	    if [ "$$expected" = 0 ]; then caught=$$([ "$$result" = 0 ] && echo "as expected"); \
+	    else caught=$$([ "$$result" != 0 ] && grep -q "^FAIL .*$$pattern" $(ECO_PROBE_DIR)/$$name/check.log \
+	        && echo "as expected"); fi; \
+	    printf "probe %-6s check exit %-3s %s\n" $$name $$result "$${caught:-NOT AS EXPECTED}"; \
+	    grep -E "^(FAIL|pass|wire_compare: [0-9])" $(ECO_PROBE_DIR)/$$name/check.log | cut -c1-160 | sed 's/^/    /'; \
+	    [ -n "$$caught" ] || status=1; \
+	done; \
+	exit $$status
