@@ -533,15 +533,31 @@ H1's database it gave the figures above (+2.140 ns at slow).
 9.4 Check of the Base's Wires and Clock
 ---------------------------------------
 
-``make check-eco-base`` compares the clamp revision with the base. It fails
-when more than 500 base nets or any base clock net changed their wires, or
-when the ``clk_core`` arrival of any base sink moved by more than 5 ps at
-slow or fast. ``scripts/wire_compare.py`` reads both DEF files and counts a
-net as changed when a segment, via or patch of the base is missing in the
-clamp revision (a net that only gained wire to a new pin is counted as
-extended). ``scripts/clock_compare.tcl`` reads each database with its
-extracted parasitics, as the clock report does, writes the arrival of
-every ``clk_core`` sink and compares the clamp revision's with the base's.
+``make check-eco-base`` compares the clamp revision with the base. The ECO
+lists the clock leaves to which it joins a new flop in
+``reports/eco_clock_leaves.txt`` of its flow folder, one net a line, with
+``#`` starting a comment. The check fails when any of the following holds:
+
+* a base clock net changed its wires and is not in the list;
+* a listed leaf lost a segment, via or patch of the base (it may gain wire
+  to its new flop);
+* 500 or more base signal nets changed their wires or were removed;
+* the ``clk_core`` arrival of a base sink moved by more than 5 ps at slow
+  or fast, or by more than 15 ps on a sink of a listed leaf.
+
+A missing list, or one that names no net, fails the check, because the ECO
+always adds flops. A listed name that is not a routed base clock net fails
+it too. ``scripts/wire_compare.py`` reads both DEF files and counts a net
+as changed when a segment, via or patch of the base is missing in the clamp
+revision (a net that only gained wire to a new pin is counted as extended).
+``scripts/clock_compare.tcl`` reads each database with its extracted
+parasitics, as the clock report does, writes the arrival and the clock net
+of every ``clk_core`` sink, and compares the clamp revision's arrivals with
+the base's. A sink belongs to a leaf as the base database connects it.
+
+Release 1.1 allowed no changed base clock net, a limit that the leaves of
+the new flops can never meet. The results of H1 below were taken under
+that rule.
 
 On the base against itself both parts passed (50,353 signal and 1,122
 clock nets the same, 5,965 sinks within 0.0 ps). On H1 both failed:
@@ -551,6 +567,44 @@ clock nets the same, 5,965 sinks within 0.0 ps). On H1 both failed:
    FAIL   252 base clock nets changed, at most 0
    FAIL   arrival/slow   5965 base sinks, worst -0.5040 ns at g_lane[0].lane_unit.q_sine_high[14]$_DFF_PN0_/CLK, 5965 over 0.005 ns
    FAIL   arrival/fast   5965 base sinks, worst -0.3368 ns at g_lane[0].lane_unit.q_sine_high[13]$_DFF_PN0_/CLK, 5965 over 0.005 ns
+
+The check with the leaf list ran on R5's databases, with the ten leaves
+that R5's ECO log names (``clknet_tree_268``, 124, 143, 106, 287, 247, 159,
+226, 271 and 221) written to the list by hand (``runs/r6/check_probe.txt``,
+commit ``8826340``, build folder ``/var/cache/h6c_build``).
+``make probe-eco-base`` derives three copies from a given ECO database,
+reads each back from DEF, extracts it as the hand-off does and runs the
+check on it.
+The unchanged copy must pass, and each altered copy must fail with a line
+that names the altered net. It started here from R5's base. The following
+table gives the results, with the worst arrival change and the sinks over
+their limit.
+
+=======================================  =======================  ===============  ===============  =====
+Database                                 Wires                    Arrival, slow    Arrival, fast    Check
+=======================================  =======================  ===============  ===============  =====
+Base against itself                      0 nets changed           0.0 ps, 0        0.0 ps, 0        pass
+Base, copy through DEF                   0 nets changed           0.0 ps, 0        0.0 ps, 0        pass
+Base, ``clknet_tree_275`` rerouted       1 unlisted clock net     +32.3 ps, 47     +16.3 ps, 23     fail
+Base, ``clknet_tree_268`` segment moved  1 leaf lost base wire    -2.1 ps, 0       -0.8 ps, 0       fail
+R5's clamp revision                      9 leaves lost base wire  -54.4 ps, 5,686  -47.0 ps, 4,954  fail
+                                         544 other clock nets
+                                         14,538 signal nets
+=======================================  =======================  ===============  ===============  =====
+
+``clknet_tree_275`` is not a leaf. It feeds the buffers of six leaves, one
+of them the listed ``clknet_tree_268``, and its longest base segment that
+is joined only at its ends (41 um on Metal5) was replaced by a detour
+200 um aside. On ``clknet_tree_268`` a 50 um Metal2 segment was moved 2 um
+aside. That copy is caught by the wire part alone: its sinks arrive up to
+2.1 ps earlier, within the leaf limit, because the moved segment lost
+coupling to its neighbours. The detours are drawn without regard to other
+nets' wires, so the arrival figures of an altered copy only show that the
+arrival part reacts. On R5's clamp revision the sinks of the listed leaves
+moved by up to 44.1 ps at slow and 40.1 ps at fast (64 and 42 of 70 sinks
+over 15 ps), and 13 of the 14,538 signal nets were removed. A missing list
+and a list holding only a comment both failed the check. The probe has not
+yet run on a new ECO database.
 
 9.5 Not Run or Open
 -------------------
