@@ -431,16 +431,19 @@ set leaf_reach [expr {40 * $dbu}]
 set leaf_choice [dict create]
 set leaf_added  [dict create]
 set moved_flops [dict create]
+# Distances count from the pin itself: an SRAM's origin lies up to 400 um
+# from its clock pin.
 proc nearest_pin {net location {skip ""}} {
     set best ""
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $skip} {
             continue
         }
-        set inst_location [[$iterm getInst] getLocation]
-        set far [distance $inst_location $location]
+        set box [$iterm getBBox]
+        set pin_location [list [$box xCenter] [$box yCenter]]
+        set far [distance $pin_location $location]
         if {$best eq "" || $far < [lindex $best 0]} {
-            set best [list $far $inst_location]
+            set best [list $far $pin_location]
         }
     }
     return $best
@@ -543,7 +546,8 @@ foreach item $new_flops {
         if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
             continue
         }
-        set far [distance [[$iterm getInst] getLocation] [$inst getLocation]]
+        set box [$iterm getBBox]
+        set far [distance [list [$box xCenter] [$box yCenter]] [$inst getLocation]]
         if {$sink eq "" || $far < $sink_distance} {
             set sink $iterm
             set sink_distance $far
@@ -857,6 +861,168 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 detailed_placement -max_displacement {500 100}
+
+# -----------------------------------------------------------------------------
+# Patch pins under held clock wires
+# -----------------------------------------------------------------------------
+# The route holds every base clock wire (eco/eco_route.tcl), so a signal
+# pin of a patch cell under a clock wire on Metal2 may have no access left:
+# a first trial ended with three such shorts. Such a cell moves along its
+# row to the nearest free place where none of its signal pins lies under
+# one. A leaf's wire waits on its copy net by now.
+set held_clock [dict create]
+foreach port {clk_core clk_sample} {
+    foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+        dict set held_clock [$net getName] 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $patch_names [$net getName]]} {
+        dict set held_clock [$net getName] 1
+    }
+}
+
+set bin_size [expr {10 * $dbu}]
+proc add_to_bins {bins_name box item} {
+    upvar $bins_name bins
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+        for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+            dict lappend bins $bx,$by $item
+        }
+    }
+}
+proc overlaps {bins box {skip ""}} {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+        for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+            if {![dict exists $bins $bx,$by]} {
+                continue
+            }
+            foreach item [dict get $bins $bx,$by] {
+                lassign $item a1 b1 a2 b2 name
+                if {$name ne $skip && $a1 < $x2 && $x1 < $a2 && $b1 < $y2 && $y1 < $b2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set clock_metal2 [dict create]
+foreach name [dict keys $held_clock] {
+    set net [$block findNet $name]
+    set copy [$block findNet eco_leaf_wire.$name]
+    set wire [expr {$copy ne "NULL" ? [$copy getWire] : [$net getWire]}]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ![regexp {^Via[12]} [$via getName]]} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+                continue
+            }
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            add_to_bins clock_metal2 $box [concat $box $name]
+        }
+    }
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    add_to_bins placed $box [concat $box [list [$inst getName]]]
+}
+
+proc blocked_pins {inst dx} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [dict exists $::held_clock [$net getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[overlaps $::clock_metal2 [list [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]]} {
+            lappend pins [[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
+# Candidate places lie in the cell's own row and the three rows above and
+# below, nearest first, each in the orientation of its row.
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set moved_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins [blocked_pins $inst 0]
+    if {![llength $pins]} {
+        continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set orient0 [$inst getOrient]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set step [[[$inst getMaster] getSite] getWidth]
+    set candidates {}
+    foreach row_count {0 1 -1 2 -2 3 -3} {
+        set y [expr {$y0 + $row_count * $height}]
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        for {set count -80} {$count <= 80} {incr count} {
+            set x [expr {$x0 + $count * $step}]
+            foreach segment [dict get $rows $y] {
+                lassign $segment row_x1 row_x2 orient
+                if {$x >= $row_x1 && $x + $width <= $row_x2 && ($count != 0 || $row_count != 0)} {
+                    lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $orient]
+                }
+            }
+        }
+    }
+    set found 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        set box [$inst getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![overlaps $placed $box [$inst getName]] && ![llength [blocked_pins $inst 0]]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        $inst setOrient $orient0
+        $inst setLocation $x0 $y0
+        error "eco: no free place for [$inst getName] near its own clear of clock wires"
+    }
+    add_to_bins placed $box [concat $box [list [$inst getName]]]
+    incr moved_cells
+    puts [format "eco: %s moved %.2f um, %.2f um, pins %s were under clock wires" [$inst getName] \
+        [expr {($x - $x0) / double($dbu)}] [expr {($y - $y0) / double($dbu)}] [join $pins ,]]
+}
+puts "eco: $moved_cells patch cells moved clear of clock wires"
+check_placement
+
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion_repair.rpt
 puts "eco: [expr {[llength [$block getInsts]] - $base_count}] instances added by repair"
 
@@ -872,17 +1038,6 @@ check_placement
 # -----------------------------------------------------------------------------
 # Neither pin_access on the block nor antenna repair on the global routes
 # runs here: either makes the router take up every base net (run H1).
-set held_clock [dict create]
-foreach port {clk_core clk_sample} {
-    foreach net [clock_nets [[$block findBTerm $port] getNet]] {
-        dict set held_clock [$net getName] 1
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $patch_names [$net getName]]} {
-        dict set held_clock [$net getName] 1
-    }
-}
 set plan [open $reports_dir/eco_route_plan.txt w]
 foreach name [lsort [dict keys $held_clock]] {
     puts $plan "held $name"

@@ -12,7 +12,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 read_def $flow_dir/eco_grt.def
-read_guides $flow_dir/eco_grt.guide
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -51,8 +50,9 @@ if {![llength $held] || ![llength $joins]} {
 # widened segments (run H1). A special net is never rerouted, so each held
 # clock net gets its own shapes again as special wires, and loses its global
 # route, which the router would otherwise check against its pins. Its
-# regular wire stays in the database, unseen by the router, and is its wire
-# again once the special copy is taken off after the route.
+# regular wire is detached from the net while the router runs, since a
+# special net came out of the route without its regular wire, and is attached again
+# once the special copy is taken off.
 proc wire_shapes {net} {
     set shapes {}
     set paths [odb::dbWirePathItr]
@@ -92,38 +92,6 @@ foreach item $joins {
     [odb::dbWire_create $leaf] append [$copy getWire]
     odb::dbNet_destroy $copy
 }
-
-set special_wires {}
-foreach name $held {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "eco_route: held clock net $name has no routed wire"
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $net] {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape kind via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            # The router extends a special rectangle by half its width along
-            # its length, as a path, so it gets the path's centre line.
-            lassign $shape kind layer x1 y1 x2 y2
-            set half_width [expr {min($x2 - $x1, $y2 - $y1) / 2}]
-            if {$x2 - $x1 > $y2 - $y1} {
-                incr x1 $half_width
-                incr x2 -$half_width
-            } elseif {$y2 - $y1 > $x2 - $x1} {
-                incr y1 $half_width
-                incr y2 -$half_width
-            }
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-        }
-    }
-    $net setSpecial
-    $net clearGuides
-    lappend special_wires $swire
-}
-puts "eco_route: [llength $held] clock nets held as special wires"
 
 # -----------------------------------------------------------------------------
 # Stubs to the new flops
@@ -168,6 +136,105 @@ foreach item $joins {
     incr index
 }
 
+# The stubs' guides span the flop's clock pin and the via's pad on Metal1
+# to Metal3, in whole cells of the global route's grid, and join the global
+# route's own guides.
+set gcell [expr {int(7.2 * [$block getDbUnitsPerMicron])}]
+set guide_file [open $reports_dir/eco_route.guide w]
+puts -nonewline $guide_file [read [set source [open $flow_dir/eco_grt.guide]]]
+close $source
+foreach item $stubs {
+    lassign $item stub terminal flop_clock
+    set pin_box [$flop_clock getBBox]
+    set pad_box [[lindex [$terminal getBPins] 0] getBBox]
+    set x1 [expr {min([$pin_box xMin], [$pad_box xMin]) / $gcell * $gcell}]
+    set y1 [expr {min([$pin_box yMin], [$pad_box yMin]) / $gcell * $gcell}]
+    set x2 [expr {(max([$pin_box xMax], [$pad_box xMax]) / $gcell + 1) * $gcell}]
+    set y2 [expr {(max([$pin_box yMax], [$pad_box yMax]) / $gcell + 1) * $gcell}]
+    puts $guide_file "[$stub getName]\n("
+    foreach layer {Metal1 Metal2 Metal3} {
+        puts $guide_file "$x1 $y1 $x2 $y2 $layer"
+    }
+    puts $guide_file ")"
+}
+close $guide_file
+read_guides $reports_dir/eco_route.guide
+
+# A leaf's via under a stub's pin and the leaf's Metal2 next to it are left
+# out of the special copy, so that the router reads no short between the
+# two nets there. They are back once the stub joins the leaf.
+set pads [dict create]
+foreach item $stubs {
+    lassign $item stub terminal flop_clock leaf
+    set box [[lindex [$terminal getBPins] 0] getBBox]
+    dict lappend pads [$leaf getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clearance [expr {int(0.24 * [$block getDbUnitsPerMicron])}]
+
+set special_wires {}
+foreach name $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco_route: held clock net $name has no routed wire"
+    }
+    set net_pads [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $net] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            set under_pin 0
+            foreach pad $net_pads {
+                lassign $pad px1 py1 px2 py2
+                if {$x >= $px1 && $x <= $px2 && $y >= $py1 && $y <= $py2} {
+                    set under_pin 1
+                }
+            }
+            if {!$under_pin} {
+                odb::dbSBox_create $swire $via $x $y NONE
+            }
+            continue
+        }
+
+        # The router extends a special rectangle by half its width along
+        # its length, as a path, so it gets the path's centre line.
+        lassign $shape kind layer x1 y1 x2 y2
+        set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+        set square [expr {$y2 - $y1 == $x2 - $x1}]
+        set half_width [expr {min($x2 - $x1, $y2 - $y1) / 2}]
+        if {[$layer getName] eq "Metal2"} {
+            foreach pad $net_pads {
+                lassign $pad px1 py1 px2 py2
+                if {$x1 >= $px2 + $clearance || $x2 <= $px1 - $clearance
+                    || $y1 >= $py2 + $clearance || $y2 <= $py1 - $clearance} {
+                    continue
+                }
+                if {$vertical && ($y1 + $y2) / 2 >= ($py1 + $py2) / 2} {
+                    set y1 [expr {max($y1, $py2 + $clearance)}]
+                } elseif {$vertical} {
+                    set y2 [expr {min($y2, $py1 - $clearance)}]
+                } elseif {($x1 + $x2) / 2 >= ($px1 + $px2) / 2} {
+                    set x1 [expr {max($x1, $px2 + $clearance)}]
+                } else {
+                    set x2 [expr {min($x2, $px1 - $clearance)}]
+                }
+            }
+        }
+        if {$square} {
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        } elseif {$vertical && $y2 - $y1 > 2 * $half_width} {
+            odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $half_width}] $x2 [expr {$y2 - $half_width}] NONE
+        } elseif {!$vertical && $x2 - $x1 > 2 * $half_width} {
+            odb::dbSBox_create $swire $layer [expr {$x1 + $half_width}] $y1 [expr {$x2 - $half_width}] $y2 NONE
+        }
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    lappend special_wires [list $swire $wire]
+}
+puts "eco_route: [llength $held] clock nets held as special wires"
+
 # -----------------------------------------------------------------------------
 # Detailed route and antennas
 # -----------------------------------------------------------------------------
@@ -183,10 +250,12 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 # -----------------------------------------------------------------------------
 # Held wires and stubs back on their leaves
 # -----------------------------------------------------------------------------
-foreach swire $special_wires {
+foreach item $special_wires {
+    lassign $item swire wire
     set net [$swire getNet]
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    $wire attach $net
 }
 # The stub's path must begin on the via's centre, where extraction joins it
 # to the leaf.
