@@ -8,6 +8,15 @@ ECO_HANDOFF_DIR ?= build/eco/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift
 
+# The delivered driver goes on every input and clock pin, and the weak one
+# on every other input for the second comparison of the view check.
+HANDOFF_DRIVER      = sg13g2_buf_4
+HANDOFF_WEAK_DRIVER = sg13g2_buf_1
+
+# Input transitions of the views' check tables, in ns. The SDC's data
+# transition limit is added as the last.
+HANDOFF_TRANSITIONS = 0.005 0.01 0.02 0.04 0.07 0.11 0.16 0.23 0.32 0.45 0.62 0.85
+
 .PHONY: handoff handoff-base handoff-eco handoff-check-sdc handoff-check-sdc-base handoff-check-sdc-eco \
         handoff-check-views-base handoff-check-views-eco
 
@@ -38,12 +47,14 @@ handoff_sdc_check = $(call sta_libraries,$(1)) HANDOFF_DIR=$(2) HANDOFF_MODE=$(3
     CHECK_REFERENCE=$(1)/reports/handoff_$(3)_ports.rpt \
     sta -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/handoff_sdc_check.tcl
 
-# $(call handoff_port_slack,FLOW DIR,HANDOFF DIR,CORNER,VIEW,EARLY VIEW,REPORT)
-# times the delivered netlist, or the views when VIEW is given, under the
-# delivered func SDC at one corner.
-handoff_port_slack = $(call sta_libraries,$(1)) HANDOFF_DIR=$(2) HANDOFF_CORNER=$(3) \
-    PORT_SLACK_VIEW=$(4) PORT_SLACK_EARLY_VIEW=$(5) PORT_SLACK_REPORT=$(6) \
-    PORT_SLACK_TOP=$(1)/reports/handoff_views_top.v \
+# $(call handoff_port_slack,FLOW DIR,HANDOFF DIR,MODE,CORNER,VIEWS,REPORTS)
+# times the delivered netlist, or the views when VIEWS names them (late, then
+# early), under the delivered SDC of one mode at one corner. Each report's
+# name tells what it holds (handoff_port_slack.tcl).
+handoff_port_slack = $(call sta_libraries,$(1)) HANDOFF_DIR=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+    PORT_SLACK_VIEWS="$(strip $(5))" PORT_SLACK_REPORTS="$(strip $(6))" \
+    PORT_SLACK_TOP=$(1)/reports/handoff_views_top.v PORT_SLACK_DRIVER=$(HANDOFF_DRIVER) \
+    PORT_SLACK_WEAK_DRIVER=$(HANDOFF_WEAK_DRIVER) PORT_SLACK_TRANSITIONS="$(HANDOFF_TRANSITIONS)" \
     sta -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/handoff_port_slack.tcl
 
 # -----------------------------------------------------------------------------
@@ -64,16 +75,32 @@ HANDOFF_LIBERTY_STAMP = $(STAMPS)/handoff_liberty.md5
 # -----------------------------------------------------------------------------
 # Views of one revision
 # -----------------------------------------------------------------------------
+# $(call view_name,MODE,CORNER) is the late timing view's name without its
+# extension: sas_beamformer_slow for func, sas_beamformer_shift_slow for
+# shift. The early view adds _early.
+view_name = sas_beamformer$(subst _func,,_$(1))_$(2)
+
 handoff_views = $(addprefix $(1)/sas_beamformer,.gds .lef .v _pins.txt \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_early.lib) \
-                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  $(1)/$(call view_name,$(mode),$(corner)).lib $(1)/$(call view_name,$(mode),$(corner))_early.lib))
 
 handoff_checks = $(foreach mode,$(HANDOFF_MODES),$(1)/reports/handoff_$(mode)_check.log)
 
-# $(call check_view,HANDOFF DIR,CORNER) and check_early_view name the files
-# that the view check reads, the delivered ones unless CHECK_VIEWS is set.
-check_view       = $(subst CORNER,$(2),$(or $(CHECK_VIEWS),$(1)/sas_beamformer_CORNER.lib))
-check_early_view = $(subst CORNER,$(2),$(if $(CHECK_VIEWS),$(CHECK_EARLY_VIEWS),$(1)/sas_beamformer_CORNER_early.lib))
+# $(call check_views,HANDOFF DIR,MODE,CORNER) names the late and early view
+# that the view check reads, the delivered ones unless CHECK_VIEWS (late)
+# and CHECK_EARLY_VIEWS are set, with MODE and CORNER in the names for the
+# mode and corner.
+check_views = $(if $(CHECK_VIEWS),$(subst MODE,$(2),$(subst CORNER,$(3),$(CHECK_VIEWS) $(CHECK_EARLY_VIEWS))),\
+                $(1)/$(call view_name,$(2),$(3)).lib $(1)/$(call view_name,$(2),$(3))_early.lib)
+
+# Report files of one mode and corner in the flow folder: flat timing, the
+# views as checked, the model as written and the model with swept tables.
+flat_reports  = $(addprefix $(1)/reports/handoff_flat_$(2)_$(3),.rpt _weak.rpt _sweep.rpt)
+views_reports = $(addprefix $(1)/reports/handoff_views_$(2)_$(3),.rpt _weak.rpt)
+model_stem    = $(1)/reports/handoff_model_$(2)_$(3)
+swept_stem    = $(1)/reports/handoff_swept_$(2)_$(3)
 
 # $(call handoff_revision,NAME,FLOW DIR,HANDOFF DIR)
 define handoff_revision
@@ -111,57 +138,74 @@ $(2)/reports/handoff_%_check.log: $(3)/sas_beamformer_%.sdc $(3)/sas_beamformer.
 # is written only when its check passes.
 handoff-check-sdc-$(1): $(call handoff_checks,$(2))
 
-# The views of every corner against flat timing of the delivered netlist and
-# SPEF, setup and hold. CHECK_VIEWS, and CHECK_EARLY_VIEWS for min analysis,
-# check other files instead, with CORNER in the name for the corner, for
-# example the models as written.
-handoff-check-views-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(3)/sas_beamformer_$(corner).lib \
-        $(3)/sas_beamformer_$(corner)_early.lib $(2)/reports/handoff_flat_$(corner).rpt)
-	$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_port_slack,$(2),$(3),$(corner),$$(call check_view,$(3),$(corner)),$$(call check_early_view,$(3),$(corner)),$(2)/reports/handoff_views_$(corner).rpt) \
-	    > $(2)/reports/handoff_views_$(corner).log 2>&1 || { tail -n 20 $(2)/reports/handoff_views_$(corner).log; exit 1; };)
-	tclsh flow/scripts/handoff_model_check.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner) \
-	    $(2)/reports/handoff_flat_$(corner).rpt $(2)/reports/handoff_views_$(corner).rpt) \
+# The views of every mode and corner against flat timing of the delivered
+# netlist and SPEF, setup and hold, with the delivered driver and with the
+# weak one. CHECK_VIEWS, and CHECK_EARLY_VIEWS for min analysis, check other
+# files instead, for example the models as written.
+handoff-check-views-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+        $(3)/$(call view_name,$(mode),$(corner)).lib $(3)/$(call view_name,$(mode),$(corner))_early.lib \
+        $(call flat_reports,$(2),$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $$(call handoff_port_slack,$(2),$(3),$(mode),$(corner),$$(call check_views,$(3),$(mode),$(corner)),$(call views_reports,$(2),$(mode),$(corner))) \
+	    > $(2)/reports/handoff_views_$(mode)_$(corner).log 2>&1 \
+	    || { tail -n 20 $(2)/reports/handoff_views_$(mode)_$(corner).log; exit 1; };))
+	tclsh flow/scripts/handoff_model_check.tcl $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(mode) $(corner) $(HANDOFF_DRIVER) $(2)/reports/handoff_flat_$(mode)_$(corner).rpt \
+	        $(2)/reports/handoff_views_$(mode)_$(corner).rpt \
+	    $(mode) $(corner) $(HANDOFF_WEAK_DRIVER) $(2)/reports/handoff_flat_$(mode)_$(corner)_weak.rpt \
+	        $(2)/reports/handoff_views_$(mode)_$(corner)_weak.rpt)) \
 	    > $(2)/reports/handoff_views_check.log \
 	    || { grep FAIL $(2)/reports/handoff_views_check.log | head -n 20; \
-	         sed -n '/^corner side/,$$$$p' $(2)/reports/handoff_views_check.log; exit 1; }
-	sed -n '/^corner side/,$$$$p' $(2)/reports/handoff_views_check.log
+	         sed -n '/^mode .* side /,$$$$p' $(2)/reports/handoff_views_check.log; exit 1; }
+	sed -n '/^mode .* side /,$$$$p' $(2)/reports/handoff_views_check.log
 endef
 
 # -----------------------------------------------------------------------------
-# Timing views of one corner
+# Timing views of one mode and corner
 # -----------------------------------------------------------------------------
 # One corner per session: with several loaded, the fast model takes the slow
 # clock-to-output and hides hold misses at the chip level. The written model
-# is timed as a view under the delivered SDC, and each port edge of it is
-# then moved by its difference from the flat block's slack at that corner.
-# $(call handoff_liberty,FLOW DIR,HANDOFF DIR,CORNER)
+# is timed as a view under the delivered SDC of its mode, and each port arc
+# of it is then moved onto the flat block's slack at that corner. An input's
+# check arc becomes a table over the input transition, from flat timing over
+# the sweep. The port as an ideal ramp leaves out the resistance of its wire
+# inside the block, which the view's single pin capacitance cannot hold, so
+# a second pass moves each table onto flat timing with the delivered driver.
+# $(call handoff_liberty,FLOW DIR,HANDOFF DIR,MODE,CORNER)
 define handoff_liberty
-$(2)/sas_beamformer_$(3).lib $(2)/sas_beamformer_$(3)_early.lib &: $(1)/6_final.odb \
-        $(2)/sas_beamformer_func.sdc $(2)/sas_beamformer_$(3).spef $(1)/reports/handoff_flat_$(3).rpt \
+$(2)/$(call view_name,$(3),$(4)).lib $(2)/$(call view_name,$(3),$(4))_early.lib &: $(1)/6_final.odb \
+        $(2)/sas_beamformer_$(3).sdc $(2)/sas_beamformer_$(4).spef $(call flat_reports,$(1),$(3),$(4)) \
         $(HANDOFF_STAMP) $(HANDOFF_LIBERTY_STAMP)
-	$$(call handoff_session,handoff_liberty.tcl,$(1),$(2),handoff_liberty_$(3)) HANDOFF_CORNER=$(3)
-	$$(call handoff_port_slack,$(1),$(2),$(3),$(1)/reports/handoff_model_$(3).lib,,$(1)/reports/handoff_model_$(3).rpt) \
-	    > $(1)/reports/handoff_model_$(3).log 2>&1 \
-	    || { tail -n 20 $(1)/reports/handoff_model_$(3).log; exit 1; }
-	tclsh flow/scripts/handoff_liberty_shift.tcl $(1)/reports/handoff_model_$(3).lib \
-	    $(1)/reports/handoff_flat_$(3).rpt $(1)/reports/handoff_model_$(3).rpt $(2)/sas_beamformer_func.sdc \
-	    late $(2)/sas_beamformer_$(3).lib
-	tclsh flow/scripts/handoff_liberty_shift.tcl $(1)/reports/handoff_model_$(3).lib \
-	    $(1)/reports/handoff_flat_$(3).rpt $(1)/reports/handoff_model_$(3).rpt $(2)/sas_beamformer_func.sdc \
-	    early $(2)/sas_beamformer_$(3)_early.lib
+	$$(call handoff_session,handoff_liberty.tcl,$(1),$(2),handoff_liberty_$(3)_$(4)) \
+	    HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4)
+	$$(call handoff_port_slack,$(1),$(2),$(3),$(4),$(call model_stem,$(1),$(3),$(4)).lib,$(addprefix $(call model_stem,$(1),$(3),$(4)),.rpt _sweep.rpt)) \
+	    > $(call model_stem,$(1),$(3),$(4)).log 2>&1 || { tail -n 20 $(call model_stem,$(1),$(3),$(4)).log; exit 1; }
+	$(foreach side,late early,tclsh flow/scripts/handoff_liberty_shift.tcl $(call model_stem,$(1),$(3),$(4)).lib \
+	    $(1)/reports/handoff_flat_$(3)_$(4).rpt $(call model_stem,$(1),$(3),$(4)).rpt \
+	    $(1)/reports/handoff_flat_$(3)_$(4)_sweep.rpt $(call model_stem,$(1),$(3),$(4))_sweep.rpt \
+	    $(2)/sas_beamformer_$(3).sdc $(side) $(call swept_stem,$(1),$(3),$(4))_$(side).lib &&) true
+	$$(call handoff_port_slack,$(1),$(2),$(3),$(4),$(addprefix $(call swept_stem,$(1),$(3),$(4)),_late.lib _early.lib),$(call swept_stem,$(1),$(3),$(4)).rpt) \
+	    > $(call swept_stem,$(1),$(3),$(4)).log 2>&1 || { tail -n 20 $(call swept_stem,$(1),$(3),$(4)).log; exit 1; }
+	$(foreach side,late early,tclsh flow/scripts/handoff_liberty_shift.tcl $(call swept_stem,$(1),$(3),$(4))_$(side).lib \
+	    $(1)/reports/handoff_flat_$(3)_$(4).rpt $(call swept_stem,$(1),$(3),$(4)).rpt "" "" $(2)/sas_beamformer_$(3).sdc \
+	    $(side) $(2)/$(call view_name,$(3),$(4))$(subst _late,,_$(side)).lib &&) true
 
-$(1)/reports/handoff_flat_$(3).rpt: $(2)/sas_beamformer.v $(2)/sas_beamformer_$(3).spef \
-        $(2)/sas_beamformer_func.sdc $(HANDOFF_LIBERTY_STAMP)
-	mkdir -p $$(@D)
-	$$(call handoff_port_slack,$(1),$(2),$(3),,,$$@.new) > $(1)/reports/handoff_flat_$(3).log 2>&1 \
-	    || { tail -n 20 $(1)/reports/handoff_flat_$(3).log; exit 1; }
-	mv $$@.new $$@
+# The reports are written under new names and moved together, so that a
+# failed session leaves none of them newer than its inputs.
+$(call flat_reports,$(1),$(3),$(4)) &: $(2)/sas_beamformer.v $(2)/sas_beamformer_$(4).spef \
+        $(2)/sas_beamformer_$(3).sdc $(HANDOFF_LIBERTY_STAMP)
+	mkdir -p $(1)/reports
+	$$(call handoff_port_slack,$(1),$(2),$(3),$(4),,$(addsuffix .new,$(call flat_reports,$(1),$(3),$(4)))) \
+	    > $(1)/reports/handoff_flat_$(3)_$(4).log 2>&1 || { tail -n 20 $(1)/reports/handoff_flat_$(3)_$(4).log; exit 1; }
+	$(foreach report,$(call flat_reports,$(1),$(3),$(4)),mv $(report).new $(report) &&) true
 endef
 
 $(eval $(call handoff_revision,base,$(FLOW_DIR),$(HANDOFF_DIR)))
 $(eval $(call handoff_revision,eco,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(FLOW_DIR),$(HANDOFF_DIR),$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_liberty,$(FLOW_DIR),$(HANDOFF_DIR),$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_liberty,$(ECO_FLOW_DIR),$(ECO_HANDOFF_DIR),$(mode),$(corner)))))
 
 HANDOFF_VIEWS = $(call handoff_views,$(HANDOFF_DIR))
 

@@ -4,9 +4,8 @@
 
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(HANDOFF_CORNER)
-set view        $::env(PORT_SLACK_VIEW)
-set early_view  $::env(PORT_SLACK_EARLY_VIEW)
-set report_file $::env(PORT_SLACK_REPORT)
+set mode        $::env(HANDOFF_MODE)
+lassign $::env(PORT_SLACK_VIEWS) view early_view
 set libraries   [dict get [dict create \
     slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 
@@ -28,9 +27,9 @@ if {$view eq ""} {
 # Block view in a chip of its own
 # -----------------------------------------------------------------------------
 # A top with the block's own ports, taken from the netlist's port list. The
-# cell library is read for the driver that the flow puts on every input. With
-# an early view, max analysis reads the late view and min analysis the early
-# one, as a chip would read them.
+# cell library is read for the drivers. With an early view, max analysis
+# reads the late view and min analysis the early one, as a chip would read
+# them.
 if {$view ne ""} {
     read_liberty [lindex $libraries 0]
     if {$early_view eq ""} {
@@ -58,13 +57,16 @@ if {$view ne ""} {
     foreach name $names {
         lappend connections ".$name\($name\)"
     }
+    # Sessions of other modes and corners may write the same file at once,
+    # so it is written under a name of its own and then renamed.
     set top_file $::env(PORT_SLACK_TOP)
-    set channel [open $top_file w]
+    set channel [open $top_file.[pid] w]
     puts $channel "module sas_beamformer_chip ([join $names {, }]);"
     puts $channel [join $body \n]
     puts $channel "  sas_beamformer block ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
+    file rename -force $top_file.[pid] $top_file
 
     read_verilog $top_file
     link_design sas_beamformer_chip
@@ -76,27 +78,76 @@ if {$view ne ""} {
 # The file's 5% derates act on the flat block's cells and wires, and on the
 # views' delay arcs as a chip's own derates would. On the views, the
 # exceptions on synchronizer pins find nothing and OpenSTA warns about them.
-read_sdc $handoff_dir/sas_beamformer_func.sdc
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set sdc_file $handoff_dir/sas_beamformer_$mode.sdc
+read_sdc $sdc_file
+
+# The clock pins keep the delivered driver in every report. A driving cell
+# takes precedence over set_input_transition in OpenSTA, so the data inputs
+# get theirs only after the transition sweep.
+set clock_pins {}
+foreach clock [all_clocks] {
+    lappend clock_pins [get_full_name [get_property $clock sources]]
+}
+set port_names {}
+set data_inputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_pins} {
+        continue
+    }
+    lappend port_names $name
+    if {[get_property $port direction] eq "input"} {
+        lappend data_inputs $port
+    }
+}
+set port_names [lsort -dictionary $port_names]
+set_driving_cell -lib_cell $::env(PORT_SLACK_DRIVER) -pin X [get_ports $clock_pins]
+
+# -----------------------------------------------------------------------------
+# Clocks reached by each port
+# -----------------------------------------------------------------------------
+# A Liberty arc has a table for each clock pin, so slack is kept apart by
+# clock, as for the reset ports, which reach the registers of both.
+proc port_paths {port clock delay {edge ""}} {
+    set edge_prefix [expr {$edge eq "" ? "" : "${edge}_"}]
+    if {[get_property $port direction] eq "input"} {
+        return [find_timing_paths -${edge_prefix}from $port -to $clock -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1]
+    }
+    return [find_timing_paths -from $clock -${edge_prefix}to $port -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+}
+
+set port_clocks [dict create]
+foreach name $port_names {
+    set reached {}
+    foreach clock [all_clocks] {
+        if {[llength [port_paths [get_ports $name] $clock min_max]]} {
+            lappend reached $clock
+        }
+    }
+    dict set port_clocks $name $reached
+}
 
 # -----------------------------------------------------------------------------
 # Slack of each port, clock and data edge
 # -----------------------------------------------------------------------------
 # The worst path from a rising or falling input to the registers of one
 # clock, or from the registers of one clock to a rising or falling output,
-# in ns. A Liberty arc has a table for each edge and each clock pin, so they
-# are kept apart. A port that no path of any clock passes gets one line with
-# no clock.
+# in ns. Where a port reaches one clock only, that is the slack of the port
+# itself, which is read without a path search. A port path shares no clock
+# path with its other end, so no clock pessimism credit can part the two. No
+# path of the port and edge gives none.
 proc edge_slack {port clock edge delay} {
-    if {[get_property $port direction] eq "input"} {
-        set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
-            -group_path_count 1 -endpoint_path_count 1]
-    } else {
-        set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay \
-            -group_path_count 1 -endpoint_path_count 1]
+    if {[llength [dict get $::port_clocks [get_full_name $port]]] == 1} {
+        set slack [get_property $port slack_${delay}_$edge]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            return none
+        }
+        return [format %.4f $slack]
     }
     set worst ""
-    foreach end $ends {
+    foreach end [port_paths $port $clock $delay $edge] {
         set slack [expr {[$end slack] * 1e9}]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -108,41 +159,106 @@ proc edge_slack {port clock edge delay} {
     return [format %.4f $worst]
 }
 
-set port_names {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    lappend port_names [get_full_name $port]
-}
-set clock_pins {}
-foreach clock [all_clocks] {
-    lappend clock_pins [get_full_name [get_property $clock sources]]
-}
-
-set report [open $report_file w]
-puts $report [format "%-16s %-6s %-10s %10s %10s %10s %10s" \
-    port side clock setup_rise setup_fall hold_rise hold_fall]
-foreach name [lsort -dictionary $port_names] {
-    if {$name in $clock_pins} {
-        continue
-    }
+# Lines of one port, one for each clock that it reaches, each starting with
+# the given prefix. A port that no path of any clock passes gets one line
+# with no clock.
+proc port_lines {name prefix} {
     set port [get_ports $name]
     set direction [get_property $port direction]
-    set timed 0
-    foreach clock [all_clocks] {
+    set lines {}
+    foreach clock [dict get $::port_clocks $name] {
         set slacks {}
         foreach delay {max min} {
             foreach edge {rise fall} {
                 lappend slacks [edge_slack $port $clock $edge $delay]
             }
         }
-        if {[lsort -unique $slacks] eq "none"} {
-            continue
-        }
         set clock_pin [get_full_name [get_property $clock sources]]
-        puts $report [format "%-16s %-6s %-10s %10s %10s %10s %10s" $name $direction $clock_pin {*}$slacks]
-        set timed 1
+        lappend lines [format "%-16s %-6s %-10s %s%10s %10s %10s %10s" \
+            $name $direction $clock_pin $prefix {*}$slacks]
     }
-    if {!$timed} {
-        puts $report [format "%-16s %-6s %-10s %10s %10s %10s %10s" $name $direction - none none none none]
+    if {![llength $lines]} {
+        lappend lines [format "%-16s %-6s %-10s %s%10s %10s %10s %10s" \
+            $name $direction - $prefix none none none none]
+    }
+    return $lines
+}
+
+set header [format "%-16s %-6s %-10s %%s%10s %10s %10s %10s" \
+    port side clock setup_rise setup_fall hold_rise hold_fall]
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+# The name of each report file tells what it holds: a name ending in
+# _weak.rpt the weak driver on every data input, one ending in _sweep.rpt
+# the transition sweep, and any other the delivered driver. A .new suffix is
+# left out.
+set reports [dict create]
+foreach report_file $::env(PORT_SLACK_REPORTS) {
+    set name [regsub {\.new$} $report_file ""]
+    if {[string match *_weak.rpt $name]} {
+        dict set reports weak $report_file
+    } elseif {[string match *_sweep.rpt $name]} {
+        dict set reports sweep $report_file
+    } else {
+        dict set reports delivered $report_file
     }
 }
-close $report
+
+# -----------------------------------------------------------------------------
+# Input transition sweep
+# -----------------------------------------------------------------------------
+# Input slack at each transition of the list, up to the SDC's data limit,
+# with the port as an ideal ramp and so without a driver delay.
+# handoff_liberty_shift.tcl builds the input check tables from it.
+if {[dict exists $reports sweep]} {
+    set limit ""
+    set channel [open $sdc_file]
+    while {[gets $channel line] >= 0} {
+        regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+    }
+    close $channel
+    if {$limit eq ""} {
+        error "no design transition limit in $sdc_file"
+    }
+    set transitions {}
+    foreach transition $::env(PORT_SLACK_TRANSITIONS) {
+        if {$transition >= $limit} {
+            error "transition $transition ns not below the limit of $limit ns"
+        }
+        lappend transitions $transition
+    }
+    lappend transitions $limit
+
+    set report [open [dict get $reports sweep] w]
+    puts $report [format $header [format "%10s " transition]]
+    foreach transition $transitions {
+        set_input_transition $transition $data_inputs
+        foreach name $port_names {
+            if {[get_property [get_ports $name] direction] eq "input"
+                    && [llength [dict get $port_clocks $name]]} {
+                puts $report [join [port_lines $name [format "%10.4f " $transition]] \n]
+            }
+        }
+    }
+    close $report
+}
+
+# -----------------------------------------------------------------------------
+# Drivers
+# -----------------------------------------------------------------------------
+# The delivered driver on every input, and then the weak driver on every
+# data input, each with a report of every port.
+foreach {kind driver} [list delivered $::env(PORT_SLACK_DRIVER) weak $::env(PORT_SLACK_WEAK_DRIVER)] {
+    if {![dict exists $reports $kind]} {
+        continue
+    }
+    set_driving_cell -lib_cell $driver -pin X $data_inputs
+    set report [open [dict get $reports $kind] w]
+    puts $report [format $header ""]
+    foreach name $port_names {
+        puts $report [join [port_lines $name ""] \n]
+    }
+    close $report
+}
