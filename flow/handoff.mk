@@ -8,14 +8,15 @@ ECO_HANDOFF_DIR ?= build/eco/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift
 
-# The delivered driver goes on every input and clock pin, and the weak one
-# on every other input for the second comparison of the view check.
+# The view check puts the delivered driver on every input and clock pin,
+# then the weak one on every data input, and then on the clock pins too.
 HANDOFF_DRIVER      = sg13g2_buf_4
 HANDOFF_WEAK_DRIVER = sg13g2_buf_1
 
-# Input transitions of the views' check tables, in ns. The SDC's data
-# transition limit is added as the last.
-HANDOFF_TRANSITIONS = 0.005 0.01 0.02 0.04 0.07 0.11 0.16 0.23 0.32 0.45 0.62 0.85
+# Data input and clock pin transitions of the views' tables, in ns. The
+# SDC's data and clock path transition limits are added as the last.
+HANDOFF_TRANSITIONS       = 0.005 0.01 0.02 0.04 0.07 0.11 0.16 0.23 0.32 0.45 0.62 0.85
+HANDOFF_CLOCK_TRANSITIONS = 0.01 0.02 0.04 0.07 0.11 0.16 0.22
 
 .PHONY: handoff handoff-base handoff-eco handoff-check-sdc handoff-check-sdc-base handoff-check-sdc-eco \
         handoff-check-views-base handoff-check-views-eco
@@ -55,6 +56,7 @@ handoff_port_slack = $(call sta_libraries,$(1)) HANDOFF_DIR=$(2) HANDOFF_MODE=$(
     PORT_SLACK_VIEWS="$(strip $(5))" PORT_SLACK_REPORTS="$(strip $(6))" \
     PORT_SLACK_TOP=$(1)/reports/handoff_views_top.v PORT_SLACK_DRIVER=$(HANDOFF_DRIVER) \
     PORT_SLACK_WEAK_DRIVER=$(HANDOFF_WEAK_DRIVER) PORT_SLACK_TRANSITIONS="$(HANDOFF_TRANSITIONS)" \
+    PORT_SLACK_CLOCK_TRANSITIONS="$(HANDOFF_CLOCK_TRANSITIONS)" \
     sta -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/handoff_port_slack.tcl
 
 # -----------------------------------------------------------------------------
@@ -97,8 +99,8 @@ check_views = $(if $(CHECK_VIEWS),$(subst MODE,$(2),$(subst CORNER,$(3),$(CHECK_
 
 # Report files of one mode and corner in the flow folder: flat timing, the
 # views as checked, the model as written and the model with swept tables.
-flat_reports  = $(addprefix $(1)/reports/handoff_flat_$(2)_$(3),.rpt _weak.rpt _sweep.rpt)
-views_reports = $(addprefix $(1)/reports/handoff_views_$(2)_$(3),.rpt _weak.rpt)
+flat_reports  = $(addprefix $(1)/reports/handoff_flat_$(2)_$(3),.rpt _weak_data.rpt _weak.rpt _sweep.rpt)
+views_reports = $(addprefix $(1)/reports/handoff_views_$(2)_$(3),.rpt _weak_data.rpt _weak.rpt)
 model_stem    = $(1)/reports/handoff_model_$(2)_$(3)
 swept_stem    = $(1)/reports/handoff_swept_$(2)_$(3)
 
@@ -139,8 +141,9 @@ $(2)/reports/handoff_%_check.log: $(3)/sas_beamformer_%.sdc $(3)/sas_beamformer.
 handoff-check-sdc-$(1): $(call handoff_checks,$(2))
 
 # The views of every mode and corner against flat timing of the delivered
-# netlist and SPEF, setup and hold, with the delivered driver and with the
-# weak one. CHECK_VIEWS, and CHECK_EARLY_VIEWS for min analysis, check other
+# netlist and SPEF, setup and hold, with the delivered driver, with the weak
+# one on the data inputs (driver name:data) and with the weak one on every
+# input. CHECK_VIEWS, and CHECK_EARLY_VIEWS for min analysis, check other
 # files instead, for example the models as written.
 handoff-check-views-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
         $(3)/$(call view_name,$(mode),$(corner)).lib $(3)/$(call view_name,$(mode),$(corner))_early.lib \
@@ -152,6 +155,8 @@ handoff-check-views-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 	tclsh flow/scripts/handoff_model_check.tcl $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(mode) $(corner) $(HANDOFF_DRIVER) $(2)/reports/handoff_flat_$(mode)_$(corner).rpt \
 	        $(2)/reports/handoff_views_$(mode)_$(corner).rpt \
+	    $(mode) $(corner) $(HANDOFF_WEAK_DRIVER):data $(2)/reports/handoff_flat_$(mode)_$(corner)_weak_data.rpt \
+	        $(2)/reports/handoff_views_$(mode)_$(corner)_weak_data.rpt \
 	    $(mode) $(corner) $(HANDOFF_WEAK_DRIVER) $(2)/reports/handoff_flat_$(mode)_$(corner)_weak.rpt \
 	        $(2)/reports/handoff_views_$(mode)_$(corner)_weak.rpt)) \
 	    > $(2)/reports/handoff_views_check.log \
@@ -166,11 +171,13 @@ endef
 # One corner per session: with several loaded, the fast model takes the slow
 # clock-to-output and hides hold misses at the chip level. The written model
 # is timed as a view under the delivered SDC of its mode, and each port arc
-# of it is then moved onto the flat block's slack at that corner. An input's
-# check arc becomes a table over the input transition, from flat timing over
-# the sweep. The port as an ideal ramp leaves out the resistance of its wire
-# inside the block, which the view's single pin capacitance cannot hold, so
-# a second pass moves each table onto flat timing with the delivered driver.
+# of it is then moved onto the flat block's slack at that corner. From flat
+# timing over the sweep, an input's check arc becomes a table over its own
+# and the clock pin's transition, and a clock-to-output arc one over the
+# clock pin's transition and the load. The ports as ideal ramps leave out
+# the resistance of their wires inside the block, which a view's single pin
+# capacitance cannot hold, so a second pass moves each table onto flat
+# timing with the delivered driver.
 # $(call handoff_liberty,FLOW DIR,HANDOFF DIR,MODE,CORNER)
 define handoff_liberty
 $(2)/$(call view_name,$(3),$(4)).lib $(2)/$(call view_name,$(3),$(4))_early.lib &: $(1)/6_final.odb \

@@ -46,10 +46,10 @@ if {![llength $argv] || [llength $argv] % 5} {
 
 set worst [dict create]
 set compared 0
-puts [format "%-5s %-5s %-12s %-16s %-10s %-5s %-4s %10s %10s %10s" \
+puts [format "%-5s %-5s %-17s %-16s %-10s %-5s %-4s %10s %10s %10s" \
     mode corner driver port clock check edge flat views difference]
 foreach {mode corner driver flat_file view_file} $argv {
-    set case [format "%-5s %-5s %-12s" $mode $corner $driver]
+    set case [format "%-5s %-5s %-17s" $mode $corner $driver]
     set views [dict create]
     foreach line [read_slacks $view_file] {
         dict set views [lrange $line 0 2] $line
@@ -119,12 +119,12 @@ foreach {mode corner driver flat_file view_file} $argv {
 # Views minus flat slack, ns: the largest value is the worst optimism and the
 # smallest the worst pessimism.
 puts ""
-puts [format "%-5s %-5s %-12s %-6s %-5s %10s %-16s %10s %-16s" \
+puts [format "%-5s %-5s %-17s %-6s %-5s %10s %-16s %10s %-16s" \
     mode corner driver side check largest port smallest port]
 dict for {key values} $worst {
     lassign $key mode corner driver side check
     lassign $values most_optimism optimism_port most_pessimism pessimism_port
-    puts [format "%-5s %-5s %-12s %-6s %-5s %10.4f %-16s %10.4f %-16s" \
+    puts [format "%-5s %-5s %-17s %-6s %-5s %10.4f %-16s %10.4f %-16s" \
         $mode $corner $driver $side $check $most_optimism $optimism_port $most_pessimism $pessimism_port]
 }
 if {!$compared} {

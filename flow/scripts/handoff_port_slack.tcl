@@ -81,9 +81,8 @@ if {$view ne ""} {
 set sdc_file $handoff_dir/sas_beamformer_$mode.sdc
 read_sdc $sdc_file
 
-# The clock pins keep the delivered driver in every report. A driving cell
-# takes precedence over set_input_transition in OpenSTA, so the data inputs
-# get theirs only after the transition sweep.
+# A driving cell takes precedence over set_input_transition in OpenSTA, so
+# the drivers are set only after the transition sweep.
 set clock_pins {}
 foreach clock [all_clocks] {
     lappend clock_pins [get_full_name [get_property $clock sources]]
@@ -101,7 +100,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 set port_names [lsort -dictionary $port_names]
-set_driving_cell -lib_cell $::env(PORT_SLACK_DRIVER) -pin X [get_ports $clock_pins]
+set clock_ports [get_ports $clock_pins]
 
 # -----------------------------------------------------------------------------
 # Clocks reached by each port
@@ -118,12 +117,22 @@ proc port_paths {port clock delay {edge ""}} {
         -group_path_count 1 -endpoint_path_count 1]
 }
 
+# The delays (max, min) with a path are kept too, so that the sweep runs no
+# path search that can find nothing.
 set port_clocks [dict create]
+set port_delays [dict create]
 foreach name $port_names {
     set reached {}
     foreach clock [all_clocks] {
-        if {[llength [port_paths [get_ports $name] $clock min_max]]} {
+        set delays {}
+        foreach delay {max min} {
+            if {[llength [port_paths [get_ports $name] $clock $delay]]} {
+                lappend delays $delay
+            }
+        }
+        if {[llength $delays]} {
             lappend reached $clock
+            dict set port_delays $name [get_full_name $clock] $delays
         }
     }
     dict set port_clocks $name $reached
@@ -145,6 +154,9 @@ proc edge_slack {port clock edge delay} {
             return none
         }
         return [format %.4f $slack]
+    }
+    if {$delay ni [dict get $::port_delays [get_full_name $port] [get_full_name $clock]]} {
+        return none
     }
     set worst ""
     foreach end [port_paths $port $clock $delay $edge] {
@@ -191,54 +203,78 @@ set header [format "%-16s %-6s %-10s %%s%10s %10s %10s %10s" \
 # Reports
 # -----------------------------------------------------------------------------
 # The name of each report file tells what it holds: a name ending in
-# _weak.rpt the weak driver on every data input, one ending in _sweep.rpt
-# the transition sweep, and any other the delivered driver. A .new suffix is
-# left out.
+# _sweep.rpt the transition sweep, _weak.rpt the weak driver on every input
+# and clock pin, _weak_data.rpt the weak driver on every data input with the
+# delivered one on the clock pins, and any other the delivered driver on
+# every input. A .new suffix is left out.
 set reports [dict create]
 foreach report_file $::env(PORT_SLACK_REPORTS) {
     set name [regsub {\.new$} $report_file ""]
-    if {[string match *_weak.rpt $name]} {
-        dict set reports weak $report_file
-    } elseif {[string match *_sweep.rpt $name]} {
-        dict set reports sweep $report_file
-    } else {
-        dict set reports delivered $report_file
+    set kind delivered
+    foreach {pattern pattern_kind} {*_sweep.rpt sweep *_weak.rpt weak *_weak_data.rpt weak_data} {
+        if {[string match $pattern $name]} {
+            set kind $pattern_kind
+        }
     }
+    dict set reports $kind $report_file
 }
 
 # -----------------------------------------------------------------------------
-# Input transition sweep
+# Transition sweep
 # -----------------------------------------------------------------------------
-# Input slack at each transition of the list, up to the SDC's data limit,
-# with the port as an ideal ramp and so without a driver delay.
-# handoff_liberty_shift.tcl builds the input check tables from it.
-if {[dict exists $reports sweep]} {
+# Slack at each pair of a data input transition and a clock pin transition
+# of the lists, each up to the SDC's limit, with the ports as ideal ramps and
+# so without a driver delay. Outputs depend on the clock pin transition
+# alone and have - for the data transition. handoff_liberty_shift.tcl builds
+# the views' tables from it.
+proc sdc_limit {pattern} {
     set limit ""
-    set channel [open $sdc_file]
+    set channel [open $::sdc_file]
     while {[gets $channel line] >= 0} {
-        regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> limit
+        if {[regexp $pattern $line -> value] && ($limit eq "" || $value > $limit)} {
+            set limit $value
+        }
     }
     close $channel
     if {$limit eq ""} {
-        error "no design transition limit in $sdc_file"
+        error "no transition limit matching $pattern in $::sdc_file"
     }
-    set transitions {}
-    foreach transition $::env(PORT_SLACK_TRANSITIONS) {
-        if {$transition >= $limit} {
-            error "transition $transition ns not below the limit of $limit ns"
+    return $limit
+}
+
+proc sweep_points {points limit} {
+    foreach point $points {
+        if {$point >= $limit} {
+            error "transition $point ns not below the limit of $limit ns"
         }
-        lappend transitions $transition
     }
-    lappend transitions $limit
+    return [concat $points $limit]
+}
+
+if {[dict exists $reports sweep]} {
+    set data_transitions [sweep_points $::env(PORT_SLACK_TRANSITIONS) \
+        [sdc_limit {^set_max_transition\s+([0-9.]+)\s+\[current_design\]}]]
+    set clock_transitions [sweep_points $::env(PORT_SLACK_CLOCK_TRANSITIONS) \
+        [sdc_limit {^set_max_transition\s+-clock_path\s+([0-9.]+)\s}]]
 
     set report [open [dict get $reports sweep] w]
-    puts $report [format $header [format "%10s " transition]]
-    foreach transition $transitions {
-        set_input_transition $transition $data_inputs
+    puts $report [format $header [format "%10s %10s " data clock]]
+    foreach clock_transition $clock_transitions {
+        set_input_transition $clock_transition $clock_ports
+        foreach data_transition $data_transitions {
+            set_input_transition $data_transition $data_inputs
+            foreach name $port_names {
+                if {[get_property [get_ports $name] direction] eq "input"
+                        && [llength [dict get $port_clocks $name]]} {
+                    set prefix [format "%10.4f %10.4f " $data_transition $clock_transition]
+                    puts $report [join [port_lines $name $prefix] \n]
+                }
+            }
+        }
         foreach name $port_names {
-            if {[get_property [get_ports $name] direction] eq "input"
+            if {[get_property [get_ports $name] direction] eq "output"
                     && [llength [dict get $port_clocks $name]]} {
-                puts $report [join [port_lines $name [format "%10.4f " $transition]] \n]
+                puts $report [join [port_lines $name [format "%10s %10.4f " - $clock_transition]] \n]
             }
         }
     }
@@ -248,13 +284,16 @@ if {[dict exists $reports sweep]} {
 # -----------------------------------------------------------------------------
 # Drivers
 # -----------------------------------------------------------------------------
-# The delivered driver on every input, and then the weak driver on every
-# data input, each with a report of every port.
-foreach {kind driver} [list delivered $::env(PORT_SLACK_DRIVER) weak $::env(PORT_SLACK_WEAK_DRIVER)] {
+# The delivered driver on every input, then the weak driver on every data
+# input, and then on the clock pins as well, each with a report of every
+# port.
+foreach {kind driver pins} [list delivered $::env(PORT_SLACK_DRIVER) [concat $data_inputs $clock_ports] \
+                                 weak_data $::env(PORT_SLACK_WEAK_DRIVER) $data_inputs \
+                                 weak $::env(PORT_SLACK_WEAK_DRIVER) $clock_ports] {
+    set_driving_cell -lib_cell $driver -pin X $pins
     if {![dict exists $reports $kind]} {
         continue
     }
-    set_driving_cell -lib_cell $driver -pin X $data_inputs
     set report [open [dict get $reports $kind] w]
     puts $report [format $header ""]
     foreach name $port_names {
