@@ -245,26 +245,29 @@ handoff-eco`` the clamp revision's, and ``make handoff`` both. Each view is
 written from the final database in an openroad session of its own. The
 following table gives the files.
 
-====================================  =====================================================
-File                                  Content and source
-====================================  =====================================================
-``sas_beamformer.gds``                copy of the final GDS, streamed by KLayout with the
-                                      SRAM layouts
-``sas_beamformer.lef``                abstract (``write_abstract_lef
-                                      -bloat_occupied_layers``), pins and obstructions
-``sas_beamformer_pins.txt``           pin order, by query of the block terminals
-``sas_beamformer.v``                  netlist of the final database, fill cells left out
-``sas_beamformer_CORNER.spef``        OpenRCX extraction, typical as extracted, slow and
-                                      fast with capacitance scaled by 1.12 and 0.88
-``sas_beamformer_CORNER.lib``         late timing view of the func mode, for max analysis
-                                      (section 7.3)
-``sas_beamformer_CORNER_early.lib``   early timing view of the func mode, for min analysis
-``sas_beamformer_MODE.sdc``           func and shift constraints at the block boundary,
-                                      plain SDC
-====================================  =====================================================
+==========================================  =====================================================
+File                                        Content and source
+==========================================  =====================================================
+``sas_beamformer.gds``                      copy of the final GDS, streamed by KLayout with the
+                                            SRAM layouts
+``sas_beamformer.lef``                      abstract (``write_abstract_lef
+                                            -bloat_occupied_layers``), pins and obstructions
+``sas_beamformer_pins.txt``                 pin order, by query of the block terminals
+``sas_beamformer.v``                        netlist of the final database, fill cells left out
+``sas_beamformer_CORNER.spef``              OpenRCX extraction, typical as extracted, slow and
+                                            fast with capacitance scaled by 1.12 and 0.88
+``sas_beamformer_CORNER.lib``               late timing view of the func mode, for max analysis
+                                            (section 7.3)
+``sas_beamformer_CORNER_early.lib``         early timing view of the func mode, for min analysis
+``sas_beamformer_shift_CORNER.lib``         late timing view of the shift mode
+``sas_beamformer_shift_CORNER_early.lib``   early timing view of the shift mode
+``sas_beamformer_MODE.sdc``                 func and shift constraints at the block boundary,
+                                            plain SDC
+==========================================  =====================================================
 
 CORNER is slow (1.08 V, 125 C), typ (1.2 V, 25 C) or fast (1.32 V, -40 C,
-with the SRAM views at -55 C), and MODE is func or shift.
+with the SRAM views at -55 C), and MODE is func or shift. Each timing view
+is written and checked in a session that has only its own corner loaded.
 
 7.2 Constraints
 ---------------
@@ -284,17 +287,17 @@ and fast arrivals, and it was not compared there.
 7.3 Timing views
 ----------------
 
-Each corner has two Liberty views of the cell ``sas_beamformer``, both of
-the func mode. The chip reads the late view for max (setup) analysis and the
-early view for min (hold) analysis of the same corner, in OpenSTA for
-example:
+Each mode and corner has two Liberty views of the cell ``sas_beamformer``.
+The chip reads the late view for max (setup) analysis and the early view for
+min (hold) analysis of the same corner and mode, in OpenSTA for example:
 
 .. code-block:: tcl
 
    read_liberty -corner slow -max sas_beamformer_slow.lib
    read_liberty -corner slow -min sas_beamformer_slow_early.lib
 
-The two views have the same setup and hold arcs at the inputs. At each
+The shift views are read the same way with the delivered shift SDC. The two
+views of a mode have the same setup and hold arcs at the inputs. At each
 output the late view holds the latest clock-to-output path and the early
 view the earliest, because one Liberty arc holds one delay. The late view
 must therefore never be read alone for both analyses, because output hold
@@ -304,37 +307,124 @@ slack at ``sample_ready``.
 The views are meant to be timed under the chip's own 5% derates on cell
 delays, as the delivered SDC sets them. Their check arcs already hold the
 block's derated internal paths, and the chip's derates act on the
-clock-to-output arcs. With those derates, an ``sg13g2_buf_4`` driver on
-every input and clock pin (section 2) and the delivered SDC, the views give
-every port the slack of the flat block, netlist and SPEF, within the limits
-of the following table. Each view is checked so at every corner before the
-hand-off folder is signed off (``make handoff-check-views-base`` and
-``-eco``, part of ``make signoff``).
+clock-to-output arcs. Every input's setup and hold arcs are tables over the
+transition at the input pin and at its clock pin, and every clock-to-output
+arc is a table over the clock pin's transition and the load. The following
+table gives the points of the tables.
 
-=======================  ===========================  ==========  ============
-Views against flat       Limit at any port            Base        Clamp
-=======================  ===========================  ==========  ============
-slack above flat timing  5 ps                         0.1 ps      not measured
-slack below flat timing  0.15 ns                      0.1 ps      not measured
-=======================  ===========================  ==========  ============
+=====================  ==========================================  ==============
+Index                  Points                                      Last point
+=====================  ==========================================  ==============
+data input transition  0.005, 0.01, 0.02, 0.04, 0.07, 0.11, 0.16,  SDC data limit
+                       0.23, 0.32, 0.45, 0.62, 0.85, 1.1 ns
+clock pin transition   0.01, 0.02, 0.04, 0.07, 0.11, 0.16, 0.22,   SDC clock path
+                       0.3 ns                                      limit
+output load            0.001, 0.0234, 0.039, 0.0648, 0.108, 0.18,  as written
+                       0.3 pF
+=====================  ==========================================  ==============
 
-The base figures are from the database built from the sources of commit
-``63f9766`` (Run Record: Hand-off Views of the Base Revision, section 7).
+An ``sg13g2_buf_16`` driver gives the block's inputs edges from 0.010 ns
+(fast) and an ``sg13g2_buf_1`` edges up to 0.297 ns (slow, ``nav_first``,
+whose pin carries 0.046 pF), so the points span the drivers that a chip
+would use and the chip's own wires up to the SDC's limits. The load
+dependence is that of the written model. With twice the delivered loads the
+views of commit ``63f9766`` stayed within 0.4 ps of flat timing (Run Record:
+Hand-off Views of the Base Revision, section 7).
 
-The output tables follow the load, and with twice the delivered loads the
-views stay within 0.4 ps of flat timing. The input arcs hold a single value
-each, because ``write_timing_model`` writes no slew dependence, so they are
-exact only for an input edge as fast as the ``sg13g2_buf_4`` driver gives.
-With ``sg13g2_buf_1`` on every data input the views read up to 0.069 ns
-more setup slack than flat timing (``nav_first``, slow) and 0.118 ns at
-``rst_core_n``. A chip that drives the block's inputs with a weaker cell
-must time those ports flat or keep that margin.
+The views are built for each mode and corner as follows.
+
+#. ``write_timing_model`` writes a model of the final database under the
+   delivered SDC of the mode. Its check arcs hold one value each, and its
+   output arcs a table over the load.
+#. Flat timing of the delivered netlist and SPEF and timing of the model
+   under a top of the block's ports give the slack of every port, clock
+   and edge at each pair of data and clock pin transition, with the ports
+   as ideal ramps. Each table entry is the model's value moved by the
+   model's slack above flat timing at that point. A check arc moves by the
+   difference itself, and a clock-to-output arc by the difference over the
+   derate that acts on it (1.05 late, 0.95 early).
+#. An ideal ramp leaves out the resistance of a port's wire inside the
+   block, which a view's single pin capacitance cannot hold. The views of
+   step 2 are therefore timed with ``sg13g2_buf_4`` on every input and
+   clock pin, and every table of a port arc is moved by its difference from
+   flat timing with the same driver. For ``nav_first`` this is 6 ps.
+
+Step 2 reads a port that reaches the registers of one clock only by the
+slack of the port itself. Where a port reaches two clocks, as the resets do,
+each clock's paths are searched, because a Liberty arc has a table for each
+clock pin. On release run R5's base database both ways gave the same slack
+within 0.1 ps as a path search of every port.
+
+Before the hand-off folder is signed off, the views of every mode and
+corner are timed against flat timing with the delivered SDC in three driver
+cases: ``sg13g2_buf_4`` on every input and clock pin, ``sg13g2_buf_1`` on
+every data input with ``sg13g2_buf_4`` on the clock pins, and
+``sg13g2_buf_1`` on every input and clock pin (``make
+handoff-check-views-base`` and ``-eco``, part of ``make signoff``). A view
+may read at most 5 ps more and at most 0.15 ns less slack than flat timing
+at any port. A missing view or report, a port that only one side times, an
+unread line and a case with no port compared each fail the check. The
+following table gives the largest difference, views minus flat slack, over
+every port, clock, edge, corner and check, on release run R5's
+databases with the sources of commit ``5ab6613``.
+
+=====  ==========================  ==============  ==============
+Mode   Drivers                     Base            Clamp
+=====  ==========================  ==============  ==============
+func   ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
+func   ``sg13g2_buf_1`` on data,   +1.7 / -2.4 ps  +1.7 / -2.3 ps
+       ``sg13g2_buf_4`` on clocks
+func   ``sg13g2_buf_1``            +1.6 / -2.4 ps  +1.5 / -2.3 ps
+shift  ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
+shift  ``sg13g2_buf_1`` on data,   +2.3 / -2.6 ps  +2.4 / -2.5 ps
+       ``sg13g2_buf_4`` on clocks
+shift  ``sg13g2_buf_1``            +2.3 / -2.5 ps  +2.3 / -2.5 ps
+=====  ==========================  ==============  ==============
+
+Each revision compares 15,372 port slacks. The largest optimism with
+``sg13g2_buf_1`` is at ``nav_first`` (func) and ``scan_in[5]`` (shift), and
+the largest pessimism at ``rst_sample_n`` (func) and ``scan_in[5]``
+(shift). With ``sg13g2_buf_2``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` on
+every input and clock pin, outside the check, the views stayed within
+2.5 ps of flat timing in both revisions, both modes and every corner. The
+views of release 1.1, whose input check arcs held one value each and whose
+output arcs did not follow the clock edge, read up to 0.073 ns (base,
+``rst_core_n``) and 0.076 ns (clamp, ``nav_first``) more setup slack than
+flat timing at slow with ``sg13g2_buf_1`` on the data inputs. With that
+driver on the clock pins as well they read up to 0.050 ns more output setup
+slack (``sample_ready``), and shift mode had no view.
+
+The check was seen to fail on a copy of the base views in which one entry
+of ``nav_first``'s hold table (func, slow, early view, 0.32 ns data and
+0.16 ns clock transition) was lowered by 0.05 ns. Only the case with
+``sg13g2_buf_1`` on every pin reaches that entry, and make stopped with
+exit 2:
+
+.. code-block:: text
+
+   FAIL   func  slow  sg13g2_buf_1      nav_first        clk_core   hold  rise optimistic by 0.0363 ns
+   15372 port slacks compared, optimism limit 0.005 ns, pessimism limit 0.150 ns
+   handoff_model_check: 1 failed
+
+The command was ``make handoff-check-views-base
+CHECK_VIEWS=DIR/MODE_CORNER.lib CHECK_EARLY_VIEWS=DIR/MODE_CORNER_early.lib``,
+which checks other files with MODE and CORNER in their names.
+
+On release run R5's base database, the views of both modes and their check
+took 11.1 minutes, one session after another on 4 threads, against 3.0
+minutes for the func views of release 1.1 and their check. ``make signoff``
+thus takes about 8 minutes more for each revision, and less where make runs
+two sessions at once.
 
 The reset ports' setup arcs are moved onto the 8.0 ns bound of section 5,
 so the chip must keep the delivered ``set_max_delay`` on them. Timed as a
 plain setup check against the clock instead, they are pessimistic by about
 the block's clock latency. The scan ports have no arc in the func views,
-because their paths are false in that mode, and shift mode has no view.
+because their paths are false in that mode, and ``test_mode`` and
+``scan_enable`` have none in either mode, because both SDC files hold them
+constant. The clock pins keep the model's clock tree arcs as written, with
+one value each and without the derates. They give the chip the block's
+register arrivals for reports and are not compared.
 
 8. Sign-off State
 =================
@@ -357,9 +447,11 @@ open.
 
 The following items are outside sign-off or open.
 
-* The timing views are exact for an ``sg13g2_buf_4`` driver on every
-  input (section 7.3). A weaker driver makes the input arcs optimistic, up
-  to 0.118 ns with ``sg13g2_buf_1``.
+* The timing views were compared with flat timing for drivers from
+  ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
+  A slower edge, as a long chip wire brings, is covered by their tables up
+  to the SDC's transition limits, but was not compared with flat timing of
+  such a wire.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's clock arrivals differ from the base's by up to

@@ -142,10 +142,11 @@ pin-rooted clock trunks found by query, own cluster trees, the SRAM
 wrappers' hold delay cells kept at their pins, and a repair of both modes
 on sign-off's own parasitics; the clamp ECO within the instance limit and
 the transition limit, with its loop slack reported; hand-off views of both
-revisions, with late and early timing views per corner checked against flat
-timing and stand-alone SDC, all checked by `make signoff`; integration
-notes. In runs R4 and R5 every sign-off check of both revisions passed, and
-in R5 every project check of the base.
+revisions, with late and early timing views per mode and corner that follow
+the input and clock pin transitions, checked against flat timing with
+`sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
+by `make signoff`; integration notes. In runs R4 and R5 every sign-off check
+of both revisions passed, and in R5 every project check of the base.
 
 Open and weak points:
 - the ECO's detailed route rewrites base wires, 15,074 base nets of which
@@ -168,10 +169,11 @@ Open and weak points:
 - the ECO's list of removed base cells in `signoff/sas_beamformer_eco.toml`
   (13 names) holds for this base only; a base built differently needs the
   list written again from `build/eco/flow/reports/eco_removed.txt`;
-- the timing views' input arcs hold one value each, exact for the
-  `sg13g2_buf_4` driver of the delivered SDC; a weaker driver makes them
-  optimistic, up to 0.118 ns with `sg13g2_buf_1`, and shift mode has no
-  view (integration notes, section 7.3).
+- the timing views were compared with flat timing for drivers from
+  `sg13g2_buf_1` to `sg13g2_buf_16` at the block's pins, within 2.6 ps on
+  release run R5's databases (commit `5ab6613`); a slower edge, as a long
+  chip wire brings, is covered by their tables up to the SDC's transition
+  limits but was not compared (integration notes, section 7.3).
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -192,7 +194,7 @@ Nothing is downloaded at build time.
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the testbench through `signoff` |
 | `make place` | synthesis and the flow through placement into `build/flow/` |
-| `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, Liberty and SPEF per corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
+| `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, SPEF per corner, late and early Liberty per mode and corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
 | `make eco` | the clamp revision: patched copy, its synthesis, the ECO on the base's routed database and its final timing report, into `build/eco/` |
 | `make check-eco-base` | the clamp revision's base wires and `clk_core` arrivals against the base's |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset, SDC and timing views, and the clamp revision's base wires and clock arrivals against the base); a failed check listed in `signoff/pending` is reported as open |
