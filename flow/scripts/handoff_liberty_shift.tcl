@@ -12,8 +12,8 @@ if {$view_side ni {late early}} {
 # Port slack, flat and through the written model
 # -----------------------------------------------------------------------------
 # A report of handoff_port_slack.tcl gives one slack for each port, clock,
-# check and edge, and its transition report one for each input transition
-# as well, kept as a list of transition and slack pairs.
+# check and edge, and its sweep report one for each pair of data and clock
+# pin transition as well, kept by the pair.
 proc read_slacks {file} {
     set channel [open $file]
     gets $channel
