@@ -43,16 +43,8 @@ if {![llength $held] || ![llength $joins]} {
 }
 
 # -----------------------------------------------------------------------------
-# Held clock nets
+# Leaf wires
 # -----------------------------------------------------------------------------
-# The router moves any regular wire that it finds in its way, clock wires
-# and those of FIXED type too, and rebuilt the base's clock_double nets with
-# widened segments (run H1). A special net is never rerouted, so each held
-# clock net gets its own shapes again as special wires, and loses its global
-# route, which the router would otherwise check against its pins. Its
-# regular wire is detached from the net while the router runs, since a
-# special net came out of the route without its regular wire, and is attached again
-# once the special copy is taken off.
 proc wire_shapes {net} {
     set shapes {}
     set paths [odb::dbWirePathItr]
@@ -160,6 +152,17 @@ foreach item $stubs {
 close $guide_file
 read_guides $reports_dir/eco_route.guide
 
+# -----------------------------------------------------------------------------
+# Held clock nets
+# -----------------------------------------------------------------------------
+# The router moves any regular wire in its way, clock wires and wires of
+# FIXED type too, and rebuilt the base's clock_double nets with widened
+# segments (run H1). A special net is never rerouted, so each held clock net
+# gets its shapes again as special wires and loses its global route, which
+# the router would otherwise check against its pins. Its regular wire is
+# detached while the router runs, because a special net came out of the
+# route without it.
+#
 # A leaf's via under a stub's pin and the leaf's Metal2 next to it are left
 # out of the special copy, so that the router reads no short between the
 # two nets there. They are back once the stub joins the leaf.
