@@ -239,6 +239,33 @@ foreach name $held {
 puts "eco_route: [llength $held] clock nets held as special wires"
 
 # -----------------------------------------------------------------------------
+# Spacing of the new wires
+# -----------------------------------------------------------------------------
+# A new wire beside a held clock wire adds coupling to it: in a trial with
+# the default rule, three sinks of clknet_tree_687 arrived 5.5 ps late at
+# slow, with 7.7 fF more coupling to one rerouted net. Every net that the
+# router draws anew gets double spacing, which leaves base wires alone.
+set tech [ord::get_db_tech]
+set ndr_spacing {}
+set ndr_width {}
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    lappend ndr_width   $name [expr {[$layer getWidth] / double([$block getDbUnitsPerMicron])}]
+    lappend ndr_spacing $name [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
+}
+create_ndr -name eco_spacing -width $ndr_width -spacing $ndr_spacing
+set spaced 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [string match eco_clock_stub_* [$net getName]]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    assign_ndr -ndr eco_spacing -net [$net getName]
+    incr spaced
+}
+puts "eco_route: $spaced nets routed with double spacing"
+
+# -----------------------------------------------------------------------------
 # Detailed route and antennas
 # -----------------------------------------------------------------------------
 # The thread count is fixed, because the router's result depends on it.
