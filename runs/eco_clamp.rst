@@ -675,3 +675,89 @@ electrical check: 0 pins over the 1.1 ns limit at slow, worst 1.074 ns at
 the base pin ``_123432_/C1``, against 39 pins and 1.667 ns in R3. Setup
 after the ECO is +0.393 ns and hold +0.054 ns, and the ECO changed 143
 instances (Run Record: Release 1.1, Runs R4 and R5, section 4).
+
+
+11. Trials H2a and H2b: Base Clock Wires Held
+=============================================
+
+11.1 Method
+-----------
+
+The fourth attempt keeps H1's route (no ``pin_access`` on the block and no
+antenna repair on the global routes) and holds only the base clock nets.
+``eco/eco.tcl`` now stops after the last global route and writes the
+database, its DEF, the global route's guides and a route plan
+(``reports/eco_route_plan.txt``): the 1,126 base clock nets of the
+``clk_core`` and ``clk_sample`` trees, and for each new flop its leaf and
+the leaf's nearest standard-cell sink. It also writes the leaves that gain
+a flop to ``reports/eco_clock_leaves.txt``, which the base wire check
+reads. ``eco/eco_route.tcl`` then routes in a session of its own:
+
+* It reads the DEF, not the database. On the database the router stopped
+  with a segmentation fault in ``updateDbAccessPoints`` once nets were held
+  special.
+* Each held clock net gets its shapes as special wires, which the router
+  never reroutes, and its regular wire is detached while the router runs,
+  because a special net came out of the route without it. The router reads
+  a special rectangle as a path and extends it by half its width, so each
+  rectangle is given as its centre line.
+* A new flop's clock pin is moved to a stub net whose other end is a
+  temporary pin on the leaf's Via1 pad at the nearest sink. The leaf's via
+  there and its Metal2 within 0.24 um are left out of the special copy, so
+  that the router reads no short between the two nets. After the route the
+  stub's wire, which starts on the via's centre, is appended to the leaf's
+  own wire and the flop's pin joins the leaf again. Each stub gets guides
+  of its own, since the router leaves a net without guides unrouted.
+* Antenna repair runs after the detailed route, as in the base.
+
+Three causes found on the way are mended in ``eco/eco.tcl``. The
+incremental global route destroys the wire of a net whose pins change, so
+each leaf's wire waits on a copy net without pins until the route. A patch
+cell whose signal pin lies under a held clock wire on Metal2 has no access
+left (three shorts that no pass mended), so such a cell moves to the
+nearest free place in its row or the three rows above and below, where no
+signal pin lies under one (8 cells moved, up to 23 um). A flop placed beside
+its leaf measured its distance from the sink's instance origin, which for an
+SRAM lies up to 400 um from its clock pin; distances now count from the pin.
+
+11.2 Results
+------------
+
+Both trials ran on R5's base database (build folder ``/var/cache/sas_build``),
+on 4 threads. H2a (commit ``1dc107d``, the default rule) routed clean in
+five passes and one antenna round of two. Its base wire
+check found 148 base signal nets changed (135 with other wires, 13 removed
+with the dead logic) and no base clock net, and the 10 listed leaves only
+extended. Three sinks of ``clknet_tree_687`` arrived 5.5 ps late at slow,
+0.5 ps over the limit: the SPEF gave that leaf 7.7 fF more coupling to the
+rerouted net ``_062215_``, which a patch gate now reads. H2b (commit
+``797a8da``) gives every net that the router draws anew a rule of double
+spacing on Metal2 to Metal5, which leaves base wires as they are. It routed
+clean in eleven passes and one antenna round of four, and the check passed. The
+following table compares the trials with the release ECO of R4.
+
+=========================================  ============  ============  ============
+Figure                                     R4 (E5)       H2a           H2b
+=========================================  ============  ============  ============
+Router markers after the first pass        14,002        726           2,180
+Base signal nets changed or removed        14,538        148           253
+Base clock nets changed                    549           0             0
+Listed leaves, base wire kept              n/a           10 of 10      10 of 10
+Worst base sink arrival, slow              -54.4 ps      +5.5 ps       +3.1 ps
+Worst base sink arrival, fast              -47.0 ps      +2.1 ps       +1.5 ps
+Worst sink of a listed leaf, slow / fast   -44.1 ps      +6.0 / 2.4    +7.7 / 3.0
+Setup WNS, slow, flow (ns)                 +0.393 (so)   +0.395        +0.454
+Hold WNS, fast, flow (ns)                  +0.054 (so)   +0.081        +0.081
+Loop slack, slow, flow (ns)                +2.049        +2.107        +2.107
+``make check-eco-base``                    fail          fail          pass
+=========================================  ============  ============  ============
+
+R4's wire and arrival figures are those of the check with the leaf list on
+R5's databases, which equal R4's (section 9.4), and "(so)" marks
+sign-off's figures. The flow's
+figures are those of ``eco/eco_report.tcl``. The probe of the check
+(``make probe-eco-base``) ran on H2a's database: the unchanged copy failed
+on the same 5.5 ps, and the copy with ``clknet_tree_275`` rerouted and the
+copy with a segment of ``clknet_tree_106`` moved failed on their nets.
+Release run R6 builds H2b's method from an empty build (Run Record:
+Release 1.2, Run R6).
