@@ -327,7 +327,14 @@ check_antennas -report_file $reports_dir/eco_antennas.rpt
 # -----------------------------------------------------------------------------
 # Fill and placement status
 # -----------------------------------------------------------------------------
+# The DEF holds no global connection rules, and only the base cells' supply
+# pins are joined in it, so the rules of the power grid are given again.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement -verbose
 
