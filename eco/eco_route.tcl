@@ -14,6 +14,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $flow_dir/eco_grt.def
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # -----------------------------------------------------------------------------
@@ -93,7 +94,7 @@ foreach item $joins {
 # temporary pin on that via's Metal2 pad, so the router draws only the stub.
 # The stub must start exactly at the via: a via of its own on the shared
 # sink pin left the leaf in two pieces after extraction.
-set metal2 [[ord::get_db_tech] findLayer Metal2]
+set metal2 [$tech findLayer Metal2]
 set stubs {}
 set index 0
 foreach item $joins {
@@ -174,6 +175,34 @@ foreach item $stubs {
 }
 set clearance [expr {int(0.24 * [$block getDbUnitsPerMicron])}]
 
+# The path iterator leaves out a wire's RECT patches, so they are read from
+# the DEF. A leaf's wire stands there under its copy net.
+set patches [dict create]
+set held_names [dict create]
+foreach name $held {
+    dict set held_names $name 1
+}
+set def_file [open $flow_dir/eco_grt.def]
+set net_name ""
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^    - (\S+)} $line -> name]} {
+        regsub {^eco_leaf_wire\.} $name {} net_name
+        continue
+    }
+    if {[string first RECT $line] < 0 || ![dict exists $held_names $net_name]} {
+        continue
+    }
+    if {[regexp {(?:ROUTED|NEW) (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+            $line -> layer x y dx1 dy1 dx2 dy2]} {
+        dict lappend patches $net_name [list [$tech findLayer $layer] \
+            [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    } else {
+        error "eco_route: unread patch of $net_name: $line"
+    }
+}
+close $def_file
+puts "eco_route: [llength [concat {*}[dict values $patches]]] patches of held clock nets"
+
 set special_wires {}
 foreach name $held {
     set net [$block findNet $name]
@@ -182,7 +211,13 @@ foreach name $held {
     }
     set net_pads [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $net] {
+    set shapes [wire_shapes $net]
+    if {[dict exists $patches $name]} {
+        foreach patch [dict get $patches $name] {
+            lappend shapes [concat rect $patch]
+        }
+    }
+    foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
             lassign $shape kind via x y
             set under_pin 0
@@ -245,7 +280,6 @@ puts "eco_route: [llength $held] clock nets held as special wires"
 # the default rule, three sinks of clknet_tree_687 arrived 5.5 ps late at
 # slow, with 7.7 fF more coupling to one rerouted net. Every net that the
 # router draws anew gets double spacing, which leaves base wires alone.
-set tech [ord::get_db_tech]
 set ndr_spacing {}
 set ndr_width {}
 foreach name {Metal2 Metal3 Metal4 Metal5} {
