@@ -603,8 +603,8 @@ nets' wires, so the arrival figures of an altered copy only show that the
 arrival part reacts. On R5's clamp revision the sinks of the listed leaves
 moved by up to 44.1 ps at slow and 40.1 ps at fast (64 and 42 of 70 sinks
 over 15 ps), and 13 of the 14,538 signal nets were removed. A missing list
-and a list holding only a comment both failed the check. The probe has not
-yet run on a new ECO database.
+and a list holding only a comment both failed the check. The probe's runs
+on the new ECO's databases are in section 11.
 
 9.5 Not Run or Open
 -------------------
@@ -736,28 +736,43 @@ spacing on Metal2 to Metal5, which leaves base wires as they are. It routed
 clean in eleven passes and one antenna round of four, and the check passed. The
 following table compares the trials with the release ECO of R4.
 
-=========================================  ============  ============  ============
-Figure                                     R4 (E5)       H2a           H2b
-=========================================  ============  ============  ============
-Router markers after the first pass        14,002        726           2,180
-Base signal nets changed or removed        14,538        148           253
-Base clock nets changed                    549           0             0
-Listed leaves, base wire kept              n/a           10 of 10      10 of 10
-Worst base sink arrival, slow              -54.4 ps      +5.5 ps       +3.1 ps
-Worst base sink arrival, fast              -47.0 ps      +2.1 ps       +1.5 ps
-Worst sink of a listed leaf, slow / fast   -44.1 ps      +6.0 / 2.4    +7.7 / 3.0
-Setup WNS, slow, flow (ns)                 +0.393 (so)   +0.395        +0.454
-Hold WNS, fast, flow (ns)                  +0.054 (so)   +0.081        +0.081
-Loop slack, slow, flow (ns)                +2.049        +2.107        +2.107
-``make check-eco-base``                    fail          fail          pass
-=========================================  ============  ============  ============
+==========================================  ==========  ==========  ==========  ==========
+Figure                                      R4 (E5)     H2a         H2b         H2c
+==========================================  ==========  ==========  ==========  ==========
+Router markers after the first pass         14,002      726         2,180       see text
+Base signal nets changed or removed         14,538      148         253         308
+Base clock nets changed                     549         0           0           0
+Listed leaves, base wire kept               n/a         10 of 10    10 of 10    10 of 10
+Worst base sink arrival, slow               -54.4 ps    +5.5 ps     +3.1 ps     +3.9 ps
+Worst base sink arrival, fast               -47.0 ps    +2.1 ps     +1.5 ps     +1.6 ps
+Worst sink of a listed leaf, slow / fast    -44.1 ps    +6.0 / 2.4  +7.7 / 3.0  +7.7 / 3.0
+Setup WNS, slow, flow (ns)                  +0.393 (so) +0.395      +0.454      +0.455
+Hold WNS, fast, flow (ns)                   +0.054 (so) +0.081      +0.081      +0.081
+Loop slack, slow, flow (ns)                 +2.049      +2.107      +2.107      +2.107
+``make check-eco-base``                     fail        fail        pass        pass
+==========================================  ==========  ==========  ==========  ==========
 
 R4's wire and arrival figures are those of the check with the leaf list on
 R5's databases, which equal R4's (section 9.4), and "(so)" marks
-sign-off's figures. The flow's
-figures are those of ``eco/eco_report.tcl``. The probe of the check
-(``make probe-eco-base``) ran on H2a's database: the unchanged copy failed
-on the same 5.5 ps, and the copy with ``clknet_tree_275`` rerouted and the
-copy with a segment of ``clknet_tree_106`` moved failed on their nets.
-Release run R6 builds H2b's method from an empty build (Run Record:
+sign-off's figures. The flow's figures are those of ``eco/eco_report.tcl``.
+
+A preview sign-off of H2b's database (``signoff run`` on the clamp
+configuration, 4 cores) failed two checks. The grid check found 330,192
+supply pins on no net: the DEF carries no global connection rules, so the
+fill and patch cells placed in the route's session stayed unconnected.
+After a global connection on a copy, the routing check and DRC found three
+Metal2 spacing violations (``M2.b``) where a rerouted net passed a held
+clock net's ``RECT`` patch, which the wire path iterator does not return
+and the special copy therefore lacked. LVS and every other check passed.
+Commits ``2588e62`` and ``2272644`` give the power grid's connection rules
+again and read the patches from the DEF (7,228 patches). H2c is the route
+of commit ``2272644`` on H2b's inputs: the route ended with one marker for
+several passes and then none, the routing check of sign-off passed, and
+the base wire check passed. The probe of the check ran on H2c's database
+and passed: the unchanged copy passed, and the copies with
+``clknet_tree_275`` rerouted and with a segment of ``clknet_tree_106``
+moved failed, naming their nets. On H2a's database the unchanged copy had
+failed on the same 5.5 ps.
+
+Release run R6 builds H2c's method from an empty build (Run Record:
 Release 1.2, Run R6).
