@@ -67,6 +67,12 @@ R4     3164c51     release 1.1 from    sign-off, own  +0.525    0.000       +0.0
 R5     b454eda     FIRM kept after     release bars,  +0.525    0.000       +0.082   0          0      851,752     ``r4_release.rst``
                    antenna rounds      own checks;
                                        PASS
+H2a    1dc107d     ECO route, base     ECO detailed   +0.395    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
+                   clocks held         route (trial)
+H2b    797a8da     H2a, new nets at    ECO detailed   +0.454    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
+                   double spacing      route (trial)
+H2c    2272644     H2b, supply pins    ECO detailed   +0.455    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
+                   and clock patches   route (trial)
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -82,7 +88,9 @@ placement estimate). B1, R2 and R3 are described in the Run Record: Release
 and R5. B1's and R2's figures are the flow's final report and readings on
 its extraction. The rows of R3 and R4 are the base's sign-off, and the
 clamp revision's figures are in their records. E6's row is the ECO's timing
-on the global routes before its timing repair, with every base net held.
+on the global routes before its timing repair, with every base net held. The
+rows of H2a to H2c are the clamp revision's flow figures after the ECO's
+detailed route, on R5's base.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's
