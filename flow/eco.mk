@@ -3,7 +3,8 @@
 # =============================================================================
 
 ECO_DIR      ?= build/eco
-ECO_PATCH    ?= eco/clamp.patch
+# The clamp change, then the fix of the correction wait, in this order
+ECO_PATCHES  ?= eco/clamp.patch eco/timeout_wait.patch
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW_DIR  = $(ECO_DIR)/flow
 ECO_STAMPS    = $(ECO_DIR)/stamps
@@ -32,7 +33,7 @@ endef
 ECO_SCRIPTS = $(wildcard eco/*.tcl eco/*.py) flow/scripts/load.tcl flow/constraints/func.sdc
 
 # Without the patch only the ECO targets fail, not the makefile.
-$(if $(wildcard $(ECO_PATCH)),$(call eco_stamp,src,{ git rev-parse 'HEAD^{tree}' 2>/dev/null || echo no repository; } && md5sum $(ECO_PATCH)))
+$(if $(wildcard $(ECO_PATCHES)),$(call eco_stamp,src,{ git rev-parse 'HEAD^{tree}' 2>/dev/null || echo no repository; } && md5sum $(ECO_PATCHES)))
 $(call eco_stamp,eco,md5sum $(ECO_SCRIPTS))
 
 # -----------------------------------------------------------------------------
@@ -40,12 +41,14 @@ $(call eco_stamp,eco,md5sum $(ECO_SCRIPTS))
 # -----------------------------------------------------------------------------
 eco-src: $(ECO_SRC)/design.json $(ECO_DIR)/design.json
 
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5 $(ECO_PATCH)
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5 $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	if git rev-parse --git-dir >/dev/null 2>&1; then git archive HEAD | tar -x -C $(ECO_SRC); \
 	else tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC); fi
-	patch -p1 -s -E --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -E --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
 	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --lanes $(LANES) >/dev/null
 	touch $@
 
