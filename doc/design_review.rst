@@ -127,11 +127,13 @@ C9    low       Status showed neither the limit nor whether a   Not adopted. The
                 reset had turned it off.                        about 100 gates and 8 registers to an ECO
                                                                 limited to 250 instances; a core reset shows
                                                                 in status as counters returned to zero.
-C10   low       The sequencer judges the time-out when beam 0   Not fixed in the frozen RTL of either           none; a probe of the
-                of block ``k + 1`` reaches its lane slot. A     revision, and listed in the README.             sequencer outside the
-                correction that becomes ready up to 11 cycles                                                   testbench shows it with a
-                before the time-out expires is dropped when                                                     time-out of 112 and the
-                the next slot falls after it, where the                                                         correction ready in cycle
-                specification has it used.                                                                      111
+C10   low       The sequencer judges the time-out when beam 0   Fixed in the clamp revision by its second       wait sweep of ``ref_timeout``
+                of block ``k + 1`` reaches its lane slot. A     patch (``eco/timeout_wait.patch``): a           in the clamp revision (ready
+                correction that becomes ready up to 11 cycles   correction ready before the expiry keeps the    1 to 12 cycles before the
+                before the time-out expires is dropped when     time-out from expiring. The base revision's     expiry, time-outs 0 and 1);
+                the next slot falls after it, where the         RTL is frozen, so it stays there as an          ``check-timeout-wait-base``
+                specification has it used.                      erratum (README).                               fails on the base and
+                                                                                                                ``check-timeout-wait-eco``
+                                                                                                                passes
 ====  ========  ==============================================  ==============================================  ============================
 

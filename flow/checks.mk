@@ -1,8 +1,8 @@
 # =============================================================================
-# checks.mk : scan shift and four-state reset checks
+# checks.mk : scan shift, reset and correction wait checks
 # =============================================================================
 
-.PHONY: check-scan check-reset
+.PHONY: check-scan check-reset check-timeout-wait-base check-timeout-wait-eco
 
 # The database is not a prerequisite, so a check never starts a flow stage.
 # A missing database fails the check.
@@ -15,3 +15,14 @@ check-scan:
 
 check-reset:
 	scripts/reset_xcheck.sh
+
+# Correction wait
+# The clamp revision's testbench runs the time-out loads of its case set on
+# the RTL of either revision. The base RTL drops a correction that is ready
+# shortly before the time-out expires (review case C10), so the base check
+# fails and stands in signoff/pending.
+check-timeout-wait-base:
+	scripts/timeout_wait.sh design.json
+
+check-timeout-wait-eco:
+	scripts/timeout_wait.sh $(ECO_SRC)/design.json

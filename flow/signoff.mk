@@ -39,7 +39,8 @@ define signoff_runs
 endef
 
 # The project's checks of each revision. The clamp revision's reset check
-# runs in its patched copy, on the patched RTL. The hand-off checks of both
+# runs in its patched copy, on the patched RTL, and the correction wait check
+# runs the copy's testbench on the RTL of each revision. The hand-off checks of both
 # revisions follow: each mode's SDC read alone, and the timing views against
 # flat timing, and last the clamp revision's wires and clock arrivals against
 # the base's. A failed check whose name stands in signoff/pending is reported
@@ -55,6 +56,9 @@ define project_checks
 	        || echo eco:$$check >> $(SIGNOFF_FAILED); \
 	done
 	@$(ECO_SRC)/scripts/reset_xcheck.sh || echo eco:check-reset >> $(SIGNOFF_FAILED)
+	@for revision in base eco; do \
+	    $(MAKE) --no-print-directory check-timeout-wait-$$revision || echo $$revision:check-timeout-wait-$$revision >> $(SIGNOFF_FAILED); \
+	done
 	@for revision in base eco; do for check in handoff-check-sdc handoff-check-views; do \
 	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $(ECO_SIGNOFF_HOLD) $$check-$$revision \
 	        || echo $$revision:$$check >> $(SIGNOFF_FAILED); \
