@@ -628,7 +628,7 @@ class Patch:
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
-def build_patch(base, new, cells, base_sim, new_sim, base_ends, new_ends, inserted, rejected):
+def build_patch(base, new, cells, base_sim, new_sim, base_ends, new_ends, inserted, rejected, named=()):
     patch = Patch(base, new, cells, base_sim, new_sim, rejected)
     changed = []
     for key, (inst, pin, net) in sorted(new_ends.items()):
@@ -638,7 +638,8 @@ def build_patch(base, new, cells, base_sim, new_sim, base_ends, new_ends, insert
         if key in base_ends:
             base_inst, base_pin, base_net = base_ends[key]
             base_value = base_sim.signature(base_net) if base_net else 0
-            if base_value != new_value or (net and patch.tainted(net)):
+            forced = key.endswith("/D") and any(fnmatch.fnmatchcase(key[4:-2], pattern) for pattern in named)
+            if base_value != new_value or forced or (net and patch.tainted(net)):
                 changed.append((key, base_inst, base_pin, net))
         elif key.startswith("reg:") and key.split("/")[0] in new_sim.alias:
             partner = base_ends[new_sim.alias[key.split("/")[0]] + "/" + pin]
@@ -668,6 +669,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="ports that the flow adds or rewires, such as scan outputs")
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="registers whose data input the patch changes only under a rare condition")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -683,7 +686,7 @@ def main():
     proved = set()
     while True:
         patch, changed = build_patch(base, new, cells, base_sim, new_sim, base_ends, new_ends,
-                                     arguments.inserted, frozenset(rejected))
+                                     arguments.inserted, frozenset(rejected), arguments.changed)
         pairs = sorted({(net, candidate) for net, (kind, target) in patch.memo.items()
                         if kind == "base" and new_sim.start_key(net) is None for candidate in target} - proved)
         failed = {pair for pair, equal in zip(pairs, prove(pairs, base_sim, new_sim)) if not equal}
