@@ -22,7 +22,7 @@ sas_beamformer-eco,cell_area_um2,853760
 sas_beamformer-eco,core_area_um2,5.95514e+06
 sas_beamformer-eco,die_area_um2,6.06356e+06
 sas_beamformer-eco,die_aspect_ratio,1.49379
-sas_beamformer-eco,eco_instances,143
+sas_beamformer-eco,eco_instances,218
 sas_beamformer-eco,excepted_endpoints,8222
 sas_beamformer-eco,exceptions,30
 sas_beamformer-eco,hold_slack_ns,0.081137
