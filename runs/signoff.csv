@@ -18,19 +18,19 @@ sas_beamformer,timed_endpoints,34025
 sas_beamformer,wire_length_um,3.69618e+06
 sas_beamformer-eco,bench_lanes,2
 sas_beamformer-eco,bench_range_sample_cycles,768
-sas_beamformer-eco,cell_area_um2,853760
+sas_beamformer-eco,cell_area_um2,854069
 sas_beamformer-eco,core_area_um2,5.95514e+06
 sas_beamformer-eco,die_area_um2,6.06356e+06
 sas_beamformer-eco,die_aspect_ratio,1.49379
-sas_beamformer-eco,eco_instances,218
+sas_beamformer-eco,eco_instances,204
 sas_beamformer-eco,excepted_endpoints,8222
 sas_beamformer-eco,exceptions,30
-sas_beamformer-eco,hold_slack_ns,0.081137
+sas_beamformer-eco,hold_slack_ns,0.081419
 sas_beamformer-eco,max_delays_ns,8
 sas_beamformer-eco,period_ns,8.333
-sas_beamformer-eco,power_mw,50.2424
+sas_beamformer-eco,power_mw,50.243
 sas_beamformer-eco,range_sample_overhead_cycles,0
-sas_beamformer-eco,setup_slack_ns,0.519258
-sas_beamformer-eco,synth_cells,84565
+sas_beamformer-eco,setup_slack_ns,0.524545
+sas_beamformer-eco,synth_cells,84330
 sas_beamformer-eco,timed_endpoints,34085
-sas_beamformer-eco,wire_length_um,3.72924e+06
+sas_beamformer-eco,wire_length_um,3.73395e+06
