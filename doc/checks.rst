@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks.rst : scan shift and four-state reset checks, sas_beamformer
+.. checks.rst : scan shift, reset and correction wait checks, sas_beamformer
 .. ===========================================================================
 
 ======================================================
@@ -7,10 +7,11 @@ Sonar Line Beamformer Front End: Scan and Reset Checks
 ======================================================
 
 The sign-off command neither traces scan chains nor simulates in four
-states. The block therefore has two checks of its own, run by ``make
-signoff`` beside the command: a shift simulation through every scan chain of
-the placed or routed layout, and a four-state simulation of the RTL in which
-no control output may be unknown after reset. Each check prints one verdict
+states. The block therefore has checks of its own, run by ``make signoff``
+beside the command: a shift simulation through every scan chain of the
+placed or routed layout, a four-state simulation of the RTL in which no
+control output may be unknown after reset, and a run of the correction wait
+sweep on the RTL of each revision (section 3). Each check prints one verdict
 line and exits non-zero when it fails or cannot run (a missing tool, file or
 database, a compile error, a crash or a time-out).
 
@@ -256,3 +257,57 @@ can be known here. Only idle ports and a reset of both domains at once are
 covered. A reset of one domain alone, and resets in mid-traffic, are left to
 the testbench. The scan outputs are tied low in the RTL and are checked for
 completeness only.
+
+3. Correction Wait Check
+========================
+
+3.1 Method
+----------
+
+The block specification, section 2.5, uses a correction that becomes ready
+in any of the ``T - 1`` cycles after the wait begins. The base sequencer
+judges the time-out only in a lane slot, so it drops a correction that is
+ready shortly before the expiry with no slot between (review case C10). The
+clamp revision corrects this. Its case generator writes the wait sweep of
+its ``ref_timeout`` case also alone, as the case ``timeout_wait``, with the
+limit at zero and no other feature of that revision. Thirteen loads make
+the correction ready in cycle 111 of the wait, with time-outs of 112 to 118
+and 120 to 123 (ready 1 to 7 and 9 to 12 cycles before the expiry) and of 0
+and 1. The time-out of 119 is a load of the tie pair of ``ref_timeout``
+only. The check builds the clamp
+revision's testbench with Verilator against the RTL of either revision and
+runs ``timeout_wait``.
+
+3.2 Pass rule
+-------------
+
+The run passes when its last line is ``BENCH PASS``. A missing tool, file or
+case, a compile error, a crash and a time-out of 600 s fail the check.
+
+3.3 Command
+-----------
+
+``make check-timeout-wait-base`` and ``make check-timeout-wait-eco`` run
+``scripts/timeout_wait.sh DESIGN_JSON`` with ``design.json`` and with
+``build/eco/src/design.json``, whose RTL paths are read from the file's own
+folder. The patched copy must exist (``make eco-src``). The work directory
+is ``build/checks/timeout_wait``, or ``TIMEOUT_WAIT_DIR`` when set. The
+script needs Verilator 5.046 or another version that accepts the kit's
+primitive tables (5.032 does not compile them), Python 3 and ``PDK_ROOT``.
+
+3.4 Results
+-----------
+
+The base revision fails, as its erratum predicts, at the first load
+(time-out 112), where the correction of +768 is dropped:
+
+.. code-block:: text
+
+   BENCH FAIL word 24716: expected 200cffe9ce000466 received 200c000e36ffed62 (test timeout_wait, core cycle 149648)
+   TIMEOUT WAIT FAIL: last line of build/checks/timeout_wait/simulation.log is not BENCH PASS
+
+The check stands in ``signoff/pending`` under ``check-timeout-wait-base``.
+The clamp revision passes (123,960 words, 56 status words, 747,499 core
+cycles). The failure on the base is also the check's bad input. A missing
+argument, a missing file and a ``design.json`` whose paths count from the
+project root each fail it as well.

@@ -29,7 +29,19 @@ The clamp revision limits the micronavigation correction that enters the
 delay recursion to a limit set in the reserved 8-bit field of the control
 packet (word 2, bits 15:8) and sets the reserved status flag (status word 3,
 bit 0) when the limit acts. In the base revision the field is ignored and the
-flag reads zero.
+flag reads zero. The clamp revision also corrects the base's erratum in the
+correction wait (review case C10). The base loads zero when block ``k``'s
+correction becomes ready in the last cycles before the time-out expires with
+no lane slot between, where the block specification, section 2.5, uses the
+correction. The window is 0 to 10 cycles, so it matters only where the
+reference stream runs late enough for the wait to reach its time-out, and
+the status then counts a late reference as for a true time-out. With the
+limit at zero the clamp revision behaves as the base with the erratum
+corrected, as far as the tests show. Its RTL passes all 11 runs of the base
+revision's testbench on the base's cases, whose limit field is zero but in
+one case where it is 90 and never acts, and it passes the wait sweep with
+the limit at zero, on which the base fails (Run Record: Release 1.3, Run
+R7).
 
 The chip chooses a revision by the folder whose GDS, LEF, Liberty, netlist,
 SPEF and SDC files it reads. The two folders must never be mixed. Because
@@ -90,8 +102,10 @@ registers about that mean. Figures are from run R4 of release 1.1, measured
 by the project's clock script and its comparison of the two revisions
 (``make check-eco-base``) on the extracted databases, with ``sg13g2_buf_4``
 driving each clock pin and with 5% derates; the typical corner and
-``clk_sample`` were not measured in R4. The clamp revision's ECO routes
-the clock nets again, which moves its arrivals by up to 0.054 ns at slow.
+``clk_sample`` were not measured in R4. Release 1.1's ECO routed the clock
+nets again, which gives the clamp column. Since release 1.2 the ECO keeps
+every base clock wire, and run R6 measured the clamp revision's base sinks
+within 3.9 ps of the base's at slow (section 9).
 
 ==============================  ================  ================
 Figure                          ``clk_core``,     ``clk_core``,
@@ -429,24 +443,24 @@ register arrivals for reports and are not compared.
 8. Sign-off State
 =================
 
-Release 1.1 was built by its release run R4 (Run Record: Release 1.1, Runs
-R4 and R5) from a clean checkout of commit ``3164c51`` in one ``make
-signoff``. Sign-off gave SIGNOFF PASS for both revisions. The project's
-clock, scan shift, reset, SDC and view checks passed on both; the floorplan
-check failed one item on both (5 hold delay cells no longer FIRM) and the
-clamp revision's base wire check failed. Run R5 at commit ``b454eda`` keeps
-those cells FIRM and is otherwise identical to R4; its ``make release`` gave
-SIGNOFF PASS for both revisions at the release bars, and every project check
-passed but the clamp revision's base wire check. Release 1.1 is commit
-``b454eda``. The base revision is signed off, and the clamp revision is not
-while its base wire check fails. Section 9 lists what is not signed off or
-open.
+Release 1.2 was built by its release run R6 (Run Record: Release 1.2, Run
+R6) from a clean checkout of commit ``2272644`` in one ``make signoff``.
+Sign-off gave SIGNOFF PASS for both revisions, and every project check
+passed. Release 1.3 keeps the base revision's RTL, outline and database and
+adds the wait fix to the clamp revision (section 1). Its release run R7, a
+``make release`` from a clean checkout of commit ``6d58515``, had not ended
+when these notes were written. A preview sign-off of its ECO (trial W1)
+gave SIGNOFF PASS for the clamp revision. The base revision's correction
+wait check holds the erratum of section 1 and stands in the project's
+pending list with its reason.
 
 9. Not Signed Off
 =================
 
 The following items are outside sign-off or open.
 
+* The base revision's erratum of section 1 (review case C10) stays in the
+  base, whose RTL is frozen. The clamp revision corrects it.
 * The timing views were compared with flat timing for drivers from
   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
   A slower edge, as a long chip wire brings, is covered by their tables up
@@ -454,10 +468,7 @@ The following items are outside sign-off or open.
   such a wire.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
-* The clamp revision's clock arrivals differ from the base's by up to
-  0.054 ns at slow and 0.047 ns at fast (section 3.1), because its ECO's
-  detailed route rewrites base wires, clock nets among them (15,074 base
-  nets changed, 549 of them clock nets, in run R4). Three attempts to keep
-  the base's clock wires failed (Run Record: Clamp Revision as an ECO,
-  section 9). A chip that changes from one revision to the other must take
-  the figures of the revision it reads.
+* The clamp revision's ``clk_core`` arrivals were measured against the
+  base's in run R6, before the wait fix: within +3.9 ps at slow and +1.6 ps
+  at fast, and +7.7 ps on the sinks of the clock leaves that gained a new
+  flop. Section 3.1 gives release 1.1's figures.

@@ -736,21 +736,21 @@ spacing on Metal2 to Metal5, which leaves base wires as they are. It routed
 clean in eleven passes and one antenna round of four, and the check passed. The
 following table compares the trials with the release ECO of R4.
 
-==========================================  ==========  ==========  ==========  ==========
-Figure                                      R4 (E5)     H2a         H2b         H2c
-==========================================  ==========  ==========  ==========  ==========
-Router markers after the first pass         14,002      726         2,180       see text
-Base signal nets changed or removed         14,538      148         253         308
-Base clock nets changed                     549         0           0           0
-Listed leaves, base wire kept               n/a         10 of 10    10 of 10    10 of 10
-Worst base sink arrival, slow               -54.4 ps    +5.5 ps     +3.1 ps     +3.9 ps
-Worst base sink arrival, fast               -47.0 ps    +2.1 ps     +1.5 ps     +1.6 ps
-Worst sink of a listed leaf, slow / fast    -44.1 ps    +6.0 / 2.4  +7.7 / 3.0  +7.7 / 3.0
-Setup WNS, slow, flow (ns)                  +0.393 (so) +0.395      +0.454      +0.455
-Hold WNS, fast, flow (ns)                   +0.054 (so) +0.081      +0.081      +0.081
-Loop slack, slow, flow (ns)                 +2.049      +2.107      +2.107      +2.107
-``make check-eco-base``                     fail        fail        pass        pass
-==========================================  ==========  ==========  ==========  ==========
+==========================================  ============  ============  ============  ============
+Figure                                      R4 (E5)       H2a           H2b           H2c
+==========================================  ============  ============  ============  ============
+Router markers after the first pass         14,002        726           2,180         see text
+Base signal nets changed or removed         14,538        148           253           308
+Base clock nets changed                     549           0             0             0
+Listed leaves, base wire kept               n/a           10 of 10      10 of 10      10 of 10
+Worst base sink arrival, slow               -54.4 ps      +5.5 ps       +3.1 ps       +3.9 ps
+Worst base sink arrival, fast               -47.0 ps      +2.1 ps       +1.5 ps       +1.6 ps
+Worst sink of a listed leaf, slow / fast    -44.1 ps      +6.0 / 2.4    +7.7 / 3.0    +7.7 / 3.0
+Setup WNS, slow, flow (ns)                  +0.393 (so)   +0.395        +0.454        +0.455
+Hold WNS, fast, flow (ns)                   +0.054 (so)   +0.081        +0.081        +0.081
+Loop slack, slow, flow (ns)                 +2.049        +2.107        +2.107        +2.107
+``make check-eco-base``                     fail          fail          pass          pass
+==========================================  ============  ============  ============  ============
 
 R4's wire and arrival figures are those of the check with the leaf list on
 R5's databases, which equal R4's (section 9.4), and "(so)" marks
@@ -776,3 +776,92 @@ failed on the same 5.5 ps.
 
 Release run R6 builds H2c's method from an empty build (Run Record:
 Release 1.2, Run R6).
+
+12. Trial W1: Wait Fix in the Same ECO
+======================================
+
+12.1 Change
+-----------
+
+Release 1.3 adds a second patch, ``eco/timeout_wait.patch``, applied to the
+copy after ``eco/clamp.patch``. It keeps the time-out register
+``sequencer_unit.timed_out`` from being set once the block's correction is
+ready (review case C10), and the ECO makes both changes in one pass from the
+base's routed database.
+
+12.2 Cause of a Missed Register
+-------------------------------
+
+The first patch search on the new copy found the clamp's five changed
+registers and not the time-out register. ``eco/cone_patch.py`` finds changed
+registers by random simulation of both netlists, and the fix changes the
+register's data input only while the correlator's 16-bit block number
+equals the sequencer's, with a correction valid and a wait running. None of
+the 4,096 patterns met all of these at once, so both signatures agreed.
+Sign-off's equivalence check would have failed the database. The search
+takes registers named with ``--changed`` as changed, and ``flow/eco.mk``
+names ``sequencer_unit.timed_out``. Its cone is then copied with every
+reused base net proved by z3, as for the other registers, and z3 refused
+the nets that differ. The following lines are from ``build/eco/patch.rpt``
+with the register named.
+
+.. code-block:: text
+
+   changed register data inputs                  6
+   new registers                                10
+   copied gates                                130
+   reused nets proved by z3                    832
+   reused nets refused by z3                    10
+
+12.3 Removed Base Cells
+-----------------------
+
+The ECO removes 31 base cells where release 1.2 removed 13, and the
+``[frozen]`` list of ``signoff/sas_beamformer_eco.toml`` was written again
+from ``eco_removed.txt``. The 18 added names are 16 gates of the old
+time-out decision (the comparison of ``wait_count + 1`` with the time-out
+register, the nor and nand trees over ``config_unit.timeout``, and the gate
+that held ``timed_out``), and two gates in the clamp's cone (``_152178_``,
+a nand of ``applied_correction[11]``, and ``_152192_``, an inverter of
+``correction_value[8]``), which the logic copied from this copy's synthesis
+does not read.
+
+12.4 Results
+------------
+
+Trial W1 ran ``make eco`` at commit ``b11fbc6`` with the frozen list of
+``ffab8e2`` on a base rebuilt in the same session from a clean clone of
+commit ``d489b91``, whose base sources equal release 1.2's. The ECO's route
+inserted 14 antenna diodes in one repair round and then ended with no
+violation. A preview ``signoff run`` of the clamp configuration on W1's
+database gave SIGNOFF PASS with 30 checks passed (``runs/r7/w1_signoff_eco.txt``),
+and its ``--record`` renewed the clamp revision's rows of
+``runs/signoff.csv``. The wire comparison of the base wire check passed
+(``runs/r7/w1_wire_compare.txt``). The clock arrival part of that check
+needs the hand-off SPEF of both revisions and was left to run R7. The
+following table compares W1 with H2c and R6, the release 1.2 ECO.
+
+==========================================  ============  ============
+Figure                                      H2c / R6      W1
+==========================================  ============  ============
+ECO instances (sign-off)                    143           204
+Instances added, diodes left out            130           173
+Antenna diodes of the route (not counted)   0             14
+Base cells removed                          13            31
+Base signal nets changed or removed         308           438
+Base clock nets changed                     0             0
+Listed leaves, base wire kept               10 of 10      10 of 10
+Setup WNS, slow, flow (ns)                  +0.455        +0.466
+Hold WNS, fast, flow (ns)                   +0.081        +0.081
+Loop slack, slow, flow (ns)                 +2.107        +2.107
+Setup, sign-off (ns)                        +0.519        +0.525
+Hold, sign-off (ns)                         +0.081        +0.081
+Power, sign-off (mW)                        50.24         50.24
+==========================================  ============  ============
+
+The sign-off count of 204 leaves out the antenna diodes, which a count from
+the database's cell lists before the preview included (218). That count had
+been written into the record first, where the record check would have
+failed it by 7%. Sign-off's worst setup path is the base's stave memory
+read (``g_stave[0].memory.memory/B_DOUT[0]``), so the clamp revision's setup
+now equals the base's. The limit of 250 instances leaves 46 to spare.

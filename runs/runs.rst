@@ -73,6 +73,10 @@ H2b    797a8da     H2a, new nets at    ECO detailed   +0.454    0.000       +0.0
                    double spacing      route (trial)
 H2c    2272644     H2b, supply pins    ECO detailed   +0.455    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
                    and clock patches   route (trial)
+R6     2272644     release 1.2 from    sign-off, own  +0.525    0.000       +0.082   0          0      851,750     ``r6_release.rst``
+                   empty build/        checks; PASS
+W1     ffab8e2     wait fix in the     ECO detailed   +0.466    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
+                   ECO, base rebuilt   route (trial)
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -90,7 +94,8 @@ its extraction. The rows of R3 and R4 are the base's sign-off, and the
 clamp revision's figures are in their records. E6's row is the ECO's timing
 on the global routes before its timing repair, with every base net held. The
 rows of H2a to H2c are the clamp revision's flow figures after the ECO's
-detailed route, on R5's base.
+detailed route, on R5's base, and W1's row the same on a base rebuilt from
+commit ``d489b91``. R6's row is the base's sign-off.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's
