@@ -448,8 +448,9 @@ R6) from a clean checkout of commit ``2272644`` in one ``make signoff``.
 Sign-off gave SIGNOFF PASS for both revisions, and every project check
 passed. Release 1.3 keeps the base revision's RTL, outline and database and
 adds the wait fix to the clamp revision (section 1). Its release run R7, a
-``make release`` from a clean checkout of commit ``6d58515``, had not ended
-when these notes were written. A preview sign-off of its ECO (trial W1)
+``make release`` from a clean checkout of commit ``6d58515``, rebuilt the
+base database unchanged but had not reached sign-off when these notes were
+written. A preview sign-off of its ECO (trial W1)
 gave SIGNOFF PASS for the clamp revision. The base revision's correction
 wait check holds the erratum of section 1 and stands in the project's
 pending list with its reason.

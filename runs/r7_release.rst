@@ -52,7 +52,13 @@ after its base database had served trial W1. Release 1.2 therefore has no
 3. Base Revision
 ================
 
-Not yet recorded: R7 had not ended when this record was written.
+R7's base flow ended at 20:50 UTC. Its ``6_final.def`` and ``6_final.v``
+equal those of the base rebuilt from commit ``d489b91`` for trial W1 (MD5
+``b8bda92cf5d30232902a117fc3d0b4f8`` and
+``f30517829535a397c0e305d9e7a0d66f``), so the base database of release 1.3
+is that on which W1 was made. The sign-off of R7's base and the project's
+checks had not run when this record was written; the base's last sign-off
+is R6's (SIGNOFF PASS), on the same RTL and flow.
 
 4. Clamp Revision
 =================
@@ -102,8 +108,11 @@ The project's checks ran on the development build before R7.
 6. Not Run or Open
 ==================
 
-R7's results, the clock arrival part of the base wire check with the wait
-fix, and the timing view figures of release 1.3 were not recorded when this
-record was written. R7 did not start within the first hour of its session.
+R7 was still in the clamp revision's ECO when its session reached its
+landing time, so its sign-off at the release bars, its project checks, the
+clock arrival part of the base wire check with the wait fix and the timing
+view figures of release 1.3 are not recorded. Release 1.3 therefore has no
+completed release run, and its clamp revision's figures are those of the
+preview W1. R7 did not start within the first hour of its session.
 Review case C10 stays in the base revision as its erratum, and the seven
 surviving mutants stay listed (the preview W1 left the same seven).

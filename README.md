@@ -27,8 +27,10 @@ release 1.2 and adds a second patch to the clamp revision,
 (review case C10, section "Base revision erratum" below). Its code is
 commit `6d58515`. Run R7, its release run, is a clean clone of that commit
 with an empty `build/` running `make release` from 18:42 UTC, 4 hours into
-its session, not within the first hour; its results are not yet in this
-document (Run Record: Release 1.3, Run R7). A first start of R7 at commit
+its session, not within the first hour. Its base database equals the one
+of trial W1 (same DEF and netlist), but it had not reached sign-off when
+the session reached its landing time, so release 1.3 has no completed
+release run (Run Record: Release 1.3, Run R7). A first start of R7 at commit
 `ffab8e2` was stopped during its base route, because the record's ECO
 instance count (218) differed by 7% from sign-off's (204).
 
@@ -192,7 +194,9 @@ Open and weak points:
   revision erratum"); `check-timeout-wait-base` fails and is listed in
   `signoff/pending`;
 - release run R7 started 4 hours into its session, not within the first
-  hour, and its results are not yet recorded here;
+  hour, and did not reach sign-off before the landing time: release 1.3
+  is not yet signed off at the release bars, and the clamp revision's
+  figures are those of the preview W1;
 - seven mutants of sign-off's draws survive in both revisions with the
   test-mode part of `lag_minus7` (four control, three over all modules);
   each is listed as not observable at the ports, with a reason checked in a
