@@ -3,8 +3,7 @@
 # =============================================================================
 
 ECO_DIR      ?= build/eco
-# The clamp change, then the fix of the correction wait, in this order
-ECO_PATCHES  ?= eco/clamp.patch eco/timeout_wait.patch
+ECO_PATCHES  ?= eco/clamp.patch
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW_DIR  = $(ECO_DIR)/flow
 ECO_STAMPS    = $(ECO_DIR)/stamps
@@ -93,14 +92,9 @@ $(ECO_DIR)/patched.dump: $(ECO_DIR)/1_synth.v $(ECO_STAMPS)/eco.md5
 	ECO_DUMP=$(CURDIR)/$@ ECO_NETLIST=$(abspath $(ECO_DIR)/1_synth.v) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dump_netlist.tcl RUN_LOG_NAME_STEM=eco_dump_patched
 
-# The wait fix changes the time-out register only while a correction is
-# ready, behind a 16-bit block comparison that random patterns do not meet,
-# so that register is named as changed and its cone is copied with proofs.
-ECO_CHANGED = 'sequencer_unit.timed_out[$$]*'
-
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/base.dump $(ECO_DIR)/patched.dump
 	python3 eco/cone_patch.py $(ECO_DIR)/base.dump $(ECO_DIR)/patched.dump $(ECO_LIBERTY) \
-	    $@ $(ECO_DIR)/patch.rpt --inserted 'scan_out*' --changed $(ECO_CHANGED)
+	    $@ $(ECO_DIR)/patch.rpt --inserted 'scan_out*'
 
 # -----------------------------------------------------------------------------
 # ECO on the routed base database

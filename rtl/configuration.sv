@@ -29,7 +29,7 @@ module configuration (
   output logic        status_request,
   output logic [15:0] malformed_packets,
 
-  input  logic        pointer_valid,
+  input  logic        sample_rst_core_n,
   input  logic [15:0] discarded_words_gray,
   output logic [15:0] discarded_sample_words
 );
@@ -251,12 +251,15 @@ module configuration (
   // ---------------------------------------------------------------------------
   // Discarded sample words
   // ---------------------------------------------------------------------------
+  // The count belongs to the sample domain, so only the sample reset clears
+  // it here. A core reset leaves it running, and the status packet in the
+  // first cycle after that reset shows the count in force.
   logic [15:0] discarded_gray_synced;
   logic [15:0] discarded_binary;
 
   sync_2ff #(.WIDTH(16)) discarded_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (sample_rst_core_n),
     .data_in  (discarded_words_gray),
     .data_out (discarded_gray_synced)
   );
@@ -267,10 +270,10 @@ module configuration (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sample_rst_core_n) begin
+    if (!sample_rst_core_n) begin
       discarded_sample_words <= '0;
-    end else if (pointer_valid) begin
+    end else begin
       discarded_sample_words <= discarded_binary;
     end
   end

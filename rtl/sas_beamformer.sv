@@ -55,6 +55,7 @@ module sas_beamformer
   logic core_reset_clear;
   logic sample_reset_request;
   logic core_reset_request;
+  logic sample_rst_core_n;
 
   reset_sync core_reset (
     .clk       (clk_core),
@@ -77,11 +78,24 @@ module sas_beamformer
     .data_out (sample_reset_clear)
   );
 
-  sync_2ff #(.WIDTH(1)) core_reset_sync (
-    .clk      (clk_sample),
-    .rst_n    (sample_rst_n),
-    .data_in  (rst_core_n),
-    .data_out (core_reset_clear)
+  // The sample domain learns of a core reset as soon as its pin falls, so
+  // that sample_ready drops at once. Only the release is synchronized.
+  reset_sync core_reset_cross (
+    .clk       (clk_sample),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_clear)
+  );
+
+  // The core flushes on the synchronized request above, in the same cycle in
+  // every unit. Its ping start and discarded word count also take the sample
+  // reset at once, because the reset clears the ingress's toggle and count
+  // before the request can pass its synchronizer.
+  reset_sync sample_reset_cross (
+    .clk       (clk_core),
+    .rst_in_n  (rst_sample_n),
+    .test_mode (test_mode),
+    .rst_out_n (sample_rst_core_n)
   );
 
   assign sample_reset_request = ~sample_reset_clear;
@@ -177,7 +191,7 @@ module sas_beamformer
     .coefficient_write_grant   (coefficient_write_grant),
     .status_request            (status_request),
     .malformed_packets         (malformed_packets),
-    .pointer_valid             (pointer_valid),
+    .sample_rst_core_n         (sample_rst_core_n),
     .discarded_words_gray      (discarded_words_gray),
     .discarded_sample_words    (discarded_sample_words)
   );
@@ -225,6 +239,7 @@ module sas_beamformer
     .clk                       (clk_core),
     .rst_n                     (core_rst_n),
     .sample_reset_request      (sample_reset_request),
+    .sample_rst_core_n         (sample_rst_core_n),
     .write_pointer_gray        (write_pointer_gray),
     .ping_request              (ping_request),
     .completed_pointer_gray    (completed_pointer_gray),

@@ -10,6 +10,7 @@ module sequencer
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    sample_reset_request,
+  input  logic                    sample_rst_core_n,
 
   input  logic [POINTER_BITS-1:0] write_pointer_gray,
   input  logic                    ping_request,
@@ -169,7 +170,20 @@ module sequencer
   logic                    no_reference;
   logic [POINTER_BITS-1:0] completed_pointer;
 
-  assign start_now = pointer_valid & ~flush & (ping_request_synced ^ ping_answer);
+  // A sample reset clears the ingress's toggle at once, and the change can
+  // pass its synchronizer before the flush request does. The hold takes the
+  // reset straight from its pin, so no ping starts on the cleared toggle.
+  logic start_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_hold <= 1'b1;
+    end else begin
+      start_hold <= ~sample_rst_core_n;
+    end
+  end
+
+  assign start_now = pointer_valid & ~flush & ~start_hold & (ping_request_synced ^ ping_answer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,7 +334,9 @@ module sequencer
   // ---------------------------------------------------------------------------
   // The wait starts in the first cycle in which the block's first beam could
   // go but for its correction, and then runs on regardless. The time-out is
-  // judged one cycle ahead against the register's current value.
+  // judged one cycle ahead against the register's current value. A correction
+  // that is ready before the time-out expires keeps it from expiring, because
+  // beam 0 may wait for a lane slot after that cycle.
   logic [16:0] wait_count_step;
 
   assign wait_count_step = 17'(wait_count) + 17'd1;
@@ -338,7 +354,7 @@ module sequencer
       if (!timed_out) begin
         wait_count <= wait_count_step[15:0];
       end
-      timed_out <= timed_out | (wait_count_step >= 17'(timeout));
+      timed_out <= timed_out | (~correction_ready & (wait_count_step >= 17'(timeout)));
     end else if (eligible && !correction_ready) begin
       waiting    <= 1'b1;
       wait_count <= 16'd1;
