@@ -92,7 +92,7 @@ load_ff   = 10
 scheme = "reset"
 from   = ["rst_core_n", "rst_sample_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, released through a two-flop synchronizer in their own domain and sent to the other domain as a request through a two-flop synchronizer"
+reason = "asynchronous reset ports, released through a two-flop synchronizer in their own domain; the core reset enters the sample domain through a reset synchronizer, the sample reset enters the core through a reset synchronizer and as a request through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
