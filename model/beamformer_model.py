@@ -517,24 +517,42 @@ class BeamformerModel:
             self.applied_correction = 0
             self.blocks_without_reference = wrap(self.blocks_without_reference + 1, 16)
             reason = "no reference"
-        elif self.pending is not None and self.pending[0] == previous:
+        elif (self.pending is not None and self.pending[0] == previous
+              and not self._timed_out(previous)):
             self.applied_correction = self.pending[1]
             self.pending = None
             reason = "correlated"
         else:
+            reason = "late"
+            if self.pending is not None and self.pending[0] == previous:
+                # ready as the time-out expired or after it, so dropped
+                if self.ready_cycles[previous] == max(self.timeout, 1):
+                    reason = "tie"
+                self.pending = None
             self.applied_correction = 0
             self.late_references = wrap(self.late_references + 1, 16)
             self._abandon_block(previous)
-            reason = "late"
         self.correlator_block = max(self.correlator_block, block)
         self.correction_log.append((self.ping_number, previous, self.applied_correction, reason))
         self._service_reference()
+
+    def correction_ready_in(self, block, cycle):
+        """State the cycle of the correction wait in which block's correction
+        becomes ready, for a case whose window comes after the wait has begun.
+
+        The model has no clock, so only the case can know it. The time-out
+        wins from cycle max(T, 1) on, the cycle in which it expires included."""
+        self.ready_cycles[block] = cycle
+
+    def _timed_out(self, block):
+        return self.ready_cycles.get(block, 0) >= max(self.timeout, 1)
 
     # -------------------------------------------------------------------------
     # Correlator
     # -------------------------------------------------------------------------
 
     def _clear_correlator(self):
+        self.ready_cycles = {}
         self.correlator_block = 0
         self.correlator_count = 0
         self.correlator_window = None

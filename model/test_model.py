@@ -183,6 +183,47 @@ class ScheduleTest(unittest.TestCase):
                 self.assertEqual(lane, beam % lanes)
 
 
+class CorrectionWaitTest(unittest.TestCase):
+
+    def load(self, model, lag):
+        model.ping_active = True
+        model.micronav = True
+        model.ping_without_reference = False
+        model.previous_length = 128
+        model.pending = (0, 256 * lag)
+        model._load_correction(1)
+        return model.applied_correction
+
+    def wait_load(self, timeout, ready):
+        model = bf.BeamformerModel()
+        model.timeout = timeout
+        model.correction_ready_in(0, ready)
+        applied = self.load(model, 3)
+        return applied, model.late_references, model.correction_log[-1][3]
+
+    def test_ready_in_each_cycle_before_expiry(self):
+        # twelve cycles cover every phase of the two-lane slots
+        for timeout in (13, 111, 112, 118, 123, 16384):
+            for ready in range(timeout - 12, timeout):
+                self.assertEqual(self.wait_load(timeout, ready), (768, 0, "correlated"))
+            self.assertEqual(self.wait_load(timeout, timeout), (0, 1, "tie"))
+            self.assertEqual(self.wait_load(timeout, timeout + 1), (0, 1, "late"))
+
+    def test_timeout_zero_acts_as_one(self):
+        for timeout in (0, 1):
+            self.assertEqual(self.wait_load(timeout, 0), (768, 0, "correlated"))
+            self.assertEqual(self.wait_load(timeout, 1), (0, 1, "tie"))
+            self.assertEqual(self.wait_load(timeout, 111), (0, 1, "late"))
+
+    def test_dropped_correction_cleared(self):
+        for ready, used in ((110, True), (111, False), (112, False)):
+            model = bf.BeamformerModel()
+            model.timeout = 111
+            model.correction_ready_in(0, ready)
+            self.assertEqual(self.load(model, 6), 1536 if used else 0)
+            self.assertIsNone(model.pending)
+
+
 class TestModeTest(unittest.TestCase):
 
     def ping(self, model, number, micronav, previous_length, words):
