@@ -96,8 +96,8 @@ module sas_beamformer_tb;
 
   logic [31:0] case_param    [0:CASE_LINES-1];
   logic [51:0] sample_words  [0:SAMPLE_DEPTH-1];
-  logic [51:0] nav_words     [0:NAV_DEPTH-1];
-  logic [83:0] ref_words     [0:REF_DEPTH-1];
+  logic [81:0] nav_words     [0:NAV_DEPTH-1];
+  logic [101:0] ref_words    [0:REF_DEPTH-1];
   logic [63:0] expect_words  [0:EXPECT_DEPTH-1];
   logic [63:0] status_words  [0:STATUS_DEPTH-1];
   logic [63:0] status_masks  [0:STATUS_DEPTH-1];
@@ -540,12 +540,12 @@ module sas_beamformer_tb;
 
   int          nav_index        = 0;
   logic        nav_offering     = 1'b0;
-  logic [51:0] nav_word         = '0;
+  logic [81:0] nav_word         = '0;
   logic [31:0] nav_random       = 32'h1;
 
   int          ref_index        = 0;
   logic        ref_offering     = 1'b0;
-  logic [83:0] ref_word         = '0;
+  logic [101:0] ref_word        = '0;
   logic [31:0] ref_random       = 32'h1;
   logic        ref_restarted    = 1'b0;
 
@@ -583,6 +583,11 @@ module sas_beamformer_tb;
     beam_random      = next_random(32'h27d4_eb2f ^ seed);
     core_idle_random = next_random(32'hd6e8_feb8 ^ seed);
   end
+
+  // Words of expect.hex received so far, for the wait fields of nav.hex
+  function automatic int expect_received();
+    return (reset_kind != RESET_NONE && !post_phase) ? pre_index : post_index;
+  endfunction
 
   function automatic logic core_gate_open(input int index, input int resume);
     if (reset_kind == RESET_NONE || index != resume) return 1'b1;
@@ -770,7 +775,9 @@ module sas_beamformer_tb;
     if (stimulus_enabled && !nav_offering && nav_index < nav_count
         && core_gate_open(nav_index, nav_resume)) begin
       nav_word = nav_words[nav_index];
-      allowed = int'(nav_word[49:34]) <= first_accepted;
+      allowed = int'(nav_word[49:34]) <= first_accepted
+                && int'(nav_word[69:52]) <= expect_received()
+                && int'(nav_word[81:70]) <= status_index;
       if (pacing == PACE_RANDOM && nav_random[2:0] < 3) begin
         allowed = 1'b0;
       end
@@ -788,7 +795,8 @@ module sas_beamformer_tb;
         && (ref_index >= ref_resume || !reset_asserted)
         && core_gate_open(ref_index, ref_resume)) begin
       ref_word = ref_words[ref_index];
-      allowed = int'(ref_word[80:65]) <= first_accepted;
+      allowed = int'(ref_word[80:65]) <= first_accepted
+                && int'(ref_word[101:84]) <= expect_received();
       if (pacing == PACE_RANDOM && ref_random[2:0] < 3) begin
         allowed = 1'b0;
       end
