@@ -180,20 +180,38 @@ class Case:
         self.samples = 0
 
     # stimulus
-    def nav_word(self, data, first, last):
-        self.nav_lines.append((self.firsts << 34) | (int(first) << 33) | (int(last) << 32) | data)
+    def nav_word(self, data, first, last, after_words=0, after_status=0):
+        self.nav_lines.append((after_status << 70) | (after_words << 52) | (self.firsts << 34)
+                              | (int(first) << 33) | (int(last) << 32) | data)
         self.model.nav_word(data, first, last)
 
-    def packet(self, words):
+    def packet(self, words, after_words=0, after_status=0):
         for index, word in enumerate(words):
-            self.nav_word(word, index == 0, index == len(words) - 1)
+            self.nav_word(word, index == 0, index == len(words) - 1, after_words, after_status)
 
-    def ref_word(self, data, first=False):
-        self.ref_lines.append((self.firsts << 65) | (int(first) << 64) | data)
+    def after_beam_zero(self, words):
+        """Send a packet once beam 0 of the range sample just formed has been received."""
+        self.packet(words, after_words=len(self.expected()) - bf.BEAMS + 1)
+
+    def status_requests(self, count, after_words=0):
+        """Status requests, each after the packet before it has been received,
+        so that none is merged into another."""
+        for index in range(count):
+            self.packet(STATUS_REQUEST, after_words, len(self.model.status_words) if index else 0)
+
+    def after_status(self, words):
+        """Send a packet once every requested status packet has been received.
+
+        A packet's values are taken when its word 0 is offered, which can be a
+        whole range sample after the request."""
+        self.packet(words, after_status=len(self.model.status_words))
+
+    def ref_word(self, data, first=False, after_words=0):
+        self.ref_lines.append((after_words << 84) | (self.firsts << 65) | (int(first) << 64) | data)
         self.model.ref_word(data, first)
 
-    def window(self, ping, block, words):
-        self.ref_word((ping << 16) | block, first=True)
+    def window(self, ping, block, words, after_words=0):
+        self.ref_word((ping << 16) | block, first=True, after_words=after_words)
         for word in words:
             self.ref_word(word)
 
@@ -203,23 +221,32 @@ class Case:
             self.firsts += 1
         self.model.sample_word(data, first)
 
-    def ping(self, scene, windows=()):
-        """A whole ping. Its windows are offered once its first word is accepted."""
+    def ping(self, scene, windows=(), events=None):
+        """A whole ping. Its windows are offered once its first word is accepted.
+        events maps a range sample to a step taken once its words are written."""
         for n in range(scene.length):
             for stave, word in enumerate(scene.range_sample(n)):
                 self.sample_word(word, first=(n == 0 and stave == 0))
                 if n == 0 and stave == 0:
                     for ping_number, block, words in windows:
                         self.window(ping_number, block, words)
+            if events and n in events:
+                events[n]()
         self.samples += scene.length
 
-    def finish(self, number, previous_length, seed):
+    def finish(self, number, previous_length, seed, requests=1, after_status=False):
         """Start one more ping with a single word and request status in it.
 
-        No beam runs after that start, so every status field is settled."""
-        self.packet(ping_header(number, False, previous_length))
+        No beam runs after that start, so every status field is settled.
+        after_status holds the start until earlier status packets have left,
+        since a ping start clears E."""
+        header = ping_header(number, False, previous_length)
+        if after_status:
+            self.after_status(header)
+        else:
+            self.packet(header)
         self.sample_word(random.Random(seed).getrandbits(32), first=True)
-        self.packet(STATUS_REQUEST)
+        self.status_requests(requests)
 
     def reset(self, kind):
         self.resume = (len(self.expected()), len(self.sample_lines),
@@ -392,6 +419,17 @@ def case_short_pings(lanes):
     return case
 
 
+# A late window of ref_timeout waits for beam TIE_BEAM of range sample
+# TIE_SAMPLE of its block. The block's correction then becomes ready in cycle
+# TIE_CYCLE of the wait at the next load, and the next lane slot falls in
+# cycle TIE_SLOT. Both were measured on the RTL, because the specification
+# fixes neither the correlator's latency nor the dispatch schedule.
+TIE_SAMPLE = 52
+TIE_BEAM   = 58
+TIE_CYCLE  = 111
+TIE_SLOT   = 118
+
+
 def case_ref_timeout(lanes):
     case = Case("ref_timeout", lanes)
     setup(case, coefficient_set(1600, 50, 250), 0x5000, 64, 330, -11, timeout=300)
@@ -404,7 +442,94 @@ def case_ref_timeout(lanes):
     case.packet(ping_header(0x0F72, False, 65))
     late = window_words(second, 0, 64, constant_lag(2), 1610)
     case.ping(Scene(1603, 4), [(0x0F71, 0, late)])
-    case.finish(0x0F73, 4, 1620)
+
+    # Time-out tie at block 0, then a time-out just past the lane slot at
+    # block 1
+    case.packet(ping_header(0x0F73, False, 0))
+    case.ping(Scene(1604, 128))
+    case.packet(control_packet(0x5000, 64, TIE_CYCLE))
+    case.packet(ping_header(0x0F74, True, 128))
+    tie = Scene(1605, 129)
+    lags = {0: 5, 1: 6}
+    windows = [window_words(tie, block, 128, constant_lag(lags[block]), 1630 + block)
+               for block in range(2)]
+    case.ping(tie, [], {TIE_SAMPLE: late_window(case, 0x0F74, 0, windows[0]),
+                        64: after_load(case, TIE_SLOT + 1),
+                        64 + TIE_SAMPLE: late_window(case, 0x0F74, 1, windows[1]),
+                        128: after_load(case, None)})
+    case.check_corrections(0x0F74, lags)
+
+    # Every phase of the lane slots before the time-out
+    case.after_beam_zero(control_packet(0x5000, 64, WAIT_TIMEOUTS[0]))
+    number, length = wait_sweep(case, 0x0F75, 129, 1640)
+    case.finish(number, length, 1620, after_status=True)
+    return case
+
+
+# Time-outs of the wait sweep, one a load. With the correction ready in cycle
+# TIE_CYCLE of every wait, 112 to 123 place it in each of the 12 cycles
+# before the time-out expires, one for each phase of the lane slots. 119 is
+# left out because the tie ping already has it.
+WAIT_TIMEOUTS = (112, 113, 114, 115, 116, 117, 118, 120, 121, 122, 123, 0, 1)
+WAIT_LAGS     = (3, -4, 5, -2, 7, -6, 4, -3, 6, -5, 2, -7, 1)
+
+
+def wait_sweep(case, number, previous_length, seed):
+    """Late windows at two loads a ping, each ping the reference of the next.
+
+    The time-out of each load is sent once beam 0 of the load before it has
+    been received. Returns the number and length of the last ping."""
+    index = 0
+    while index < len(WAIT_TIMEOUTS):
+        loads = min(2, len(WAIT_TIMEOUTS) - index)
+        scene = Scene(seed + index, bf.BLOCK * loads + 1)
+        lags = {}
+        steps = {}
+        for block in range(loads):
+            load = index + block
+            lags[block] = WAIT_LAGS[load]
+            words = window_words(scene, block, previous_length, constant_lag(WAIT_LAGS[load]),
+                                 seed + 20 + load)
+            steps[bf.BLOCK * block + TIE_SAMPLE] = late_window(case, number, block, words)
+            following = WAIT_TIMEOUTS[load + 1] if load + 1 < len(WAIT_TIMEOUTS) else None
+            steps[bf.BLOCK * (block + 1)] = after_load(case, following)
+
+        case.after_status(ping_header(number, True, previous_length))
+        case.ping(scene, [], steps)
+        case.check_corrections(number, lags)
+        index += loads
+        number += 1
+        previous_length = scene.length
+    return number, previous_length
+
+
+def late_window(case, ping, block, words):
+    """Window sent once beam TIE_BEAM of range sample TIE_SAMPLE of its block
+    has been received, so its correction is ready in cycle TIE_CYCLE."""
+    def step():
+        case.window(ping, block, words, len(case.expected()) - bf.BEAMS + 1 + TIE_BEAM)
+        case.model.correction_ready_in(block, TIE_CYCLE)
+    return step
+
+
+def after_load(case, timeout):
+    """Time-out of the next load, then a status request, once beam 0 of the
+    load's range sample has been received."""
+    def step():
+        if timeout is not None:
+            case.after_beam_zero(control_packet(0x5000, 64, timeout))
+        case.status_requests(1, len(case.expected()) - bf.BEAMS + 1)
+    return step
+
+
+def case_timeout_wait(lanes):
+    """The wait sweep of ref_timeout alone, from reset."""
+    case = Case("timeout_wait", lanes)
+    setup(case, coefficient_set(1600, 50, 250), 0x5000, 64, 330, -11, timeout=WAIT_TIMEOUTS[0])
+    case.packet(ping_header(0x0F74, False, 0))
+    case.ping(Scene(2201, 129))
+    number, length = wait_sweep(case, 0x0F75, 129, 1640)
+    case.finish(number, length, 2210, after_status=True)
     return case
 
 
@@ -527,7 +652,7 @@ def case_early_reference(lanes):
 
 CASES = (case_workload, case_stall_random, case_reset_core, case_reset_sample,
          case_short_pings, case_ref_timeout, case_nav_errors, case_lag_minus7,
-         case_phases, case_early_reference)
+         case_phases, case_early_reference, case_timeout_wait)
 
 
 # -----------------------------------------------------------------------------
