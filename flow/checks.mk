@@ -17,10 +17,8 @@ check-reset:
 	scripts/reset_xcheck.sh
 
 # Correction wait
-# The clamp revision's testbench runs the time-out loads of its case set on
-# the RTL of either revision. The base RTL drops a correction that is ready
-# shortly before the time-out expires (review case C10), so the base check
-# fails and stands in signoff/pending.
+# This tree's testbench runs the case timeout_wait on the RTL that the given
+# design.json lists, the base's or the clamp revision's patched copy.
 check-timeout-wait-base:
 	scripts/timeout_wait.sh design.json
 

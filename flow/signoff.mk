@@ -40,8 +40,8 @@ endef
 
 # The project's checks of each revision. The clamp revision's reset check
 # runs in its patched copy, on the patched RTL, and the correction wait check
-# runs the copy's testbench on the RTL of each revision. The hand-off checks of both
-# revisions follow: each mode's SDC read alone, and the timing views against
+# runs this tree's testbench on the RTL of each revision. The hand-off checks
+# of both revisions follow: each mode's SDC read alone, and the timing views against
 # flat timing, and last the clamp revision's wires and clock arrivals against
 # the base's. A failed check whose name stands in signoff/pending is reported
 # as open and does not fail the target.

@@ -21,12 +21,11 @@ for tool in python3 verilator make timeout; do
     command -v $tool >/dev/null || fail "$tool is not installed"
 done
 
-# The testbench and the case come from the clamp revision's copy, whose
-# generator writes timeout_wait without adding it to the bench runs.
-eco=build/eco/src
-bench=$eco/tb/sas_beamformer_tb.sv
-cases=$eco/tests/cases
-[ -f "$bench" ] || fail "$bench not found (make eco-src)"
+# The testbench and the case are this tree's. timeout_wait is not a bench
+# run, so only this script reads it.
+bench=tb/sas_beamformer_tb.sv
+cases=tests/cases
+[ -f "$bench" ] || fail "$bench not found"
 for file in case.hex sample.hex nav.hex ref.hex expect.hex status.hex status_mask.hex; do
     [ -f "$cases/timeout_wait/$file" ] || fail "$cases/timeout_wait/$file not found"
 done
@@ -53,7 +52,7 @@ done
 for file in "${sources[@]}" "${models[@]}"; do
     [ -f "$file" ] || fail "$file not found"
 done
-echo "RTL of $design, testbench of $eco"
+echo "RTL of $design, testbench $bench"
 
 # -----------------------------------------------------------------------------
 # Compile and run
@@ -64,7 +63,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
     "$bench" "${sources[@]}" "${models[@]}" \
     > "$work/compile.log" 2>&1 || { tail -n 20 "$work/compile.log"; fail "compilation failed"; }
 
-timeout 600 "$work/obj/bench" +verilator+quiet +test=timeout_wait +cases=$cases +period_ns=8.333 \
+timeout 600 "$work/obj/bench" +verilator+quiet +test=timeout_wait +period_ns=8.333 \
     | tee "$work/simulation.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 124 ] && fail "simulation timed out after 600 s"
