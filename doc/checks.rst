@@ -265,18 +265,17 @@ completeness only.
 ----------
 
 The block specification, section 2.5, uses a correction that becomes ready
-in any of the ``T - 1`` cycles after the wait begins. The base sequencer
-judges the time-out only in a lane slot, so it drops a correction that is
-ready shortly before the expiry with no slot between (review case C10). The
-clamp revision corrects this. Its case generator writes the wait sweep of
-its ``ref_timeout`` case also alone, as the case ``timeout_wait``, with the
-limit at zero and no other feature of that revision. Thirteen loads make
-the correction ready in cycle 111 of the wait, with time-outs of 112 to 118
-and 120 to 123 (ready 1 to 7 and 9 to 12 cycles before the expiry) and of 0
-and 1. The time-out of 119 is a load of the tie pair of ``ref_timeout``
-only. The check builds the clamp
-revision's testbench with Verilator against the RTL of either revision and
-runs ``timeout_wait``.
+in any of the ``T - 1`` cycles after the wait begins. Beam 0 of a block is
+dispatched only in a lane slot, so the sequencer must keep the time-out from
+expiring once the correction is ready, or a correction that is ready shortly
+before the expiry with no slot between is dropped (review case C10). The
+case ``timeout_wait`` holds the wait sweep of ``ref_timeout`` alone, with no
+feature of the clamp revision. Thirteen loads make the correction ready in
+cycle 111 of the wait, with time-outs of 112 to 118 and 120 to 123 (ready 1
+to 7 and 9 to 12 cycles before the expiry) and of 0 and 1. The time-out of
+119 is a load of the tie pair of ``ref_timeout`` only. The check builds this
+tree's testbench with Verilator against the RTL of either revision and runs
+``timeout_wait``, which is not a bench run of sign-off.
 
 3.2 Pass rule
 -------------
@@ -290,24 +289,25 @@ case, a compile error, a crash and a time-out of 600 s fail the check.
 ``make check-timeout-wait-base`` and ``make check-timeout-wait-eco`` run
 ``scripts/timeout_wait.sh DESIGN_JSON`` with ``design.json`` and with
 ``build/eco/src/design.json``, whose RTL paths are read from the file's own
-folder. The patched copy must exist (``make eco-src``). The work directory
-is ``build/checks/timeout_wait``, or ``TIMEOUT_WAIT_DIR`` when set. The
-script needs Verilator 5.046 or another version that accepts the kit's
-primitive tables (5.032 does not compile them), Python 3 and ``PDK_ROOT``.
+folder. The clamp revision's check needs the patched copy
+(``make eco-src``). The work directory is ``build/checks/timeout_wait``, or
+``TIMEOUT_WAIT_DIR`` when set. The script needs Verilator 5.046 or another
+version that accepts the kit's primitive tables (5.032 does not compile
+them), Python 3 and ``PDK_ROOT``.
 
 3.4 Results
 -----------
 
-The base revision fails, as its erratum predicts, at the first load
-(time-out 112), where the correction of +768 is dropped:
+Both revisions pass (123,960 words, 56 status words, 747,499 core cycles,
+about 13 s with the compile). A sequencer that judges the time-out only at
+the lane slot of beam 0 was run from a scratch copy as the check's bad
+input. It fails at the first load (time-out 112), where the correction of
++768 is dropped:
 
 .. code-block:: text
 
    BENCH FAIL word 24716: expected 200cffe9ce000466 received 200c000e36ffed62 (test timeout_wait, core cycle 149648)
    TIMEOUT WAIT FAIL: last line of build/checks/timeout_wait/simulation.log is not BENCH PASS
 
-The check stands in ``signoff/pending`` under ``check-timeout-wait-base``.
-The clamp revision passes (123,960 words, 56 status words, 747,499 core
-cycles). The failure on the base is also the check's bad input. A missing
-argument, a missing file and a ``design.json`` whose paths count from the
-project root each fail it as well.
+A missing argument, a missing file and a ``design.json`` whose paths count
+from the project root each fail the check as well.

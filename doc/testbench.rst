@@ -54,10 +54,15 @@ The streams start eight core cycles after both resets have ended.
 Every stimulus word is offered only once its wait field is met. A sample word
 waits until the stated number of navigation words have been accepted. A
 navigation or reference word waits until the stated number of sample words
-with ``sample_first`` have been accepted. Both counts run from the start of
-the run. Once offered, a word and its valid stay on the port until the
-transfer. Inputs change on the falling edge of their clock, so that a clock
-tree or a clock gate in the design never races the bench.
+with ``sample_first`` have been accepted. A navigation word also waits until
+the stated numbers of ``expect.hex`` and ``status.hex`` words have been
+received, so that a packet in mid-ping follows a given beam word or status
+packet. A reference word also waits until the stated number of
+``expect.hex`` words has been received, so that a window can arrive while the
+lanes run. The counts run from the start of the run. Once offered, a word and
+its valid stay on the port until the transfer. Inputs change on the falling
+edge of their clock, so that a clock tree or a clock gate in the design never
+races the bench.
 
 While a valid is low, the other inputs of its port carry values from a
 separate xorshift generator, ``sample_first``, ``nav_first``, ``nav_last`` and
@@ -111,7 +116,9 @@ Run                  Pacing    Reset   Purpose
 ``reset_core``       steady    core    core reset in mid-ping, then a new ping
 ``reset_sample``     steady    sample  sample reset on a held beam word, cut-short mark
 ``short_pings``      steady    none    pings without a reference, ping of 64n+6
-``ref_timeout``      steady    none    a window that never arrives, time-out to zero
+``ref_timeout``      steady    none    a window that never arrives, time-out to zero, a
+                                       correction ready in the cycle in which the
+                                       time-out expires and in each of the 12 before
 ``nav_errors``       steady    core    malformed packets, core reset in a packet
 ``lag_minus7``       steady    both    correlator finds lag -7 in every block, then
                                        pings in test mode
@@ -298,6 +305,24 @@ read network and by the bit-exact comparison. The position of a status packet
 among beam words is free in the interface, so only the order of status words
 among themselves is checked.
 
+The ports show neither the cycle in which a correction becomes ready nor the
+one in which the time-out expires. The loads of ``ref_timeout`` rest on the
+correlator's latency and the lane slots of this RTL, which the case states
+(Beamformer Test Cases, section 3). The time-out tie (111) and the load after
+it (119) hold the ready cycle between 111 and 118, and the first load of the
+wait sweep (112) uses the correction, so together they hold it at exactly
+111. A change of the latency or of the slots that moves it fails the run.
+A sequencer that loads zero at the lane slot once the time-out has expired,
+however early the correction became ready, was run from a scratch copy and
+fails at that first load of the sweep:
+
+.. code-block:: text
+
+   BENCH FAIL word 58124: expected 200cffe9ce000466 received 200c000e36ffed62 (test ref_timeout, core cycle 351428)
+
+This is beam 12 of range sample 64 of ping 0x0F75, the first beam word that
+``E`` of +768 changes.
+
 Some faults change nothing that the ports show, so no run can catch them.
 The following table gives the ones that the mutant checks of sign-off leave
 in the RTL that both revisions share, with the reason.
@@ -355,7 +380,7 @@ toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
 extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
 and correlator and equal counts. The early correction taken cleared a pending
 correction once, in the tie of the time-out and the correction in
-``ref_timeout`` of the clamp revision.
+``ref_timeout``.
 
 Two faults that the same draws had left are caught by ``lag_minus7`` in test
 mode, and were seen to fail it in such copies. A stave read enable that is

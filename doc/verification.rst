@@ -16,6 +16,25 @@ the specification and the interface specification, drives the streams with
 the pacing that its run selects, and compares every word. ``make vectors``
 regenerates ``tests/cases/`` from the model.
 
+The run ``ref_timeout`` holds the correction wait of the block
+specification, section 2.5. After a window that never arrives, late windows
+make the correction ready in cycle 111 of the wait at two loads, with the
+time-outs 111 (the tie, which the time-out wins) and 119. The case then
+sweeps the time-out. The correction is ready in cycle 111 of every wait, and
+the time-outs 112 to 118 and 120 to 123 place it in each of the 12 cycles
+before the expiry, so every phase of the two-lane slots is met. Two more
+loads have the time-outs 0 and 1 and drop the correction. The ready cycle is
+a property of the RTL and was measured with a probe of the sequencer
+(Beamformer Test Cases, section 3). The model's unit tests hold a correction
+ready in each of the 12 cycles before the expiry as used, one ready in the
+cycle of the expiry as late, and a time-out of 0 as 1.
+
+The sweep alone is also written as the case ``timeout_wait``, which holds no
+feature of the clamp revision and is not a bench run.
+``scripts/timeout_wait.sh DESIGN_JSON`` runs it with this testbench on the
+RTL that the given ``design.json`` lists, for either revision, and passes
+only when the last line is ``BENCH PASS``.
+
 2. Test Case Files
 ==================
 
@@ -28,11 +47,15 @@ File                 Bits         Line contents
 ``case.hex``         32           parameters, in the order of the next table
 ``sample.hex``       52           [48:33] nav words that must have been accepted before this
                                   word is offered, [32] ``sample_first``, [31:0] data
-``nav.hex``          52           [49:34] ``sample_first`` words that must have been accepted
+``nav.hex``          82           [81:70] words of ``status.hex`` and [69:52] words of
+                                  ``expect.hex`` that must have been received, and [49:34]
+                                  ``sample_first`` words that must have been accepted,
                                   before this word is offered, [33] ``nav_first``,
                                   [32] ``nav_last``, [31:0] data
-``ref.hex``          84           [80:65] ``sample_first`` words that must have been accepted
-                                  before this word is offered, [64] ``ref_first``, [63:0] data
+``ref.hex``          102          [101:84] words of ``expect.hex`` that must have been
+                                  received and [80:65] ``sample_first`` words that must have
+                                  been accepted, before this word is offered,
+                                  [64] ``ref_first``, [63:0] data
 ``expect.hex``       64           expected beam-port words other than status words, in order
 ``status.hex``       64           expected status words, in order, four for each packet
 ``status_mask.hex``  64           one mask for each status word; set bits are compared
