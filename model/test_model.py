@@ -166,6 +166,31 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(model.aborted_pings, 1)
         self.assertTrue(model.next_without_reference)
 
+    def test_mark_after_odd_ping_starts(self):
+        model = bf.BeamformerModel()
+        model.coefficients = [0] * 256
+        for number, length in ((1, 1), (2, 1), (3, 12)):
+            for index, word in enumerate([0x01000000 | number, 0]):
+                model.nav_word(word, index == 0, index == 1)
+            for n in range(length):
+                for stave in range(bf.STAVES):
+                    model.sample_word(0x00010001, first=(n == 0 and stave == 0))
+        model.sample_reset(words_sent=10 * bf.BEAMS + 31)
+        self.assertEqual(model.beam_words[-1], (2 << 62) | (3 << 16) | 10)
+        self.assertEqual(model.aborted_pings, 1)
+
+    def test_core_reset_keeps_discarded_count(self):
+        model = bf.BeamformerModel()
+        for _ in range(10):
+            model.sample_word(0x12345678)
+        model.nav_word(0x05000000, first=True, last=True)
+        model.core_reset()
+        model.nav_word(0x05000000, first=True, last=True)
+        self.assertEqual([word & 0xFFFF for word in model.status_words[0::4]], [10, 10])
+        model.sample_reset()
+        model.nav_word(0x05000000, first=True, last=True)
+        self.assertEqual(model.status_words[8] & 0xFFFF, 0)
+
 
 class ScheduleTest(unittest.TestCase):
 
