@@ -178,6 +178,7 @@ class Case:
         self.interval = 0
         self.unchecked_status = []
         self.samples = 0
+        self.dropped = None
 
     # stimulus
     def nav_word(self, data, first, last):
@@ -197,8 +198,10 @@ class Case:
         for word in words:
             self.ref_word(word)
 
-    def sample_word(self, data, first=False):
-        self.sample_lines.append((len(self.nav_lines) << 33) | (int(first) << 32) | data)
+    def sample_word(self, data, first=False, wait=None):
+        if wait is None:
+            wait = len(self.nav_lines)
+        self.sample_lines.append((wait << 33) | (int(first) << 32) | data)
         if first:
             self.firsts += 1
         self.model.sample_word(data, first)
@@ -227,18 +230,40 @@ class Case:
         if kind == "core":
             self.model.core_reset()
         elif kind == "sample":
-            self.model.sample_reset()
+            words = self.model.beam_words
+            start = len(words) - self.model.next_sample * bf.BEAMS
+            sent = self.sample_reset_sent()
+            self.dropped = (start + sent, words[start + sent:])
+            self.model.sample_reset(words_sent=sent)
         else:
             self.model.core_reset()
             self.model.sample_reset()
             self.model.set_test_mode(True)
+
+    def sample_reset_sent(self):
+        """Beam words of the ping in progress taken when the testbench asserts a
+        sample reset: up to the first beam 30 at or after half of the words
+        before the reset. The word it then holds and any word before it belong
+        to the same range sample, so the mark does not depend on them."""
+        words = self.expected()
+        start = len(words) - self.model.next_sample * bf.BEAMS
+        for index in range(max(len(words) // 2 - 1, start), len(words)):
+            if (words[index] >> 48) & 127 == 30:
+                return index - start + 1
+        raise SystemExit("%s: no beam 30 in the second half before the sample reset" % self.name)
 
     def leave_unchecked(self, packet, word, bits):
         self.unchecked_status.append((packet, word, bits))
 
     # results
     def expected(self):
-        return [word for word in self.model.beam_words if word >> 62 != bf.WORD_CUT]
+        """Every beam word formed before a sample reset stays in, because the
+        testbench takes any prefix of them before the mark."""
+        words = list(self.model.beam_words)
+        if self.dropped:
+            position, dropped = self.dropped
+            words[position:position] = dropped
+        return words
 
     def status_masks(self):
         masks = list(self.model.status_masks)
@@ -368,13 +393,17 @@ def case_reset_sample(lanes):
     case.packet(ping_header(0x0D50, False, 0))
     case.ping(Scene(1401, 16))
     case.packet(ping_header(0x0D51, False, 16))
+    case.ping(Scene(1404, 1))
+
+    # The third ping start since the resets leaves the ping toggles odd
+    case.packet(ping_header(0x0D52, False, 1))
     case.ping(Scene(1402, 64))
 
     case.reset("sample")
-    case.packet(ping_header(0x0D52, True, 64))
+    case.packet(ping_header(0x0D53, True, 64))
     after = Scene(1403, 65)
-    case.ping(after, [(0x0D52, 0, window_words(after, 0, 64, constant_lag(-4), 1410))])
-    case.finish(0x0D53, 65, 1420)
+    case.ping(after, [(0x0D53, 0, window_words(after, 0, 64, constant_lag(-4), 1410))])
+    case.finish(0x0D54, 65, 1420)
     case.leave_unchecked(0, 0, DISCARDED_SAMPLE_WORDS)
     return case
 

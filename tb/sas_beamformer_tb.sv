@@ -594,14 +594,11 @@ module sas_beamformer_tb;
   task automatic check_stream_word(input logic [63:0] word);
     logic [63:0] expected;
 
+    // The mark after a sample reset is line 7 of expect.hex
     if (reset_kind == RESET_SAMPLE && reset_asserted && !post_phase
         && (word[63:62] == 2'b10 || pre_index == expect_resume)) begin
       post_phase = 1'b1;
       post_index = expect_resume;
-      if (word[63:62] == 2'b10) begin
-        check_mark(word);
-        return;
-      end
     end
     if (reset_kind != RESET_NONE && !post_phase) begin
       if (pre_index >= expect_resume) begin
@@ -624,6 +621,9 @@ module sas_beamformer_tb;
         fail($sformatf("word %0d: expected %016h received %016h", post_index, expected, word));
       end
       post_index++;
+    end
+    if (reset_kind == RESET_SAMPLE && word[63:62] == 2'b10) begin
+      check_mark(word);
     end
   endtask
 
