@@ -440,6 +440,11 @@ def case_ref_timeout(lanes):
 def case_nav_errors(lanes):
     case = Case("nav_errors", lanes)
     coefficients = coefficient_set(1700, 46, 340)
+
+    # words before any sample_first, discarded and counted
+    rng = random.Random(1705)
+    for _ in range(10):
+        case.sample_word(rng.getrandbits(32))
     setup(case, coefficients, 0x4400, 64, 120, 2)
 
     # malformed packets
@@ -455,23 +460,47 @@ def case_nav_errors(lanes):
 
     case.packet(ping_header(0x1080, False, 0))
     case.ping(Scene(1701, 24))
+
+    # The coefficient write starts once ping 0x1080 has completed, and the
+    # rest of the range sample waits for its two complete pairs.
     case.packet(ping_header(0x1081, False, 24))
-    case.sample_word(random.Random(1710).getrandbits(32), first=True)
+    cut = Scene(1704, 1).range_sample(0)
+    case.sample_word(cut[0], first=True)
     rewrite = coefficient_set(1702, 38, 440)
     interrupted = coefficient_packet(16, rewrite[16:24])
     for index, word in enumerate(interrupted[:6]):
         case.nav_word(word, first=(index == 0), last=False)
+    for word in cut[1:]:
+        case.sample_word(word)
+    case.samples += 1
 
+    # The first word of the next ping is on offer when the reset falls, so it
+    # waits only for the navigation words before the reset. The ping runs on
+    # the registers' reset values.
     case.reset("core")
+    held_wait = len(case.nav_lines)
+    case.packet(STATUS_REQUEST)
     for index, word in enumerate(interrupted[6:9]):
         case.nav_word(word, first=False, last=(index == 2))
+    held = Scene(1706, 4)
+    for n in range(held.length):
+        for stave, word in enumerate(held.range_sample(n)):
+            if n == 0 and stave == 0:
+                case.sample_word(word, first=True, wait=held_wait)
+                case.packet(STATUS_REQUEST)
+            else:
+                case.sample_word(word)
+    case.samples += held.length
+
+    # A one-word ping, so that the packets below wait until the beams above
+    # have completed
+    case.sample_word(random.Random(1710).getrandbits(32), first=True)
     case.packet(coefficient_packet(0, rewrite))
     case.packet(control_packet(0x6A00, 52, 16384))
     case.packet(motion_packet(-64, -3))
     case.packet(ping_header(0x1090, False, 0))
     case.ping(Scene(1703, 24))
     case.finish(0x1091, 24, 1720)
-    case.leave_unchecked(1, 0, DISCARDED_SAMPLE_WORDS)
     return case
 
 

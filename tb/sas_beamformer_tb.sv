@@ -109,6 +109,7 @@ module sas_beamformer_tb;
   real     core_period_ns = 8.333;
   pacing_t pacing         = PACE_STEADY;
   reset_t  reset_kind     = RESET_NONE;
+  logic    reset_on_first = 1'b0;
   logic    setup_done     = 1'b0;
   logic    failed         = 1'b0;
 
@@ -190,6 +191,7 @@ module sas_beamformer_tb;
       "lag_minus7":   reset_kind = RESET_TEST;
       default:        reset_kind = RESET_NONE;
     endcase
+    reset_on_first = test_name == "nav_errors";
 
     // file loading
     case_dir = {"tests/cases/", test_name, "/"};
@@ -329,14 +331,16 @@ module sas_beamformer_tb;
 
   // Mid-run reset: the ports of the domain in reset get their next segment at
   // once, the other domain's ports only once the reset has ended.
+  logic reset_due       = 1'b0;
   logic reset_triggered = 1'b0;
+  real  reset_delay_ns  = 1.37;
   logic reset_asserted  = 1'b0;
   logic reset_ended     = 1'b0;
   logic reset_held_word = 1'b0;
 
   initial begin
     wait (reset_triggered);
-    #1.37;
+    #(reset_delay_ns);
     reset_asserted    = 1'b1;
     reset_held_word   = beam_valid === 1'b1 && beam_ready === 1'b0;
     reset_ping_number = ping_number;
@@ -400,7 +404,6 @@ module sas_beamformer_tb;
   int          ping_position    = 0;
   int          ranges_written   = 0;
   int          last_words_sent  = 0;
-  int          core_reset_edges = 0;
   logic [31:0] sample_random    = 32'h1;
   logic [11:0] phases_seen      = '0;
   logic        phase_pending    = 1'b0;
@@ -413,8 +416,22 @@ module sas_beamformer_tb;
   function automatic logic sample_gate_open();
     if (reset_kind == RESET_NONE || sample_index != sample_resume) return 1'b1;
     if (reset_kind == RESET_SAMPLE) return reset_asserted;
+    if (reset_on_first) return reset_due;
     return reset_ended;
   endfunction
+
+  // In nav_errors the core reset falls 1 ns after the sample edge that raises
+  // sample_ready for the first word after line 8, so a port that still sees
+  // the core as running takes that word at the next edge.
+  always @(posedge clk_sample) begin
+    if (reset_on_first && reset_due && !reset_triggered) begin
+      #1.0;
+      if (sample_valid && sample_ready === 1'b1 && sample_index == sample_resume) begin
+        reset_delay_ns  = 0.0;
+        reset_triggered = 1'b1;
+      end
+    end
+  end
 
   function automatic logic is_range_end(input logic [51:0] word);
     return !word[32] && (ping_position % 24 == 23);
@@ -431,12 +448,6 @@ module sas_beamformer_tb;
     logic allowed;
 
     // reset and X checks
-    if (!rst_core_n) begin
-      core_reset_edges++;
-    end
-    else begin
-      core_reset_edges = 0;
-    end
     if (sample_judging) begin
       if ($isunknown(sample_ready)) begin
         fail("sample_ready unknown after reset");
@@ -444,7 +455,7 @@ module sas_beamformer_tb;
       if (!rst_sample_n && sample_ready) begin
         fail("sample_ready high during sample reset");
       end
-      if (core_reset_edges >= 4 && sample_ready) begin
+      if (!rst_core_n && sample_ready) begin
         fail("sample_ready high during core reset");
       end
     end
@@ -817,15 +828,16 @@ module sas_beamformer_tb;
     end
 
     // mid-run reset
-    if (reset_kind != RESET_NONE && !reset_triggered && !reset_stalling && stimulus_enabled
+    if (reset_kind != RESET_NONE && !reset_due && stimulus_enabled
         && nav_index >= nav_resume && status_index >= status_before_reset
         && (pre_index >= expect_resume
             || (pre_index >= reset_target && last_beam == 7'd30))) begin
+      reset_due = 1'b1;
       if (reset_kind == RESET_SAMPLE) begin
         reset_stalling   = 1'b1;
         reset_stall_from = core_cycle;
       end
-      else begin
+      else if (!reset_on_first) begin
         reset_triggered = 1'b1;
       end
     end
