@@ -101,24 +101,30 @@ exactly three core periods, and every ping starts on that phase.
 =======
 
 Each run is selected by ``+test=NAME`` and reads the case of the same name.
-The following table gives the runs.
+The following table gives the runs, with their length at ``LANES`` = 2.
 
-===================  ========  ======  ==================================================
-Run                  Pacing    Reset   Purpose
-===================  ========  ======  ==================================================
-``workload``         steady    none    sustained traffic, range-sample interval, activity
-``stall_random``     random    none    long backpressure, random valid and ready
-``reset_core``       steady    core    core reset in mid-ping, then a new ping
-``reset_sample``     steady    sample  sample reset on a held beam word, cut-short mark
-``short_pings``      steady    none    pings without a reference, ping of 64n+6
-``ref_timeout``      steady    none    a window that never arrives, time-out to zero
-``nav_errors``       steady    core    malformed packets, core reset in a packet
-``lag_minus7``       steady    both    correlator finds lag -7 in every block, then
+===================  ========  ======  ==================================================  ===========
+Run                  Pacing    Reset   Purpose                                             Core cycles
+===================  ========  ======  ==================================================  ===========
+``workload``         steady    none    sustained traffic, range-sample interval, activity  363,290
+``stall_random``     random    none    long backpressure, random valid and ready           64,087
+``reset_core``       steady    core    core reset in mid-ping, then a new ping             89,062
+``reset_sample``     steady    sample  sample reset on a held beam word after an odd       88,663
+                                       number of ping starts, cut-short mark
+``short_pings``      steady    none    pings without a reference, ping of 64n+6            154,495
+``ref_timeout``      steady    none    a window that never arrives, time-out to zero       104,309
+``nav_errors``       steady    core    malformed packets, core reset in a packet and on    43,664
+                                       an offered first word, discarded sample word
+                                       count across the reset
+``lag_minus7``       steady    both    correlator finds lag -7 in every block, then        399,599
                                        pings in test mode
-``phases``           phase     none    write pointer and ping start at every stave
+``phases``           phase     none    write pointer and ping start at every stave         58,010
                                        counter phase
-``early_reference``  steady    none    window of the next ping held until it is due
-===================  ========  ======  ==================================================
+``early_reference``  steady    none    window of the next ping held until it is due        100,733
+===================  ========  ======  ==================================================  ===========
+
+The longest run, ``lag_minus7``, takes about 3 s under Verilator, against the
+40 s limit of a run.
 
 The run ``reset_sample`` is made twice, the second time with ``+release=1``.
 That option keeps ``beam_ready`` low for the given number of further core
@@ -137,14 +143,15 @@ Words of type 00 (beam) and 10 (cut-short mark) are compared in order with
 ``status.hex`` on the bits set in ``status_mask.hex``, and their word index
 (bits 61:60) must count 0 to 3. A word of type 11 fails the run.
 
-The cut-short mark after a sample reset is not in ``expect.hex``, because its
-place depends on the reset. The bench forms its two fields from its own
-traffic instead. The ping number is the one carried by the last complete ping
-header (a two-word packet of type 0x01 ending on ``nav_last``) accepted before
-the first word of the ping in progress at the reset, or zero after a core
-reset with no header since. The range-sample number is the count of that
-ping's range samples whose beam 127 was received before the mark. A sample
-reset run without a mark fails.
+The cut-short mark after a sample reset is line 7 of ``expect.hex`` and is
+compared like a beam word. The model places the reset where the bench asserts
+it (section 5). The bench also forms the two fields from its own traffic and
+compares them with the mark. The ping number is the one carried by the last
+complete ping header (a two-word packet of type 0x01 ending on ``nav_last``)
+accepted before the first word of the ping in progress at the reset, or zero
+after a core reset with no header since. The range-sample number is the count
+of that ping's range samples whose beam 127 was received before the mark. A
+sample reset run without a mark fails.
 
 4.2 Port protocol
 -----------------
@@ -165,20 +172,18 @@ Core reset                                 ``nav_ready``, ``ref_ready`` and ``be
                                            low at every core edge while ``rst_core_n`` is low
 Sample reset                               ``sample_ready`` is low at every sample edge while
                                            ``rst_sample_n`` is low
-Core reset seen from the sample port       ``sample_ready`` is low from the fourth sample edge
-                                           after ``rst_core_n`` falls until it rises
+Core reset seen from the sample port       ``sample_ready`` is low at every sample edge while
+                                           ``rst_core_n`` is low
 Ping start                                 a word with ``sample_first`` is taken only when
                                            every range sample written before it, except the
                                            last, has sent its beam 127 (checked up to a
                                            mid-run reset)
 =========================================  ==================================================
 
-The fourth edge allows for the two-stage synchronizer of the reset request and
-one register, because the specification fixes no latency for it. The ping
-start check follows from the handshake of the block specification, section
-4.3. Once the core has completed every written range sample, at most 16 beams
-are still on their way to the beam port, so only the last range sample can
-lack its beam 127.
+The ping start check follows from the handshake of the block specification,
+section 4.3. Once the core has completed every written range sample, at most
+16 beams are still on their way to the beam port, so only the last range
+sample can lack its beam 127.
 
 4.3 End of run
 --------------
@@ -204,7 +209,11 @@ is due once all of these hold:
   was beam 30, or all of them have been received.
 
 A core reset is asserted 1.37 ns after the core edge at which they first
-hold. For a sample reset the bench first pulls ``beam_ready`` low and waits
+hold, except in ``nav_errors``. There the bench then offers the first word
+after line 8, which starts a ping, and asserts the reset 1 ns after the first
+sample edge at which ``sample_ready`` is high for it. A port that learns of
+the reset late takes the word at the next edge, and the ping that it starts
+is lost. For a sample reset the bench first pulls ``beam_ready`` low and waits
 for a core edge at which ``beam_valid`` is high, so that the reset falls on a
 held beam word and the held-word check of section 4.2 runs across it. The
 reset is asserted 1.37 ns after that edge. If no word is held within 200 core
@@ -230,9 +239,8 @@ Beam            ``beam_ready`` stays high                           ``beam_ready
 ==============  ==================================================  ==================================================
 
 Every port of the domain in reset therefore holds a valid word when its reset
-ends. The part after line 8 waits for the end of a core reset because the
-ingress sees the reset request only two sample edges later, and could
-otherwise take the new ``sample_first`` before its flush.
+ends. In ``nav_errors`` the sample word held across the core reset is the
+first word after line 8.
 
 The words before line 8 are the rest of the cut ping, which the ingress must
 discard until the next ``sample_first``. The idle cycle after each of them
@@ -243,8 +251,8 @@ completion, which never comes.
 
 Words received before a core reset, or before the cut-short mark that
 follows a sample reset, must equal the first words of ``expect.hex`` in order,
-but may stop short of line 7. The mark is checked as section 4.1 describes.
-Words after it are compared from line 7 exactly.
+but may stop short of line 7. The words after the reset are compared from
+line 7 exactly, and after a sample reset line 7 is the mark (section 4.1).
 
 5.1 Test mode
 -------------
@@ -323,10 +331,7 @@ reference or after a time-out          ``k + 1``. A correction pending then belo
                                        matches a later block boundary of the ping.
 Pointer valid for one more cycle at    In that cycle the flush has cleared the ping, the
 the start of a flush                   correlator's run and the ping answer, so nothing
-                                       starts. The status copy of the discarded sample
-                                       count takes the same value, because the ingress
-                                       clears the count at the reset and its synchronizer
-                                       passes the cleared count a cycle before the flush.
+                                       starts.
 Clock gate of delay generator 1        The gate opens in nearly every cycle outside a
 open outside a flush, not in it        flush, which costs power only, because the data
                                        registers that load then are read only under a
@@ -353,7 +358,7 @@ only in rare cycles, the copy also printed the state in those cycles. The
 early pointer valid after a core reset met cleared synchronized pointers and
 toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
 extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
-and correlator and equal counts. The early correction taken cleared a pending
+and correlator. The early correction taken cleared a pending
 correction once, in the tie of the time-out and the correction in
 ``ref_timeout`` of the clamp revision.
 
