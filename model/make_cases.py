@@ -462,7 +462,7 @@ def case_nav_errors(lanes):
     case.ping(Scene(1701, 24))
 
     # The coefficient write starts once ping 0x1080 has completed, and the
-    # rest of the range sample waits for its two complete pairs.
+    # rest of the range sample waits for its first six words.
     case.packet(ping_header(0x1081, False, 24))
     cut = Scene(1704, 1).range_sample(0)
     case.sample_word(cut[0], first=True)
