@@ -178,6 +178,7 @@ class Case:
         self.interval = 0
         self.unchecked_status = []
         self.samples = 0
+        self.dropped = None
 
     # stimulus
     def nav_word(self, data, first, last, after_words=0, after_status=0):
@@ -215,8 +216,10 @@ class Case:
         for word in words:
             self.ref_word(word)
 
-    def sample_word(self, data, first=False):
-        self.sample_lines.append((len(self.nav_lines) << 33) | (int(first) << 32) | data)
+    def sample_word(self, data, first=False, wait=None):
+        if wait is None:
+            wait = len(self.nav_lines)
+        self.sample_lines.append((wait << 33) | (int(first) << 32) | data)
         if first:
             self.firsts += 1
         self.model.sample_word(data, first)
@@ -254,18 +257,40 @@ class Case:
         if kind == "core":
             self.model.core_reset()
         elif kind == "sample":
-            self.model.sample_reset()
+            words = self.model.beam_words
+            start = len(words) - self.model.next_sample * bf.BEAMS
+            sent = self.sample_reset_sent()
+            self.dropped = (start + sent, words[start + sent:])
+            self.model.sample_reset(words_sent=sent)
         else:
             self.model.core_reset()
             self.model.sample_reset()
             self.model.set_test_mode(True)
+
+    def sample_reset_sent(self):
+        """Beam words of the ping in progress taken when the testbench asserts a
+        sample reset: up to the first beam 30 at or after half of the words
+        before the reset. The word it then holds and any word before it belong
+        to the same range sample, so the mark does not depend on them."""
+        words = self.expected()
+        start = len(words) - self.model.next_sample * bf.BEAMS
+        for index in range(max(len(words) // 2 - 1, start), len(words)):
+            if (words[index] >> 48) & 127 == 30:
+                return index - start + 1
+        raise SystemExit("%s: no beam 30 in the second half before the sample reset" % self.name)
 
     def leave_unchecked(self, packet, word, bits):
         self.unchecked_status.append((packet, word, bits))
 
     # results
     def expected(self):
-        return [word for word in self.model.beam_words if word >> 62 != bf.WORD_CUT]
+        """Every beam word formed before a sample reset stays in, because the
+        testbench takes any prefix of them before the mark."""
+        words = list(self.model.beam_words)
+        if self.dropped:
+            position, dropped = self.dropped
+            words[position:position] = dropped
+        return words
 
     def status_masks(self):
         masks = list(self.model.status_masks)
@@ -395,13 +420,17 @@ def case_reset_sample(lanes):
     case.packet(ping_header(0x0D50, False, 0))
     case.ping(Scene(1401, 16))
     case.packet(ping_header(0x0D51, False, 16))
+    case.ping(Scene(1404, 1))
+
+    # The third ping start since the resets leaves the ping toggles odd
+    case.packet(ping_header(0x0D52, False, 1))
     case.ping(Scene(1402, 64))
 
     case.reset("sample")
-    case.packet(ping_header(0x0D52, True, 64))
+    case.packet(ping_header(0x0D53, True, 64))
     after = Scene(1403, 65)
-    case.ping(after, [(0x0D52, 0, window_words(after, 0, 64, constant_lag(-4), 1410))])
-    case.finish(0x0D53, 65, 1420)
+    case.ping(after, [(0x0D53, 0, window_words(after, 0, 64, constant_lag(-4), 1410))])
+    case.finish(0x0D54, 65, 1420)
     case.leave_unchecked(0, 0, DISCARDED_SAMPLE_WORDS)
     return case
 
@@ -536,6 +565,11 @@ def case_timeout_wait(lanes):
 def case_nav_errors(lanes):
     case = Case("nav_errors", lanes)
     coefficients = coefficient_set(1700, 46, 340)
+
+    # words before any sample_first, discarded and counted
+    rng = random.Random(1705)
+    for _ in range(10):
+        case.sample_word(rng.getrandbits(32))
     setup(case, coefficients, 0x4400, 64, 120, 2)
 
     # malformed packets
@@ -551,23 +585,47 @@ def case_nav_errors(lanes):
 
     case.packet(ping_header(0x1080, False, 0))
     case.ping(Scene(1701, 24))
+
+    # The coefficient write starts once ping 0x1080 has completed, and the
+    # rest of the range sample waits for its first six words.
     case.packet(ping_header(0x1081, False, 24))
-    case.sample_word(random.Random(1710).getrandbits(32), first=True)
+    cut = Scene(1704, 1).range_sample(0)
+    case.sample_word(cut[0], first=True)
     rewrite = coefficient_set(1702, 38, 440)
     interrupted = coefficient_packet(16, rewrite[16:24])
     for index, word in enumerate(interrupted[:6]):
         case.nav_word(word, first=(index == 0), last=False)
+    for word in cut[1:]:
+        case.sample_word(word)
+    case.samples += 1
 
+    # The first word of the next ping is on offer when the reset falls, so it
+    # waits only for the navigation words before the reset. The ping runs on
+    # the registers' reset values.
     case.reset("core")
+    held_wait = len(case.nav_lines)
+    case.packet(STATUS_REQUEST)
     for index, word in enumerate(interrupted[6:9]):
         case.nav_word(word, first=False, last=(index == 2))
+    held = Scene(1706, 4)
+    for n in range(held.length):
+        for stave, word in enumerate(held.range_sample(n)):
+            if n == 0 and stave == 0:
+                case.sample_word(word, first=True, wait=held_wait)
+                case.packet(STATUS_REQUEST)
+            else:
+                case.sample_word(word)
+    case.samples += held.length
+
+    # A one-word ping, so that the packets below wait until the beams above
+    # have completed
+    case.sample_word(random.Random(1710).getrandbits(32), first=True)
     case.packet(coefficient_packet(0, rewrite))
     case.packet(control_packet(0x6A00, 52, 16384))
     case.packet(motion_packet(-64, -3))
     case.packet(ping_header(0x1090, False, 0))
     case.ping(Scene(1703, 24))
     case.finish(0x1091, 24, 1720)
-    case.leave_unchecked(1, 0, DISCARDED_SAMPLE_WORDS)
     return case
 
 
