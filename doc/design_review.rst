@@ -34,9 +34,12 @@ R5    serious   One bound or correction register for all        Each delay gener
                 next sample's values.                           goes pending, tagged with its block.
 R6    serious   The focus did not follow range.                 A focus scale per range sample, inverse to      ``workload`` (250 range samples, bit-exact)
                                                                 range, scales each beam's curvature.
-R7    serious   A core reset left the ingress waiting for       Reset requests synchronized on both edges;      ``reset_core``, ``reset_sample``
-                ``sample_first`` while the demodulator held     the ingress accepts and discards until
-                a mid-ping word.                                ``sample_first``.
+R7    serious   A core reset left the ingress waiting for       The core reset reaches the ingress through a    ``reset_core``, ``reset_sample``
+                ``sample_first`` while the demodulator held     reset synchronizer. The sample reset reaches
+                a mid-ping word.                                the core as a request that every unit
+                                                                registers, and through a reset synchronizer
+                                                                that holds ping starts. The ingress accepts
+                                                                and discards until ``sample_first``.
 R8    serious   Lanes that waited for data restarted in the     A global stave counter; lane ``k`` starts       ``phases`` with the read-port assertion
                 same cycle and read one column together.        only when it equals ``k``.
 R9    serious   SRAM input hold was budgeted at the wrong       A delay cell of about 0.7 ns on every SRAM      hold at slow and fast in the placed and
@@ -127,13 +130,11 @@ C9    low       Status showed neither the limit nor whether a   Not adopted. The
                 reset had turned it off.                        about 100 gates and 8 registers to an ECO
                                                                 limited to 250 instances; a core reset shows
                                                                 in status as counters returned to zero.
-C10   low       The sequencer judges the time-out when beam 0   Fixed in the clamp revision by its second       wait sweep of ``ref_timeout``
-                of block ``k + 1`` reaches its lane slot. A     patch (``eco/timeout_wait.patch``): a           in the clamp revision (ready
-                correction that becomes ready up to 11 cycles   correction ready before the expiry keeps the    1 to 12 cycles before the
-                before the time-out expires is dropped when     time-out from expiring. The base revision's     expiry, time-outs 0 and 1);
-                the next slot falls after it, where the         RTL is frozen, so it stays there as an          ``check-timeout-wait-base``
-                specification has it used.                      erratum (README).                               fails on the base and
-                                                                                                                ``check-timeout-wait-eco``
-                                                                                                                passes
+C10   low       The sequencer judges the time-out when beam 0   Fixed in the base RTL, from which the clamp     wait sweep of ``ref_timeout``
+                of block ``k + 1`` reaches its lane slot. A     revision takes it: a correction ready before    in the base testbench
+                correction that becomes ready up to 11 cycles   the expiry keeps the time-out from expiring.
+                before the time-out expires is dropped when
+                the next slot falls after it, where the
+                specification has it used.
 ====  ========  ==============================================  ==============================================  ============================
 

@@ -29,19 +29,9 @@ The clamp revision limits the micronavigation correction that enters the
 delay recursion to a limit set in the reserved 8-bit field of the control
 packet (word 2, bits 15:8) and sets the reserved status flag (status word 3,
 bit 0) when the limit acts. In the base revision the field is ignored and the
-flag reads zero. The clamp revision also corrects the base's erratum in the
-correction wait (review case C10). The base loads zero when block ``k``'s
-correction becomes ready in the last cycles before the time-out expires with
-no lane slot between, where the block specification, section 2.5, uses the
-correction. The window is 0 to 10 cycles, so it matters only where the
-reference stream runs late enough for the wait to reach its time-out, and
-the status then counts a late reference as for a true time-out. With the
-limit at zero the clamp revision behaves as the base with the erratum
-corrected, as far as the tests show. Its RTL passes all 11 runs of the base
-revision's testbench on the base's cases, whose limit field is zero but in
-one case where it is 90 and never acts, and it passes the wait sweep with
-the limit at zero, on which the base fails (Run Record: Release 1.3, Run
-R7).
+flag reads zero. Both revisions meet the correction wait of the block
+specification, section 2.5, and with the limit at zero the clamp revision
+behaves as the base.
 
 The chip chooses a revision by the folder whose GDS, LEF, Liberty, netlist,
 SPEF and SDC files it reads. The two folders must never be mixed. Because
@@ -191,24 +181,35 @@ pitch than 200 um is not covered by the analysis.
 Both resets are active low and asynchronous. Each is asserted at once in its
 own domain and released through a two-stage synchronizer there, so the
 domain leaves reset on the second rising edge of its clock after the pin
-rises, and its clock must run. Each reset also reaches the other domain as a
-request through a two-stage synchronizer on that domain's clock. The
-following table gives what each reset does.
+rises, and its clock must run. ``rst_core_n`` also enters the sample domain
+through a reset synchronizer on ``clk_sample``, so ``sample_ready`` falls
+with the pin and the ingress stays flushed until the second ``clk_sample``
+edge after the pin rises. ``rst_sample_n`` reaches the core as a request
+through a two-stage synchronizer on ``clk_core``, on which every core unit
+flushes in the same cycle. It also passes a reset synchronizer on
+``clk_core``, which holds ping starts and clears the core's copy of the
+discarded sample word count from the first ``clk_core`` edge after the pin
+falls. The following table gives what each reset does.
 
 ================  ============  ============================================  =====================
 Port              Domain        Other domain while asserted                   Held low at least
 ================  ============  ============================================  =====================
-``rst_core_n``    clk_core      ingress clears its pointers and toggles and   3 ``clk_sample``
-                                holds ``sample_ready`` low                    cycles (75 ns)
-``rst_sample_n``  clk_sample    core abandons the ping and clears its         3 ``clk_core``
-                                pointer copies                                cycles (25 ns)
+``rst_core_n``    clk_core      ingress clears its pointers and toggles and   no limit of the
+                                holds ``sample_ready`` low                    block's own
+``rst_sample_n``  clk_sample    core holds ping starts, abandons the ping     3 ``clk_core``
+                                and clears its pointer copies                 cycles (25 ns)
 ================  ============  ============================================  =====================
 
-The least width follows from the other domain's synchronizer, which can miss
-a shorter pulse and then leave that domain out of the reset. The resets may
-be asserted and released in any order and at any time. No port accepts a
-transfer while the logic behind it is in reset, and after either reset the
-sample port discards words until ``sample_first``. The full behaviour is
+The least width of ``rst_sample_n`` follows from the core's request
+synchronizer, which can miss a shorter pulse and then leave the core out of
+the flush. ``rst_core_n`` reaches both domains through reset synchronizers,
+which take it asynchronously, so it needs no width beyond the minimum pulse
+of the flip-flops' reset pins. The resets may be asserted and released in any
+order and at any time. No port accepts a transfer while the logic behind it
+is in reset, and after either reset the sample port discards words until
+``sample_first``. The discarded sample word count in status is cleared only
+by ``rst_sample_n``. A core reset leaves it, and a status packet shows it from
+the first cycle after the core reset. The full behaviour is
 given in the Sonar Line Beamformer Front End: Block Specification, section
 4.4. In the delivered SDC each reset port has an 8.0 ns bound from the pin
 to its first registers and no hold check. With ``test_mode`` high the
@@ -446,22 +447,24 @@ register arrivals for reports and are not compared.
 Release 1.2 was built by its release run R6 (Run Record: Release 1.2, Run
 R6) from a clean checkout of commit ``2272644`` in one ``make signoff``.
 Sign-off gave SIGNOFF PASS for both revisions, and every project check
-passed. Release 1.3 keeps the base revision's RTL, outline and database and
-adds the wait fix to the clamp revision (section 1). Its release run R7, a
+passed. Release 1.3 kept the base revision's RTL, outline and database and
+added a correction wait fix to the clamp revision alone. Its release run R7, a
 ``make release`` from a clean checkout of commit ``6d58515``, rebuilt the
 base database unchanged but had not reached sign-off when these notes were
 written. A preview sign-off of its ECO (trial W1)
-gave SIGNOFF PASS for the clamp revision. The base revision's correction
-wait check holds the erratum of section 1 and stands in the project's
-pending list with its reason.
+gave SIGNOFF PASS for the clamp revision. The databases of run R7 and trial
+W1 were built from an earlier base RTL. The present base RTL meets the
+correction wait of the block specification, section 2.5, in both revisions
+and passes each reset to the other domain as section 5 gives. Neither
+revision has been laid out or signed off from it.
 
 9. Not Signed Off
 =================
 
 The following items are outside sign-off or open.
 
-* The base revision's erratum of section 1 (review case C10) stays in the
-  base, whose RTL is frozen. The clamp revision corrects it.
+* Neither revision has been laid out or signed off from the present RTL
+  (section 8).
 * The timing views were compared with flat timing for drivers from
   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
   A slower edge, as a long chip wire brings, is covered by their tables up

@@ -40,9 +40,11 @@ dispatch cycle itself, because it comes from the correlator's registers.
 
 The correction wait counts every cycle from the first one in which only the
 correction holds the beam back, and ends at the time-out register's value.
-The count is compared with that value one cycle ahead. Blocks without
-reference and late references are added to their status counters one cycle
-after the dispatch that finds them.
+The count is compared with that value one cycle ahead. The time-out is not
+set in a cycle in which the correction is ready, so a correction that is
+ready before the expiry is used even when beam 0 reaches its lane slot after
+it. Blocks without reference and late references are added to their status
+counters one cycle after the dispatch that finds them.
 
 The dispatch registers carry the beam to the lanes one cycle later. The
 following table gives the sequencer's part of a beam start.
@@ -200,6 +202,11 @@ arrives, and the address advances at the grant. Malformed packets are
 counted one cycle after they are found. A word without ``nav_first`` outside
 a packet is dropped and not counted.
 
+The discarded sample word count arrives as a Gray code through a two-stage
+synchronizer and is converted and registered in every cycle. The
+synchronizer and the register are cleared by the sample reset through its
+reset synchronizer on ``clk_core``, and a core reset leaves both.
+
 8. Correlator
 =============
 
@@ -227,6 +234,18 @@ and after a sample reset request ends, both are ignored for 8 cycles. A ping
 starts when the synchronized request differs from the answer toggle. The
 ping's base is the completed pointer, the next-ping registers are adopted,
 and ``E``, the block count and the correlator are cleared.
+
+A ping start is also held by a register of the sample reset, taken from its
+reset synchronizer on ``clk_core`` and set on the first ``clk_core`` edge
+after ``rst_sample_n`` falls. The sample reset clears the ingress's toggle at
+once, and the cleared toggle can pass its synchronizer before the reset
+request does, so a ping could otherwise start on it. The hold is set at
+least one edge before the toggle can pass its two stages.
+
+The ingress takes the core reset from a reset synchronizer on ``clk_sample``.
+``sample_ready`` is gated with its output, so it falls with ``rst_core_n``,
+and the ingress flushes on it until the second ``clk_sample`` edge after the
+pin rises.
 
 A range sample is complete when its beam 127 enters the FIFO, which is after
 the last tap of every beam of the sample has returned. The completed pointer
@@ -276,6 +295,7 @@ Credit release after a transfer            1 cycle
 Sample completion after dispatch           32 cycles (beam 127)
 Flush after the synchronized request       1 cycle
 Time-out comparison                        register value, one cycle ahead
+Time-out with the correction ready         not set
 Header judging after it reaches the head   1 cycle at the earliest
 =========================================  ====================================
 

@@ -298,12 +298,12 @@ onwards; the host changes them between pings.
 
 The following table gives the clocks in each mode.
 
-==============  =========  ===================  ================  ===============
-Clock           Port       ``func``             ``shift``         Domain
-==============  =========  ===================  ================  ===============
-``clk_core``    clk_core   8.333 ns (120 MHz)   40 ns (25 MHz)    all but ingress
-``clk_sample``  clk_sample 25.0 ns (40 MHz)     40 ns (25 MHz)    ingress, stave port A
-==============  =========  ===================  ================  ===============
+==============  ==========  ===================  ================  ===============
+Clock           Port        ``func``             ``shift``         Domain
+==============  ==========  ===================  ================  ===============
+``clk_core``    clk_core    8.333 ns (120 MHz)   40 ns (25 MHz)    all but ingress
+``clk_sample``  clk_sample  25.0 ns (40 MHz)     40 ns (25 MHz)    ingress, stave port A
+==============  ==========  ===================  ================  ===============
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The two
 clocks are asynchronous.
@@ -320,7 +320,10 @@ receiving domain:
   completed, 9-bit Gray code) to the ingress;
 * ping request toggle to the core, and ping answer toggle to the ingress;
 * discarded sample word count (16-bit Gray code) to the core, for status;
-* each reset port, as a reset request into the other domain.
+* the sample reset, as a reset request to the core.
+
+Each reset port also reaches the other domain through a reset synchronizer
+(section 4.4).
 
 Both pointers run on across pings; only a ping boundary passes by handshake.
 A Gray pointer changes one bit per step, except when a flush clears it. Each
@@ -345,18 +348,33 @@ range sample unwritten, and its words are counted as discarded.
 
 Each reset port (``rst_core_n``, ``rst_sample_n``, active low) is asserted
 asynchronously and released through a two-stage synchronizer in its own
-domain. It also reaches the other domain as a reset request, synchronized on
-both edges. The following table gives what each reset does.
+domain. The core reset also passes a reset synchronizer on ``clk_sample``, so
+the ingress sees it from the fall of ``rst_core_n`` until the second
+``clk_sample`` edge after it rises. The sample reset reaches the core as a
+reset request through a two-stage synchronizer on ``clk_core``. Every core
+unit registers the request, so all of them flush in the same cycle. The
+sample reset also passes a reset synchronizer on ``clk_core``, which holds
+ping starts from the first ``clk_core`` edge after ``rst_sample_n`` falls and
+clears the core's copy of the discarded sample word count. The following
+table gives what each reset does.
 
 ==================  ==================================  ===============================================
 Event               Own domain                          Other domain
 ==================  ==================================  ===============================================
-``rst_core_n`` low  core registers to reset values      ingress clears pointers and toggles, holds
-                                                        ``sample_ready`` low until the request ends
-``rst_sample_n``    ingress registers to reset values   core abandons the ping (below), clears its
-low                                                     pointer copies and toggles, holds them cleared
-                                                        until the request ends
+``rst_core_n`` low  core registers to reset values,     ingress holds ``sample_ready`` low, clears its
+                    except the discarded sample word    pointers and toggles and holds them cleared
+                    count                               until the second ``clk_sample`` edge after
+                                                        ``rst_core_n`` rises
+``rst_sample_n``    ingress registers to reset values,  core holds ping starts and clears its copy of
+low                 discarded sample word count         the count at once. When the request has passed
+                    cleared                             its synchronizer, the core abandons the ping
+                                                        (below), clears its pointer copies and toggles
+                                                        and holds them cleared until the request ends
 ==================  ==================================  ===============================================
+
+The discarded sample word count is cleared only by a sample reset. A core
+reset leaves it, and a status packet shows it from the first cycle after the
+core reset.
 
 While the core abandons a ping it clears the sequencer, the lanes and the
 beams queued behind the word on offer at the beam port. A word already on
@@ -367,14 +385,15 @@ next ping after an abandoned one, like the first ping after a core reset, has
 no reference.
 
 No port accepts a transfer while the logic behind it, or the domain it writes
-into, is in reset: ``sample_ready`` is low while either domain is in reset or
-its request is still asserted, and ``nav_ready``, ``ref_ready`` and
-``beam_valid`` are low while the core is in reset. After either reset the
-ingress accepts and discards sample words until ``sample_first``, and counts
-them, so a stream held in mid-ping cannot deadlock. After a core reset the
-navigation port discards words until ``nav_first``, and the reference port
-discards words until ``ref_first``. No reset clears an SRAM: coefficients
-written before a core reset stay in force after it.
+into, is in reset. ``sample_ready`` is low from the fall of either reset port
+until the second ``clk_sample`` edge after it rises. ``nav_ready``,
+``ref_ready`` and ``beam_valid`` are low while the core is in reset. After
+either reset the ingress accepts and discards sample words until
+``sample_first``, and counts them, so a stream held in mid-ping cannot
+deadlock. After a core reset the navigation port discards words until
+``nav_first``, and the reference port discards words until ``ref_first``. No
+reset clears an SRAM: coefficients written before a core reset stay in force
+after it.
 
 4.5 Modes and test
 ------------------
@@ -421,7 +440,7 @@ south, as the following table gives.
 Region          Place                                       Content
 ==============  ==========================================  ====================================================
 Ingress strip   west, 100 um wide, beside the sample pins   sample ingress, pointer logic
-Stave array     3 columns by 4 rows east of the strip        12 stave memories; rows 1 and 3 FS, rows 2 and 4 N,
+Stave array     3 columns by 4 rows east of the strip       12 stave memories; rows 1 and 3 FS, rows 2 and 4 N,
                                                             each pair facing a 140 um channel; 60 um between
                                                             columns and between the pairs
 East region     full height east of the array, about        read network hub, beam lanes, beam egress by the
