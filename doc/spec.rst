@@ -113,7 +113,7 @@ following hold:
 
 When the next beam cannot start in a lane slot, that slot stays empty, and the
 beam is offered to the next slot. In steady state every lane slot is used,
-beam ``g`` runs on lane ``g mod LANES``, and the interval between the
+consecutive beams run on consecutive lanes, and the interval between the
 completions of consecutive range samples is ``12 * 128 / LANES`` cycles for
 even division and at most ``1536 / LANES + 12`` cycles otherwise.
 
@@ -121,7 +121,8 @@ even division and at most ``1536 / LANES + 12`` cycles otherwise.
 -------------------
 
 Each lane has its own delay generator. Every quantity below is two's
-complement. Delays are in samples with 8 fractional bits.
+complement unless it is stated as unsigned. Delays are in samples with 8
+fractional bits.
 
 The coefficient memory holds two 64-bit words for each beam: word ``2b``
 (steering) and word ``2b + 1`` (focus). The following table gives their
@@ -138,7 +139,8 @@ Field         Bits    Meaning
 The motion compensation offset ``M`` (18 bits) and slope ``M1`` (16 bits)
 come from the last motion packet, and the applied correction ``E`` (18 bits)
 from section 2.5. The focus scale ``F(n)`` is an unsigned 16-bit value formed
-once for each range sample ``n`` from the focus offset register ``R0``:
+once for each range sample ``n`` from the unsigned focus offset register
+``R0``:
 
 * ``F(n) = 65535`` when ``n + R0 <= 64``;
 * ``F(n) = floor(2^22 / (n + R0))`` otherwise.
@@ -243,10 +245,14 @@ next in sequence and every other dispatch condition holds. With a time-out of
 ``T`` (0 acts as 1), a correction that is ready in one of the ``T - 1``
 cycles after that first cycle is used. In the ``T``-th cycle after it the
 time-out has expired, and it wins over a correction that becomes ready in
-that same cycle. Each delay
-generator latches ``E`` at beam start, so beams in flight keep their own
-value. In sustained traffic the correlator runs up to 16 samples ahead of the
-lanes and the wait costs no cycles.
+that same cycle. A time-out written during a wait applies to it at once and
+counts from its first cycle. When the ``nav_last`` of the control packet is
+accepted in cycle ``j`` after the first, the wait with the new time-out
+``T`` has expired from cycle ``max(T, j + 2)`` after it, and a larger value
+never revives a wait that has expired. Each delay generator latches ``E`` at
+beam start, so beams in flight keep their own value. In sustained traffic the
+correlator runs up to 16 samples ahead of the lanes and the wait costs no
+cycles.
 
 2.6 Beam output
 ---------------
@@ -254,8 +260,9 @@ lanes and the wait costs no cycles.
 Lane results leave in dispatch order through a 16-word FIFO. Status packets
 and cut-short marks share the output (interface specification, section
 "Beam port"). A requested status packet is sent before the next beam word
-that is beam 0 of a range sample, or at once when no beam word is waiting, so
-the 128 words of one range sample are never split by a status packet.
+that is beam 0 of a range sample, or at once when no beam word waits at a
+range-sample boundary, so the 128 words of one range sample are never split
+by a status packet.
 
 3. Configuration
 ================
@@ -278,10 +285,17 @@ Reserved field         8      0       read by nothing in this revision
 =====================  =====  ======  ==========================================
 
 ``M`` and ``M1`` are sampled when beam 0 of a range sample is dispatched, so
-all beams of a range sample use one pair. ``K``, ``R0`` and the time-out are
-used from the first beam start after the packet ends. A ping header is adopted
-at the next ping start, so the host sends it after the first word of the
-previous ping has been accepted and before the first word of its own ping.
+all beams of a range sample use one pair. ``K`` is taken once for each beam
+and ``R0`` once for each range sample. A control packet whose ``nav_last`` is
+accepted before the first sample word of range sample ``n`` is accepted
+applies to all of ``n``. One whose ``nav_last`` is accepted after the beam
+word of beam ``b`` of range sample ``n`` was first offered does not apply to
+beam ``b`` (``K``), nor, for ``b = 0``, to range sample ``n`` (``R0``).
+Between the two, either value may be used. The time-out applies as section
+2.5 gives. A ping header is adopted at the next ping start, so the host sends
+it after the first word of the previous ping has been accepted, and its
+``nav_last`` must be accepted before the first word of its own ping is
+offered.
 
 Coefficient words are written through the coefficient memory's single port,
 which the beam fetches also use. A fetch always wins. A write waits for a
@@ -341,7 +355,11 @@ adopts the next-ping registers, restarts block counting at 0, clears the
 correlator and the pending correction, and inverts its answer toggle. Once the
 ingress sees the answer, it accepts the first word of the new ping. A word
 with ``sample_first`` that arrives in the middle of a range sample ends that
-range sample unwritten, and its words are counted as discarded.
+range sample unwritten, and its words are counted as discarded. They are
+counted from the first ``clk_sample`` edge at which that word is offered with
+the ingress's two-word input buffer empty, one in every ``clk_sample`` cycle.
+A status packet whose word 0 is first offered at least 24 ``clk_sample``
+cycles and 5 ``clk_core`` cycles (642 ns) after that edge shows all of them.
 
 4.4 Resets
 ----------
@@ -380,9 +398,11 @@ While the core abandons a ping it clears the sequencer, the lanes and the
 beams queued behind the word on offer at the beam port. A word already on
 offer (``beam_valid`` high) stays until it is accepted, and a status packet
 that has started is completed. A cut-short mark then follows for the lowest
-range sample not completely sent, and status counts the aborted ping. The
-next ping after an abandoned one, like the first ping after a core reset, has
-no reference.
+range sample not completely sent, and status counts the aborted ping. A ping
+stays current until the next ping starts, so a sample reset after its last
+range sample has been sent abandons it too, and the mark then gives its
+length. The next ping after an abandoned one, like the first ping after a
+core reset, has no reference.
 
 No port accepts a transfer while the logic behind it, or the domain it writes
 into, is in reset. ``sample_ready`` is low from the fall of either reset port
