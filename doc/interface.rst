@@ -62,10 +62,15 @@ A range sample is 24 words, stave 0 first (row 0 columns 0 to 11, then row 1
 columns 0 to 11). ``sample_first`` marks stave 0 of the first range sample of
 a ping. The port accepts a word unless one of these holds:
 
-* either domain is in reset, or its reset request is still asserted;
+* a reset port is low, or the second ``clk_sample`` edge after it rose has not
+  yet passed;
 * the word has ``sample_first`` and the ping start handshake has not ended;
-* the word belongs to range sample ``p`` and ``p - c > 16`` (window full);
-* the ingress pipeline is full.
+* the port's two-word input buffer is full.
+
+The ingress writes a word of range sample ``p`` only while ``p - c <= 16``,
+where ``c`` is the core's completed pointer (block specification, section
+2.1). With the window full the port takes words until its buffer is full, so
+it takes the first two words of range sample ``c + 17``.
 
 ``sample_ready`` comes from a register and rises only for a word that was
 already offered in the previous cycle, so the port takes at most one word in
@@ -119,7 +124,11 @@ After a core reset, words are discarded until ``nav_first``.
 ----------------
 
 ``nav_ready`` is high whenever the core is out of reset, except while a
-coefficient word waits for a write slot (section 6).
+coefficient word waits for a write slot (section 6). The word is written into
+the coefficient memory by the ``2 + 2 LANES``-th ``clk_core`` edge after the
+edge that transfers its second half (6 edges at ``LANES = 2``). A core reset
+that falls before then can lose the pair, so after a core reset the host
+writes again every pair whose second half was transferred within that time.
 
 4. Reference Port
 =================
@@ -158,6 +167,11 @@ block ``k`` having a reference                               expected
 no ping active since the last core reset                     held
 ==========================================================  ==========================================
 
+A held header stays in the port's two-word input buffer, so the port takes
+the header and at most one more word before ``ref_ready`` falls. After a ping
+has been abandoned, its windows are taken or held until the next ping start,
+which drops them. Whether each of them counts as a discarded window is free.
+
 A word without ``ref_first`` outside a window is discarded and counted as a
 discarded reference word. A header that arrives before the 480th word of the
 window in progress ends that window, which is dropped, its bank freed and the
@@ -171,7 +185,9 @@ takes the full bank of its block and frees it when the block's correction is
 pending, or when the block is abandoned at a time-out or a ping start. A fill
 never writes a bank in use, and a bank that frees in the same cycle as a
 header waits one cycle before it can be taken, so the order of a fill and a
-swap never matters.
+swap never matters. A ping start or an abandon while a window fills gives
+that window up. It is counted as a discarded window, its bank is freed, and
+its remaining words are skipped and not counted.
 
 5. Beam Port
 ============
@@ -189,9 +205,10 @@ Status      01    [61:60] word index 0 to 3, other fields below
 Cut-short   10    [31:16] ping number, [15:0] range sample number in the ping
 ==========  ====  =========================================================================
 
-A status packet is four words, index 0 first. The following table gives their
-fields. Counters are 16 bits, wrap, and clear on a core reset; the discarded
-sample word count clears on a sample reset.
+A status packet is four words, index 0 first, which leave back to back. The
+following table gives their fields. Counters are 16 bits and wrap. A core
+reset clears every counter but the discarded sample word count, which only a
+sample reset clears.
 
 =====  ========  =============================================
 Word   Bits      Field
@@ -217,10 +234,12 @@ word 0 is first offered.
 Beam words leave in dispatch order: range samples in order, beams 0 to 127
 within each. A status request is answered by one packet, sent before the next
 beam word that is beam 0 of a range sample, or at once when no beam word
-waits; requests that arrive while one is pending are merged into it. The
-position of a status packet among beam words is otherwise free. A cut-short
-mark follows an abandoned ping as described in the block specification,
-section 4.4.
+waits at a range-sample boundary. A request is answered by the first packet
+whose word 0 is first offered at least 2 ``clk_core`` cycles after the cycle
+in which its ``nav_last`` is accepted, and requests answered by one packet
+are merged into it. The position of a status packet among beam words is
+otherwise free. A cut-short mark follows an abandoned ping as described in
+the block specification, section 4.4.
 
 6. Shared Resources
 ===================
