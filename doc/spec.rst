@@ -113,7 +113,7 @@ following hold:
 
 When the next beam cannot start in a lane slot, that slot stays empty, and the
 beam is offered to the next slot. In steady state every lane slot is used,
-beam ``g`` runs on lane ``g mod LANES``, and the interval between the
+consecutive beams run on consecutive lanes, and the interval between the
 completions of consecutive range samples is ``12 * 128 / LANES`` cycles for
 even division and at most ``1536 / LANES + 12`` cycles otherwise.
 
@@ -121,7 +121,8 @@ even division and at most ``1536 / LANES + 12`` cycles otherwise.
 -------------------
 
 Each lane has its own delay generator. Every quantity below is two's
-complement. Delays are in samples with 8 fractional bits.
+complement unless it is stated as unsigned. Delays are in samples with 8
+fractional bits.
 
 The coefficient memory holds two 64-bit words for each beam: word ``2b``
 (steering) and word ``2b + 1`` (focus). The following table gives their
@@ -138,7 +139,8 @@ Field         Bits    Meaning
 The motion compensation offset ``M`` (18 bits) and slope ``M1`` (16 bits)
 come from the last motion packet, and the applied correction ``E`` (18 bits)
 from section 2.5. The focus scale ``F(n)`` is an unsigned 16-bit value formed
-once for each range sample ``n`` from the focus offset register ``R0``:
+once for each range sample ``n`` from the unsigned focus offset register
+``R0``:
 
 * ``F(n) = 65535`` when ``n + R0 <= 64``;
 * ``F(n) = floor(2^22 / (n + R0))`` otherwise.
@@ -243,10 +245,14 @@ next in sequence and every other dispatch condition holds. With a time-out of
 ``T`` (0 acts as 1), a correction that is ready in one of the ``T - 1``
 cycles after that first cycle is used. In the ``T``-th cycle after it the
 time-out has expired, and it wins over a correction that becomes ready in
-that same cycle. Each delay
-generator latches ``E`` at beam start, so beams in flight keep their own
-value. In sustained traffic the correlator runs up to 16 samples ahead of the
-lanes and the wait costs no cycles.
+that same cycle. A time-out written during a wait applies to it at once and
+counts from its first cycle. When the ``nav_last`` of the control packet is
+accepted in cycle ``j`` after the first, the wait with the new time-out
+``T`` has expired from cycle ``max(T, j + 2)`` after it, and a larger value
+never revives a wait that has expired. Each delay generator latches ``E`` at
+beam start, so beams in flight keep their own value. In sustained traffic the
+correlator runs up to 16 samples ahead of the lanes and the wait costs no
+cycles.
 
 2.6 Beam output
 ---------------
@@ -254,8 +260,9 @@ lanes and the wait costs no cycles.
 Lane results leave in dispatch order through a 16-word FIFO. Status packets
 and cut-short marks share the output (interface specification, section
 "Beam port"). A requested status packet is sent before the next beam word
-that is beam 0 of a range sample, or at once when no beam word is waiting, so
-the 128 words of one range sample are never split by a status packet.
+that is beam 0 of a range sample, or at once when no beam word waits at a
+range-sample boundary, so the 128 words of one range sample are never split
+by a status packet.
 
 3. Configuration
 ================
@@ -278,10 +285,17 @@ Reserved field         8      0       read by nothing in this revision
 =====================  =====  ======  ==========================================
 
 ``M`` and ``M1`` are sampled when beam 0 of a range sample is dispatched, so
-all beams of a range sample use one pair. ``K``, ``R0`` and the time-out are
-used from the first beam start after the packet ends. A ping header is adopted
-at the next ping start, so the host sends it after the first word of the
-previous ping has been accepted and before the first word of its own ping.
+all beams of a range sample use one pair. ``K`` is taken once for each beam
+and ``R0`` once for each range sample. A control packet whose ``nav_last`` is
+accepted before the first sample word of range sample ``n`` is accepted
+applies to all of ``n``. One whose ``nav_last`` is accepted after the beam
+word of beam ``b`` of range sample ``n`` was first offered does not apply to
+beam ``b`` (``K``), nor, for ``b = 0``, to range sample ``n`` (``R0``).
+Between the two, either value may be used. The time-out applies as section
+2.5 gives. A ping header is adopted at the next ping start, so the host sends
+it after the first word of the previous ping has been accepted, and its
+``nav_last`` must be accepted before the first word of its own ping is
+offered.
 
 Coefficient words are written through the coefficient memory's single port,
 which the beam fetches also use. A fetch always wins. A write waits for a
@@ -298,12 +312,12 @@ onwards; the host changes them between pings.
 
 The following table gives the clocks in each mode.
 
-==============  =========  ===================  ================  ===============
-Clock           Port       ``func``             ``shift``         Domain
-==============  =========  ===================  ================  ===============
-``clk_core``    clk_core   8.333 ns (120 MHz)   40 ns (25 MHz)    all but ingress
-``clk_sample``  clk_sample 25.0 ns (40 MHz)     40 ns (25 MHz)    ingress, stave port A
-==============  =========  ===================  ================  ===============
+==============  ==========  ===================  ================  ===============
+Clock           Port        ``func``             ``shift``         Domain
+==============  ==========  ===================  ================  ===============
+``clk_core``    clk_core    8.333 ns (120 MHz)   40 ns (25 MHz)    all but ingress
+``clk_sample``  clk_sample  25.0 ns (40 MHz)     40 ns (25 MHz)    ingress, stave port A
+==============  ==========  ===================  ================  ===============
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The two
 clocks are asynchronous.
@@ -320,7 +334,10 @@ receiving domain:
   completed, 9-bit Gray code) to the ingress;
 * ping request toggle to the core, and ping answer toggle to the ingress;
 * discarded sample word count (16-bit Gray code) to the core, for status;
-* each reset port, as a reset request into the other domain.
+* the sample reset, as a reset request to the core.
+
+Each reset port also reaches the other domain through a reset synchronizer
+(section 4.4).
 
 Both pointers run on across pings; only a ping boundary passes by handshake.
 A Gray pointer changes one bit per step, except when a flush clears it. Each
@@ -338,43 +355,65 @@ adopts the next-ping registers, restarts block counting at 0, clears the
 correlator and the pending correction, and inverts its answer toggle. Once the
 ingress sees the answer, it accepts the first word of the new ping. A word
 with ``sample_first`` that arrives in the middle of a range sample ends that
-range sample unwritten, and its words are counted as discarded.
+range sample unwritten, and its words are counted as discarded. They are
+counted from the first ``clk_sample`` edge at which that word is offered with
+the ingress's two-word input buffer empty, one in every ``clk_sample`` cycle.
+A status packet whose word 0 is first offered at least 24 ``clk_sample``
+cycles and 5 ``clk_core`` cycles (642 ns) after that edge shows all of them.
 
 4.4 Resets
 ----------
 
 Each reset port (``rst_core_n``, ``rst_sample_n``, active low) is asserted
 asynchronously and released through a two-stage synchronizer in its own
-domain. It also reaches the other domain as a reset request, synchronized on
-both edges. The following table gives what each reset does.
+domain. The core reset also passes a reset synchronizer on ``clk_sample``, so
+the ingress sees it from the fall of ``rst_core_n`` until the second
+``clk_sample`` edge after it rises. The sample reset reaches the core as a
+reset request through a two-stage synchronizer on ``clk_core``. Every core
+unit registers the request, so all of them flush in the same cycle. The
+sample reset also passes a reset synchronizer on ``clk_core``, which holds
+ping starts from the first ``clk_core`` edge after ``rst_sample_n`` falls and
+clears the core's copy of the discarded sample word count. The following
+table gives what each reset does.
 
 ==================  ==================================  ===============================================
 Event               Own domain                          Other domain
 ==================  ==================================  ===============================================
-``rst_core_n`` low  core registers to reset values      ingress clears pointers and toggles, holds
-                                                        ``sample_ready`` low until the request ends
-``rst_sample_n``    ingress registers to reset values   core abandons the ping (below), clears its
-low                                                     pointer copies and toggles, holds them cleared
-                                                        until the request ends
+``rst_core_n`` low  core registers to reset values,     ingress holds ``sample_ready`` low, clears its
+                    except the discarded sample word    pointers and toggles and holds them cleared
+                    count                               until the second ``clk_sample`` edge after
+                                                        ``rst_core_n`` rises
+``rst_sample_n``    ingress registers to reset values,  core holds ping starts and clears its copy of
+low                 discarded sample word count         the count at once. When the request has passed
+                    cleared                             its synchronizer, the core abandons the ping
+                                                        (below), clears its pointer copies and toggles
+                                                        and holds them cleared until the request ends
 ==================  ==================================  ===============================================
+
+The discarded sample word count is cleared only by a sample reset. A core
+reset leaves it, and a status packet shows it from the first cycle after the
+core reset.
 
 While the core abandons a ping it clears the sequencer, the lanes and the
 beams queued behind the word on offer at the beam port. A word already on
 offer (``beam_valid`` high) stays until it is accepted, and a status packet
 that has started is completed. A cut-short mark then follows for the lowest
-range sample not completely sent, and status counts the aborted ping. The
-next ping after an abandoned one, like the first ping after a core reset, has
-no reference.
+range sample not completely sent, and status counts the aborted ping. A ping
+stays current until the next ping starts, so a sample reset after its last
+range sample has been sent abandons it too, and the mark then gives its
+length. The next ping after an abandoned one, like the first ping after a
+core reset, has no reference.
 
 No port accepts a transfer while the logic behind it, or the domain it writes
-into, is in reset: ``sample_ready`` is low while either domain is in reset or
-its request is still asserted, and ``nav_ready``, ``ref_ready`` and
-``beam_valid`` are low while the core is in reset. After either reset the
-ingress accepts and discards sample words until ``sample_first``, and counts
-them, so a stream held in mid-ping cannot deadlock. After a core reset the
-navigation port discards words until ``nav_first``, and the reference port
-discards words until ``ref_first``. No reset clears an SRAM: coefficients
-written before a core reset stay in force after it.
+into, is in reset. ``sample_ready`` is low from the fall of either reset port
+until the second ``clk_sample`` edge after it rises. ``nav_ready``,
+``ref_ready`` and ``beam_valid`` are low while the core is in reset. After
+either reset the ingress accepts and discards sample words until
+``sample_first``, and counts them, so a stream held in mid-ping cannot
+deadlock. After a core reset the navigation port discards words until
+``nav_first``, and the reference port discards words until ``ref_first``. No
+reset clears an SRAM: coefficients written before a core reset stay in force
+after it.
 
 4.5 Modes and test
 ------------------
@@ -421,7 +460,7 @@ south, as the following table gives.
 Region          Place                                       Content
 ==============  ==========================================  ====================================================
 Ingress strip   west, 100 um wide, beside the sample pins   sample ingress, pointer logic
-Stave array     3 columns by 4 rows east of the strip        12 stave memories; rows 1 and 3 FS, rows 2 and 4 N,
+Stave array     3 columns by 4 rows east of the strip       12 stave memories; rows 1 and 3 FS, rows 2 and 4 N,
                                                             each pair facing a 140 um channel; 60 um between
                                                             columns and between the pairs
 East region     full height east of the array, about        read network hub, beam lanes, beam egress by the
