@@ -34,11 +34,11 @@ R5    serious   One bound or correction register for all        Each delay gener
                 next sample's values.                           goes pending, tagged with its block.
 R6    serious   The focus did not follow range.                 A focus scale per range sample, inverse to      ``workload`` (250 range samples, bit-exact)
                                                                 range, scales each beam's curvature.
-R7    serious   A core reset left the ingress waiting for       The core reset reaches the ingress through a    ``reset_core``, ``reset_sample``
-                ``sample_first`` while the demodulator held     reset synchronizer. The sample reset reaches
-                a mid-ping word.                                the core as a request that every unit
-                                                                registers, and through a reset synchronizer
-                                                                that holds ping starts. The ingress accepts
+R7    serious   A core reset left the ingress waiting for       The core reset reaches the ingress through a    ``reset_core``, ``reset_sample`` (mark after
+                ``sample_first`` while the demodulator held     reset synchronizer. The sample reset reaches    an odd number of ping starts), ``nav_errors``
+                a mid-ping word.                                the core as a request that every unit           (core reset on an offered first word,
+                                                                registers, and through a reset synchronizer     ``sample_ready`` at every sample edge of the
+                                                                that holds ping starts. The ingress accepts     reset, discarded count after it)
                                                                 and discards until ``sample_first``.
 R8    serious   Lanes that waited for data restarted in the     A global stave counter; lane ``k`` starts       ``phases`` with the read-port assertion
                 same cycle and read one column together.        only when it equals ``k``.
