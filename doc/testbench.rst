@@ -344,6 +344,10 @@ the sample reset not reset             core reset, so the core's flush ends one 
                                        toggle one cycle early. The ingress has cleared
                                        them by then, and the cleared values have passed
                                        the synchronizers.
+Second stage of the core's copy of     A sample reset holds the first stage cleared for at
+the discarded sample word count not    least two ``clk_core`` edges, so the second stage
+reset                                  loads zero inside the reset, while the count
+                                       register is still held in its own reset.
 Reference bank 0 always enabled        Bank 0 reads in idle cycles too. Its data enters
                                        the lag sums only under the tag of a read that the
                                        correlator issued three cycles earlier. In test
@@ -383,7 +387,8 @@ only in rare cycles, the copy also printed the state in those cycles. The
 early pointer valid after a core reset met cleared synchronized pointers and
 toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
 extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
-and correlator. The early correction taken cleared a pending
+and correlator. The second stage of the count copy differed from the
+fault-free one in a single cycle, inside the sample reset of ``lag_minus7``. The early correction taken cleared a pending
 correction once, in the tie of the time-out and the correction in
 ``ref_timeout``.
 
