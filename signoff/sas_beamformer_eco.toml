@@ -130,10 +130,9 @@ workload = "+test=workload +cases=build/eco/src/tests/cases"
 # Frozen base
 # ---------------------------------------------------------------------------
 # The new registers of the clamp change join leaves of the base tree, so the
-# clock tree gains them as sinks. The wait fix adds no register. The gates
-# named below are the base logic that the changed registers no longer read;
-# eco/eco.tcl removes them and writes their names to
-# build/eco/flow/reports/eco_removed.txt. The names are those of the base
+# clock tree gains them as sinks. The gates named below are the base logic
+# that the changed registers no longer read; eco/eco.tcl removes them and
+# writes their names to build/eco/flow/reports/eco_removed.txt. The names are those of the base
 # database that make builds from this commit: a base that is built
 # differently gives other names, and the frozen check then fails until this
 # list is written again from that file.
@@ -141,11 +140,9 @@ workload = "+test=workload +cases=build/eco/src/tests/cases"
 start  = "$base/6_final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["config_unit.correction_limit*", "sequencer_unit.correction_clamped*", "egress.status_held_3*",
-          "_139172_", "_139222_", "_152178_", "_152179_", "_152183_", "_152184_", "_152188_", "_152189_",
-          "_152192_", "_152194_", "_153883_", "_153885_", "_153887_", "_153888_", "_153890_", "_153892_",
-          "_153894_", "_153896_", "_153897_", "_153899_", "_153900_", "_153901_", "_153902_", "_153904_",
-          "_153905_", "_153906_", "place11102", "place11103", "place11104", "place11105", "place9584"]
-reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 31 base cells (26 gates, 5 placement buffers) that only the replaced logic of the clamp change and the wait fix read"
+          "_138937_", "_138941_", "_151420_", "_151421_", "_151425_", "_151426_", "_151430_", "_151431_",
+          "_151434_", "_151436_"]
+reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 10 base gates that only the replaced logic of the clamp change reads"
 
 # At most 250 instances added, removed, resized or moved by the change
 [[goal]]
