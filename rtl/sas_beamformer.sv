@@ -79,11 +79,13 @@ module sas_beamformer
   );
 
   // The sample domain learns of a core reset as soon as its pin falls, so
-  // that sample_ready drops at once. Only the release is synchronized.
+  // that sample_ready drops at once. Only the release is synchronized. The
+  // request is used as data, so it needs no test bypass, and without one no
+  // path runs from rst_core_n through logic to sample_ready in shift.
   reset_sync core_reset_cross (
     .clk       (clk_sample),
     .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_out_n (core_reset_clear)
   );
 
