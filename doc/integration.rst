@@ -213,8 +213,9 @@ the first cycle after the core reset. The full behaviour is
 given in the Sonar Line Beamformer Front End: Block Specification, section
 4.4. In the delivered SDC each reset port has an 8.0 ns bound from the pin
 to its first registers and no hold check. With ``test_mode`` high the
-synchronizers are bypassed and each reset pin reaches its registers
-directly.
+synchronizers whose output resets registers are bypassed, and each reset pin
+reaches those registers directly. The core reset's request in the sample
+domain is used only as data and keeps its synchronizer.
 
 6. Scan
 =======

@@ -420,8 +420,10 @@ after it.
 
 The modes are ``func`` and ``shift``. Full scan has eight chains: chains 0 to
 6 hold core registers and chain 7 the ingress registers, so no chain changes
-clock. With ``test_mode`` high the reset synchronizers pass their reset port
-straight through and every SRAM is disabled. Clock gates are
+clock. With ``test_mode`` high the reset synchronizers whose output resets
+registers pass their reset port straight through, and every SRAM is
+disabled. The core reset's request in the sample domain is used only as data
+and keeps its synchronizer in test mode. Clock gates are
 ``sg13g2_slgcp_1`` with their test enable on ``scan_enable``; they gate the
 lanes, the delay generators, the correlator and the output FIFO when idle.
 
