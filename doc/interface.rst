@@ -106,7 +106,12 @@ Type    Packet             Words  Fields
 
 Unused bits are written as zero and ignored. Registers of a fixed-length
 packet change only when the whole packet has arrived with its stated length.
-A coefficient word is written as soon as both its halves have arrived.
+A coefficient word is written as soon as both its halves have arrived and a
+write slot is free (section 6), by the ``2 + 2 LANES``-th ``clk_core`` edge
+after the edge that transfers its second half (6 edges at ``LANES = 2``). A
+core reset that falls before then can lose the pair, so after a core reset
+the host writes again every pair whose second half was transferred within
+that time.
 
 3.2 Malformed packets
 ---------------------
@@ -124,11 +129,7 @@ After a core reset, words are discarded until ``nav_first``.
 ----------------
 
 ``nav_ready`` is high whenever the core is out of reset, except while a
-coefficient word waits for a write slot (section 6). The word is written into
-the coefficient memory by the ``2 + 2 LANES``-th ``clk_core`` edge after the
-edge that transfers its second half (6 edges at ``LANES = 2``). A core reset
-that falls before then can lose the pair, so after a core reset the host
-writes again every pair whose second half was transferred within that time.
+coefficient word waits for a write slot (section 6).
 
 4. Reference Port
 =================
