@@ -106,6 +106,7 @@ $(ECO_FLOW_DIR)/6_final.odb: $(ECO_DIR)/patch.txt $(ECO_BASE_ODB)
 	ECO_EDITS=$(CURDIR)/$(ECO_DIR)/patch.txt ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_bridge.tcl RUN_LOG_NAME_STEM=eco_bridge FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_report.tcl RUN_LOG_NAME_STEM=eco_report FLOW_DIR=$(CURDIR)/$(ECO_FLOW_DIR)
 
 # Streamed from the ORFS results folder, as the gds rule of flow.mk does.
