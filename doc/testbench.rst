@@ -371,6 +371,11 @@ always enabled                         result is taken only under a valid tag, a
                                        run on the ungated clock. The gate is open whenever
                                        a tag is valid. Sign-off sets this fault aside when
                                        its analysis of idle RAM pins finishes in time.
+End of the correlator's reads          The last of the 12 reads of a range sample falls in
+stuck at 0 (``requests_done``,         column slot 5. The fetch ends 4 cycles later, when
+drawn in the clamp revision)           its word is captured, and the slot of column 0 comes
+                                       round only 7 cycles after the read, so no further
+                                       read is issued.
 A BIST input of the coefficient        A tie cell holds every BIST input of the wrapper low,
 memory stuck at 0                      so the fault gives the pin the value it has. No port
                                        reaches the BIST inputs.
@@ -388,7 +393,9 @@ early pointer valid after a core reset met cleared synchronized pointers and
 toggles in ``reset_core``, ``nav_errors`` and ``lag_minus7``. The
 extra cycle of pointer valid in both ``reset_sample`` runs met an idle ping
 and correlator. The second stage of the count copy differed from the
-fault-free one in a single cycle, inside the sample reset of ``lag_minus7``. The early correction taken cleared a pending
+fault-free one in a single cycle, inside the sample reset of
+``lag_minus7``. With the end of the reads stuck at 0, no read was issued
+after the twelfth in any run. The early correction taken cleared a pending
 correction once, in the tie of the time-out and the correction in
 ``ref_timeout``.
 
