@@ -365,6 +365,17 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports_dir/eco_antennas.rpt
 
+# The diodes' placement sets PLACED on FIRM cells beside them (two hold delay
+# cells of run R8), without moving them, so FIRM is set again.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original_status $name] && [dict get $original_status $name] eq "FIRM"
+            && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        puts "eco_repair: $name set FIRM again"
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Fill cells
 # -----------------------------------------------------------------------------
