@@ -88,14 +88,12 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean. Figures are from run R4 of release 1.1, measured
-by the project's clock script and its comparison of the two revisions
-(``make check-eco-base``) on the extracted databases, with ``sg13g2_buf_4``
-driving each clock pin and with 5% derates; the typical corner and
-``clk_sample`` were not measured in R4. Release 1.1's ECO routed the clock
-nets again, which gives the clamp column. Since release 1.2 the ECO keeps
-every base clock wire, and run R6 measured the clamp revision's base sinks
-within 3.9 ps of the base's at slow (section 9).
+registers about that mean. Figures are from run R9, measured by the
+clock comparison of ``make check-eco-base`` on the extracted databases of
+both revisions, with ``sg13g2_buf_4`` driving each clock pin and with 5%
+derates; the typical corner and ``clk_sample`` were not measured by it. The
+ECO keeps every base clock wire, so the two columns differ only by the new
+flops on their leaves.
 
 ==============================  ================  ================
 Figure                          ``clk_core``,     ``clk_core``,
@@ -103,15 +101,15 @@ Figure                          ``clk_core``,     ``clk_core``,
 ==============================  ================  ================
 Period, func                    8.333 ns          8.333 ns
 Period, shift                   40 ns             40 ns
-Mean arrival, slow              1.969 ns          1.958 ns
-Mean arrival, fast              0.933 ns          0.920 ns
-Earliest to latest, slow        1.828 to 2.157    1.839 to 2.126
+Mean arrival, slow              1.954 ns          1.955 ns
+Mean arrival, fast              0.929 ns          0.929 ns
+Earliest to latest, slow        1.754 to 2.204    1.755 to 2.204
                                 ns                ns
-Earliest to latest, fast        0.828 to 1.061    0.831 to 1.024
+Earliest to latest, fast        0.807 to 1.043    0.808 to 1.043
                                 ns                ns
-Skew, slow                      0.329 ns          0.287 ns
-Skew, fast                      0.233 ns          0.193 ns
-Sinks                           5,965             5,975
+Skew, slow                      0.449 ns          0.449 ns
+Skew, fast                      0.235 ns          0.235 ns
+Sinks                           5,968             5,978
 ==============================  ================  ================
 
 The specification's limits for ``clk_core`` are 3.0 ns of insertion delay
@@ -381,27 +379,28 @@ may read at most 5 ps more and at most 0.15 ns less slack than flat timing
 at any port. A missing view or report, a port that only one side times, an
 unread line and a case with no port compared each fail the check. The
 following table gives the largest difference, views minus flat slack, over
-every port, clock, edge, corner and check, on release run R5's
-databases with the sources of commit ``5ab6613``.
+every port, clock, edge, corner and check, in run R9 (on the base database of run R8 and the clamp database that R9
+finished from R8's).
 
 =====  ==========================  ==============  ==============
 Mode   Drivers                     Base            Clamp
 =====  ==========================  ==============  ==============
 func   ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
-func   ``sg13g2_buf_1`` on data,   +1.7 / -2.4 ps  +1.7 / -2.3 ps
+func   ``sg13g2_buf_1`` on data,   +1.5 / -2.4 ps  +1.4 / -2.3 ps
        ``sg13g2_buf_4`` on clocks
-func   ``sg13g2_buf_1``            +1.6 / -2.4 ps  +1.5 / -2.3 ps
+func   ``sg13g2_buf_1``            +1.5 / -2.4 ps  +1.5 / -2.3 ps
 shift  ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
-shift  ``sg13g2_buf_1`` on data,   +2.3 / -2.6 ps  +2.4 / -2.5 ps
+shift  ``sg13g2_buf_1`` on data,   +2.6 / -2.8 ps  +2.6 / -2.8 ps
        ``sg13g2_buf_4`` on clocks
-shift  ``sg13g2_buf_1``            +2.3 / -2.5 ps  +2.3 / -2.5 ps
+shift  ``sg13g2_buf_1``            +2.5 / -2.8 ps  +2.5 / -2.8 ps
 =====  ==========================  ==============  ==============
 
-Each revision compares 15,372 port slacks. The largest optimism with
-``sg13g2_buf_1`` is at ``nav_first`` (func) and ``scan_in[5]`` (shift), and
-the largest pessimism at ``rst_sample_n`` (func) and ``scan_in[5]``
-(shift). With ``sg13g2_buf_2``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` on
-every input and clock pin, outside the check, the views stayed within
+Each revision compares 15,354 port slacks. In the base, the largest optimism
+with ``sg13g2_buf_1`` is at a ``ref_data`` hold (func) and ``scan_in[3]``
+(shift), and the largest pessimism at ``rst_sample_n`` (func) and
+``scan_in[3]`` (shift). On release run R5's databases, with
+``sg13g2_buf_2``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` on every input and
+clock pin, outside the check, the views stayed within
 2.5 ps of flat timing in both revisions, both modes and every corner. The
 views of release 1.1, whose input check arcs held one value each and whose
 output arcs did not follow the clock edge, read up to 0.073 ns (base,
@@ -445,27 +444,27 @@ register arrivals for reports and are not compared.
 8. Sign-off State
 =================
 
-Release 1.2 was built by its release run R6 (Run Record: Release 1.2, Run
-R6) from a clean checkout of commit ``2272644`` in one ``make signoff``.
-Sign-off gave SIGNOFF PASS for both revisions, and every project check
-passed. Release 1.3 kept the base revision's RTL, outline and database and
-added a correction wait fix to the clamp revision alone. Its release run R7, a
-``make release`` from a clean checkout of commit ``6d58515``, rebuilt the
-base database unchanged but had not reached sign-off when these notes were
-written. A preview sign-off of its ECO (trial W1)
-gave SIGNOFF PASS for the clamp revision. The databases of run R7 and trial
-W1 were built from an earlier base RTL. The present base RTL meets the
-correction wait of the block specification, section 2.5, in both revisions
-and passes each reset to the other domain as section 5 gives. Neither
-revision has been laid out or signed off from it.
+Release 1.4 mends four functional faults of release 1.3 in the base RTL
+(Run Record: Release 1.4, Run R8). Run R8 laid out both revisions from an
+empty ``build/`` at commit ``54bb817`` and gave SIGNOFF PASS for the base
+revision. Its clamp revision failed on one Metal3 spacing marker at a new
+flop's clock stub, which the ECO stage ``eco/eco_bridge.tcl`` closes. Run R9
+signed off R8's databases again with that stage, at commit ``449aab9``:
+both revisions gave SIGNOFF PASS, and every project check passed but the
+floorplan check. The project's floorplan check fails in both revisions on the
+FIRM status of two hold delay cells (section 9).
 
 9. Not Signed Off
 =================
 
 The following items are outside sign-off or open.
 
-* Neither revision has been laid out or signed off from the present RTL
-  (section 8).
+* Two hold delay cells of the stave memories' address pins
+  (``g_stave[8]`` and ``g_stave[9]``, ``write_delay.g_delay[40]``) are
+  PLACED instead of FIRM in the databases of runs R8 and R9, at their
+  place, so the project's floorplan check fails in both revisions. The flow
+  of commit ``a784fce`` keeps them FIRM; run R10, which lays it out from an
+  empty ``build/``, had not finished when these notes were written.
 * The timing views were compared with flat timing for drivers from
   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
   A slower edge, as a long chip wire brings, is covered by their tables up
@@ -473,7 +472,7 @@ The following items are outside sign-off or open.
   such a wire.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
-* The clamp revision's ``clk_core`` arrivals were measured against the
-  base's in run R6, before the wait fix: within +3.9 ps at slow and +1.6 ps
-  at fast, and +7.7 ps on the sinks of the clock leaves that gained a new
-  flop. Section 3.1 gives release 1.1's figures.
+* The clamp revision's ``clk_core`` arrivals were compared with the base's
+  at slow and fast only (section 3.1): in run R9 the base sinks moved by at most +4.5 ps at slow and +2.2 ps at
+  fast, and by +7.3 ps and +3.3 ps on the sinks of the 10 leaves that
+  gained a new flop.

@@ -77,6 +77,15 @@ R6     2272644     release 1.2 from    sign-off, own  +0.525    0.000       +0.0
                    empty build/        checks; PASS
 W1     ffab8e2     wait fix in the     ECO detailed   +0.466    0.000       +0.081   n/a        0      n/a         ``eco_clamp.rst``
                    ECO, base rebuilt   route (trial)
+W2     73d598d     mended RTL, trial   ECO, preview   -6.988    -6.988      +0.081   0          0      852,100     ``r8_release.rst``
+                                       sign-off FAIL
+R8     54bb817     release 1.4 from    sign-off, own  +0.432    0.000       +0.076   0          0      848,666     ``r8_release.rst``
+                   empty build/        checks; base
+                                       PASS
+R9     449aab9     R8 with the ECO's   sign-off, own  +0.432    0.000       +0.076   0          0      848,666     ``r8_release.rst``
+                   line-end bridges    checks; PASS
+R10    a784fce     FIRM after antenna  running        n/a       n/a         n/a      n/a        n/a    n/a         ``r8_release.rst``
+                   round, clean run
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -95,7 +104,10 @@ clamp revision's figures are in their records. E6's row is the ECO's timing
 on the global routes before its timing repair, with every base net held. The
 rows of H2a to H2c are the clamp revision's flow figures after the ECO's
 detailed route, on R5's base, and W1's row the same on a base rebuilt from
-commit ``d489b91``. R6's row is the base's sign-off.
+commit ``d489b91``. R6's row is the base's sign-off. W2's row is the clamp revision's preview sign-off, whose
+worst setup is the reset path of section 2 of its record. The rows of R8
+and R9 are the base's sign-off, R9 on R8's databases with the ECO's new
+stage. R10 had not finished when the table was written.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

@@ -11,9 +11,9 @@ delivered in two revisions: the base, and a clamp revision that limits the
 micronavigation correction, made as a functional ECO on the base's routed
 database.
 
-![Routed layout, run R4](runs/r4_routed.png)
+![Routed layout, run R8](runs/r8_routed.png)
 
-The picture is the routed base revision of run R4: stave memories in a 3
+The picture is the routed base revision of run R8: stave memories in a 3
 by 4 array east of the ingress strip, reference and coefficient memories
 along the north edge, lanes and egress in the east region. The thin rows
 along the memories' pin edges hold the hold delay cells of the SRAM
@@ -21,98 +21,66 @@ wrappers.
 
 ## Status
 
-**Release 1.3** keeps the base revision's RTL, outline and database of
-release 1.2 and adds a second patch to the clamp revision,
-`eco/timeout_wait.patch`, which corrects the base's correction-wait erratum
-(review case C10, section "Base revision erratum" below). Its code is
-commit `6d58515`. Run R7, its release run, is a clean clone of that commit
-with an empty `build/` running `make release` from 18:42 UTC, 4 hours into
-its session, not within the first hour. Its base database equals the one
-of trial W1 (same DEF and netlist), but it had not reached sign-off when
-the session reached its landing time, so release 1.3 has no completed
-release run (Run Record: Release 1.3, Run R7). A first start of R7 at commit
-`ffab8e2` was stopped during its base route, because the record's ECO
-instance count (218) differed by 7% from sign-off's (204).
+**Release 1.4** mends four functional faults of release 1.3 in the base
+RTL, and both revisions are laid out again from it: a cut-short mark that
+could name a ping that never ran, a sample word lost when `rst_core_n` fell
+while the word was on offer, a discarded sample word count that read zero
+after a core reset, and the correction wait of the block specification,
+section 2.5 (review case C10), which the base revision now meets as well.
+Each fault has a testbench case that fails on the RTL of release 1.3 and
+passes on this one (`reset_sample`, `nav_errors`, `ref_timeout`). The clamp
+revision is the same ECO as before, made from `eco/clamp.patch` alone on
+the new base database.
 
-A preview sign-off of the release 1.3 ECO (trial W1, commit `ffab8e2`, on a
-base rebuilt from commit `d489b91`) gave SIGNOFF PASS for the clamp
-revision with 30 checks passed, and its base wire comparison passed. The
-base revision's database is that of release 1.2, which run R6 signed off
-(SIGNOFF PASS, every project check passed). The base revision's new
-correction wait check fails by design and stands in `signoff/pending` as
-its erratum.
+Run R8 laid out both revisions from an empty `build/` at commit `54bb817`
+(`make signoff`, Run Record: Release 1.4, Run R8). Its base revision gave
+SIGNOFF PASS (29 checks passed). Its clamp revision failed sign-off on one
+Metal3 spacing marker that a new flop's clock stub left on its leaf, which
+the new ECO stage `eco/eco_bridge.tcl` closes. Run R9 continued R8's build
+with that stage at commit `449aab9` and signed off both revisions again
+(SIGNOFF PASS for both, 28 and 29 checks passed). One project check fails in both revisions and stands in
+`signoff/pending`: two of the 875 hold delay cells of the SRAM wrappers lost
+their FIRM status, without moving, in the base repair's antenna round. The
+flow sets FIRM again since commit `a784fce`, and run R10, a clean run of
+that commit, started at 07:44 UTC, was still running when this was
+written.
 
 The following table gives each target of the base revision against the
-measured result of run R6, commit `2272644`. R6's base database equals
-R5's and R4's but for the status of 5 hold delay cells in R4 (same DEF and
-netlist as R5). Sign-off's figures are from
+measured result of run R8, whose base database run R9 signed off again
+with the same figures. Sign-off's figures are from
 `build/signoff/base`, the clock figures from the project's clock report,
 the loop slack from the flow's final report; run records are in `runs/`,
 the run table in `runs/runs.rst`.
 
 | Target | Limit | Measured, base | Run, commit |
 |---|---|---|---|
-| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.525 ns (func, slow); met at slow, typical and fast in both modes | R4, 3164c51 |
-| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.082 ns (func, fast), +0.087 ns (shift, fast) | R4, 3164c51 |
-| Delay recursion loop, worst slack | >= 0 | +2.107 ns at slow, extracted | R4, 3164c51 |
-| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R4, 3164c51 |
-| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,754 logic cells after layout, the estimate corrected | C3, c953c67 |
-| Utilization | 52% at RTL freeze | 51.3% (cell area 851,752 um2) | R4, 3164c51 |
-| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R4, 3164c51 |
-| Core insertion delay | <= 3.0 ns | 2.157 ns at slow, 1.061 ns at fast | R4, 3164c51 |
-| Core clock skew | <= 0.6 ns | 0.329 ns at slow, 0.233 ns at fast | R4, 3164c51 |
-| SRAM clock lead | <= 0.1 ns | 0.018 ns | R4, 3164c51 |
-| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.135 ns | R4, 3164c51 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.073 ns worst (slow, `_123432_/C1`); 5 nets above 1.0 ns (STA on the flow's extraction) | R4, 3164c51 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.262 ns (input of a trunk repeater) | R4, 3164c51 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R4, 3164c51 |
-| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept and FIRM, all within 100 um of their pin (870 FIRM in R4) | R5, b454eda |
-| Static IR drop | <= 3% per rail | 0.125% (1.50 mV), fed along the TopMetal1 pins | R4, 3164c51 |
-| Power on the workload | none | 50.2 mW | R4, 3164c51 |
-| DRC | clean | passed (3 of 3, with the kit's extra rules) | R4, 3164c51 |
-| LVS | clean | passed (12 of 12) | R4, 3164c51 |
-| Antenna | clean | passed | R4, 3164c51 |
-| Equivalence, RTL comparison, gate-level simulation | pass | pass | R4, 3164c51 |
-| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R4, 3164c51 |
-| Coverage | 90% lines and branches | 99.23% lines, 98.60% branches; 99.54% and 99.30% with the test-mode part of `lag_minus7` | R4, 3164c51; b9ee93c |
-| Mutants | 85% all, 70% control | 26 of 30 and 15 of 20; 27 of 30 and 16 of 20 with the test-mode part of `lag_minus7` | R4, 3164c51; b9ee93c |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold (2,466 port slacks) | R4, 3164c51 |
-| Scan shift through every chain | all chains | 8 chains, 6,239 flops, 1,716 shift cycles, 0 mismatches | R4, 3164c51 |
-| No control output unknown after reset | none | none (6 control outputs checked) | R4, 3164c51 |
-
-## Base revision erratum
-
-The base revision departs from the block specification, section 2.5, in one
-case (review case C10). Its sequencer judges the correction time-out only in
-a lane slot in which beam 0 of block `k + 1` could be dispatched. The two
-lanes' slots come in pairs 12 cycles apart, so when block `k`'s correction
-becomes ready in the last cycles before the time-out expires, with no slot
-between, the base loads zero where the specification uses the correction.
-That window is 0 to 10 cycles long, set by the time-out modulo 12 and by the
-slot phase at which the wait began.
-
-Its effect on a sonar ping is as follows.
-- It acts only on a block whose correction is late, so that beam 0 of block
-  `k + 1` waits for it: the previous-ping window arrives late from the ping
-  store. In sustained traffic the correlator runs ahead of the lanes and no
-  wait occurs.
-- Each referenced block of a ping (`L_prev / 64` of them) can lose its
-  correction once, so a ping store that is late throughout can cost every
-  block's correction in the worst case. A block that loses it uses zero for
-  its 64 range samples, and status counts a late reference, as for a true
-  time-out.
-- Every time-out of 2 or more has such a window. With 0 or 1 the time-out
-  acts in the wait's first cycle in both the specification and the RTL, so
-  there is none. At the reset time-out of 16,384 cycles the correction must
-  become ready within the last 10 of them.
-
-The clamp revision corrects it, and with the limit at zero it behaves as the
-base with the erratum corrected, as far as the tests show. Its RTL passes
-all 11 runs of the base testbench on the base's cases, and passes the wait
-sweep (`timeout_wait`, limit zero) on which the base fails at its first load
-(Run Record: Release 1.3, Run R7). The project's check
-`check-timeout-wait-base` of `make signoff` holds the erratum and stays
-listed in `signoff/pending`.
+| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.432 ns (func, slow); met at slow, typical and fast in both modes | R8, 54bb817 |
+| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.076 ns (func, fast), +0.076 ns (shift, fast) | R8, 54bb817 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted | R8, 54bb817 |
+| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R8, 54bb817 |
+| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,615 logic cells after layout (sign-off's count), the estimate corrected | C3, c953c67; R8 |
+| Utilization | 52% at RTL freeze | 51.2% (cell area 848,666 um2) | R8, 54bb817 |
+| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R8, 54bb817 |
+| Core insertion delay | <= 3.0 ns | 2.204 ns at slow, 1.043 ns at fast | R8, 54bb817 |
+| Core clock skew | <= 0.6 ns | 0.449 ns at slow, 0.235 ns at fast | R8, 54bb817 |
+| SRAM clock lead | <= 0.1 ns | 0.035 ns | R8, 54bb817 |
+| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.182 ns | R8, 54bb817 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, `_123122_/B`) | R8, 54bb817 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R8, 54bb817 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R8, 54bb817 |
+| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept within 100 um of their pin; 873 FIRM, 2 PLACED at their place (open, listed in `signoff/pending`) | R8, 54bb817 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS), fed along the TopMetal1 pins | R8, 54bb817 |
+| Power on the workload | none | 50.3 mW | R8, 54bb817 |
+| DRC | clean | passed (3 of 3) | R8, 54bb817 |
+| LVS | clean | passed (12 of 12) | R8, 54bb817 |
+| Antenna | clean | passed | R8, 54bb817 |
+| Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R8, 54bb817 |
+| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R8, 54bb817 |
+| Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R8, 54bb817 |
+| Mutants | 85% all, 70% control | 26 of 30 and 16 of 20 | R8, 54bb817 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R8, 54bb817 |
+| Scan shift through every chain | all chains | 8 chains, 6,242 flops, 1,718 shift cycles, 0 mismatches | R8, 54bb817 |
+| No control output unknown after reset | none | none (6 control outputs checked) | R8, 54bb817 |
 
 ## Clamp revision
 
@@ -132,48 +100,46 @@ repairs the slew of the changed nets with buffers beside the base drivers
 then routes the changed nets with every base clock net held as special
 wires, joins each new flop to its leaf by a stub from the leaf's via on the
 nearest sink, and gives the nets it draws anew double spacing, so that no
-base clock wire changes (section 11 of that record).
+base clock wire changes (section 11 of that record). `eco/eco_bridge.tcl`
+then closes each gap on one track that a stub leaves beside its leaf's own
+wire, and writes the final netlist from the database (section 13).
 
-Since release 1.3 the revision's copy also takes `eco/timeout_wait.patch`
-after the clamp patch. It keeps the time-out register from being set once
-the correction is ready, which corrects the base's erratum, and it extends
-the `ref_timeout` case with a wait sweep: a correction ready in each of the
-12 cycles before the time-out expires is used, one ready as it expires is
-not, and time-outs of 0 and 1 drop it. The ECO makes both changes in one
-pass (section 12 of that record).
+`eco/timeout_wait.patch` is not applied. It is kept as the second patch of
+release 1.3's clamp revision, where it ran after the clamp patch on the
+tree of commit `230f819` (`ECO_PATCHES` in `flow/eco.mk` of that commit),
+and its wait fix is now part of the base RTL.
 
-The following table gives the clamp revision's targets. Each row names the
-run that gave its figure: W1 is the preview sign-off of release 1.3's ECO
-(commit `ffab8e2`, Run Record: Clamp Revision as an ECO, section 12), and
-rows of R4 and R6 are from release 1.1 and 1.2, before the wait fix.
+The following table gives the clamp revision's targets against run R9, which
+signed off R8's ECO database after the new stage.
 
 | Target | Limit | Measured, clamp | Run, commit |
 |---|---|---|---|
-| Instances changed by the ECO | <= 250 | 204 (173 added, 31 removed, 0 resized, 0 moved; 14 antenna diodes not counted) | W1, ffab8e2 |
-| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | W1, ffab8e2 |
-| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | wires passed: 438 signal nets, no clock net, 10 leaves extended (W1, ffab8e2); arrivals not yet measured with the wait fix, +3.9 ps slow, +1.6 ps fast, leaves +7.7 ps without it (R6, 2272644) | W1; R6 |
-| Equivalence to the patched RTL | pass | pass | W1, ffab8e2 |
-| Setup, every corner and mode | >= 0 | +0.525 ns (func, slow, the base's stave memory read) | W1, ffab8e2 |
-| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.081 ns (func, fast), +0.087 ns (shift, fast) | W1, ffab8e2 |
-| Delay recursion loop, worst slack | >= 0 | +2.107 ns at slow, extracted (ECO final report) | W1, ffab8e2 |
-| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.126 ns and 0.287 ns at slow, 1.024 ns and 0.193 ns at fast | R4, 3164c51 |
-| Clock slew at typical | <= 150 ps | 79.9 ps | W1, ffab8e2 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.073 ns worst (slow, the base pin `_123432_/C1`, sign-off's electrical check) | W1, ffab8e2 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.251 ns | R4, 3164c51 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | W1, ffab8e2 |
-| Static IR drop | <= 3% per rail | 0.125% (1.50 mV, VSS) | W1, ffab8e2 |
-| Power on the workload | none | 50.24 mW | W1, ffab8e2 |
-| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | W1, ffab8e2 |
-| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case, the C4 tie and the wait sweep in `ref_timeout`; bench 16 of 16, lines 99.54%, branches 99.30%, mutants 27 of 30 and 16 of 20 | W1, ffab8e2 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within 0.1 ps at slow, typical and fast, setup and hold | R4, 3164c51 |
-| Scan shift through every chain | all chains | 8 chains, 6,249 flops, 1,728 shift cycles, 0 mismatches | R4, 3164c51 |
+| Instances changed by the ECO | <= 250 | 144 (133 added, 11 removed, 0 resized, 0 moved; 22 antenna diodes not counted) | R9, 449aab9 |
+| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R9, 449aab9 |
+| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | passed: 335 base signal nets changed or removed, no base clock net, 10 of 10 leaves extended; arrivals within +4.5 ps at slow and +2.2 ps at fast, +7.3 ps and +3.3 ps on the listed leaves | R9, 449aab9 |
+| Equivalence to the patched RTL | pass | pass | R9, 449aab9 |
+| Setup, every corner and mode | >= 0 | +0.392 ns (func, slow) | R9, 449aab9 |
+| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.077 ns (func, fast), +0.077 ns (shift, fast) | R9, 449aab9 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted (ECO final report) | R9, 449aab9 |
+| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.204 ns and 0.449 ns at slow, 1.043 ns and 0.235 ns at fast | R9, 449aab9 |
+| Clock slew at typical | <= 150 ps | 70.6 ps | R9, 449aab9 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, the base pin `_123122_/B`, sign-off's electrical check) | R9, 449aab9 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R9, 449aab9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R9, 449aab9 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R9, 449aab9 |
+| Power on the workload | none | 50.39 mW | R9, 449aab9 |
+| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R9, 449aab9 |
+| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R9, 449aab9 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R9, 449aab9 |
+| Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R9, 449aab9 |
 
 ## Closed and open
 
 Closed: specification, interface specification and review tables (plan,
 second review and the clamp revision); bit-exact reference model and its
-cases; frozen RTL; testbench with coverage and mutants in CI for both
-revisions, with the clamp's time-out tie (review case C4) and a test-mode
+cases; RTL with the four mends of release 1.4; testbench with coverage and
+mutants in CI for both revisions, with the clamp's time-out tie (review
+case C4), the correction wait sweep, both reset crossings and a test-mode
 part tested; constraints for `func` and `shift` with data (1.1 ns) and
 clock path (0.3 ns) transition limits; the flow from synthesis to GDS with
 pin-rooted clock trunks found by query, own cluster trees, the SRAM
@@ -183,36 +149,35 @@ the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per mode and corner that follow
 the input and clock pin transitions, checked against flat timing with
 `sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
-by `make signoff`; integration notes; the clamp revision's correction of
-the base's wait erratum, with its sweep test and the check that holds the
-erratum in the base. In run R6 every sign-off check of both revisions of
-release 1.2 passed, and every project check; the preview W1 of release
-1.3's clamp revision passed sign-off.
+by `make signoff`; integration notes. In run R9 every sign-off check of both revisions passed, and every project check but the FIRM status of two hold delay cells.
 
 Open and weak points:
-- the base revision keeps review case C10 as its erratum (section "Base
-  revision erratum"); `check-timeout-wait-base` fails and is listed in
-  `signoff/pending`;
-- release run R7 started 4 hours into its session, not within the first
-  hour, and did not reach sign-off before the landing time: release 1.3
-  is not yet signed off at the release bars, and the clamp revision's
-  figures are those of the preview W1;
-- seven mutants of sign-off's draws survive in both revisions with the
-  test-mode part of `lag_minus7` (four control, three over all modules);
-  each is listed as not observable at the ports, with a reason checked in a
-  scratch copy of the RTL (testbench description, section 7);
+- two hold delay cells of the stave memories' address pins
+  (`g_stave[8]` and `g_stave[9]`, `write_delay.g_delay[40]`) are PLACED
+  instead of FIRM in the databases of R8 and R9, at their place; the
+  floorplan check fails on them in both revisions (`signoff/pending`); the
+  flow fix of commit `a784fce` is laid out by run R10 only;
+- run R9 signed off R8's databases after the ECO's new stage, run by hand
+  on R8's routed ECO database as `flow/eco.mk` runs it; no run has yet made
+  both revisions from an empty `build/` with that stage in one `make`
+  (R10 does); R9's lock check had no copy of the locked limits to compare
+  with (N/A), where R8's passed;
+- the asynchronous path from `rst_core_n` through the clear of the core
+  reset's synchronizer in the sample domain to `sample_ready` is not timed:
+  the timer does not trace clear arcs, and the path has no logic but that
+  synchronizer's flop and the port's gate;
+- eight mutants of sign-off's draws survive in the base revision (four
+  control, four over all modules) and nine in the clamp revision (five
+  control); each is listed as not observable at the ports, with a reason
+  checked in a scratch copy of the RTL (testbench description, section 7);
 - the wait sweep holds the correction's ready cycle at exactly 111 cycles
   of the wait, a property of the RTL measured with a probe outside the
   testbench; a change of the correlator's latency or the lane slots fails
   `ref_timeout` until it is measured again, and the sweep varies the
   time-out against the slots, not the ready cycle itself;
-- `eco/cone_patch.py` finds changed registers by random simulation, which
-  missed the time-out register behind a 16-bit comparison; it is named to
-  the search by hand (`ECO_CHANGED` in `flow/eco.mk`), and sign-off's
-  equivalence check proves the result;
 - the ECO's list of removed base cells in `signoff/sas_beamformer_eco.toml`
-  (31 names) holds for this base only; a base built differently needs the
-  list written again from `build/eco/flow/reports/eco_removed.txt`;
+  holds for this base only; a base built differently needs the list
+  written again from `build/eco/flow/reports/eco_removed.txt`;
 - the timing views were compared with flat timing for drivers from
   `sg13g2_buf_1` to `sg13g2_buf_16` at the block's pins, within 2.6 ps on
   release run R5's databases (commit `5ab6613`); a slower edge, as a long
@@ -241,7 +206,7 @@ Nothing is downloaded at build time.
 | `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, SPEF per corner, late and early Liberty per mode and corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
 | `make eco` | the clamp revision: patched copy, its synthesis, the ECO on the base's routed database and its final timing report, into `build/eco/` |
 | `make check-eco-base` | the clamp revision's base wires and `clk_core` arrivals against the base's |
-| `make check-timeout-wait-base`, `-eco` | the wait sweep case on each revision's RTL with the clamp revision's testbench; the base fails on its erratum |
+| `make check-timeout-wait-base`, `-eco` | the wait sweep case `timeout_wait` with the base testbench on each revision's RTL |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset, correction wait, SDC and timing views, and the clamp revision's base wires and clock arrivals against the base); a failed check listed in `signoff/pending` is reported as open |
 | `make release` | as `make signoff`, with `signoff run --release` on both configurations (`build/signoff/release/`) |
 
@@ -258,8 +223,8 @@ from Content).
 | `model/` | reference model and the test case generator |
 | `tests/cases/` | test cases written by the model |
 | `flow/` | ORFS settings, constraints by mode, the flow's Tcl stages and the hand-off views |
-| `eco/` | the clamp revision's two patches (the clamp, then the wait fix) and ECO scripts |
+| `eco/` | the clamp revision's patch and ECO scripts, and the wait patch of release 1.3, no longer applied |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`) |
