@@ -149,7 +149,9 @@ the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per mode and corner that follow
 the input and clock pin transitions, checked against flat timing with
 `sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
-by `make signoff`; integration notes. In run R9 every sign-off check of both revisions passed, and every project check but the FIRM status of two hold delay cells.
+by `make signoff`; integration notes. In run R9 every sign-off check of
+both revisions passed, and every project check but the FIRM status of two
+hold delay cells.
 
 Open and weak points:
 - two hold delay cells of the stave memories' address pins
@@ -162,6 +164,7 @@ Open and weak points:
   both revisions from an empty `build/` with that stage in one `make`
   (R10 does); R9's lock check had no copy of the locked limits to compare
   with (N/A), where R8's passed;
+- `make release` (the release bars) was not run on release 1.4;
 - the asynchronous path from `rst_core_n` through the clear of the core
   reset's synchronizer in the sample domain to `sample_ready` is not timed:
   the timer does not trace clear arcs, and the path has no logic but that
