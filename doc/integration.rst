@@ -463,8 +463,10 @@ The following items are outside sign-off or open.
   (``g_stave[8]`` and ``g_stave[9]``, ``write_delay.g_delay[40]``) are
   PLACED instead of FIRM in the databases of runs R8 and R9, at their
   place, so the project's floorplan check fails in both revisions. The flow
-  of commit ``a784fce`` keeps them FIRM; run R10, which lays it out from an
-  empty ``build/``, had not finished when these notes were written.
+  of commit ``a784fce`` keeps them FIRM; on the base of run R10, a clean run of that
+  commit, the check passed with 875 of 875 FIRM, and the DEF differs from
+  R8's only in the status of the two cells. R10 made neither the clamp
+  revision nor a sign-off.
 * The timing views were compared with flat timing for drivers from
   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
   A slower edge, as a long chip wire brings, is covered by their tables up

@@ -147,8 +147,20 @@ the floorplan check's miss there. R9's checkout had no copy of the locked
 limits beside it, so its lock check was N/A where R8's passed. Its record
 (``--record``) renewed ``runs/signoff.csv``. Run R10, a clean clone of
 commit ``a784fce`` with an empty ``build/``, started ``make -j2 signoff
-SIGNOFF_FLAGS=--record`` at 07:44 UTC and was still running when this
-record was written.
+SIGNOFF_FLAGS=--record`` at 07:44 UTC. Its base flow ended at 08:38 with
+the same flow figures as R8 (setup +0.505 ns, loop +1.594 ns), and the
+repair's log shows the two cells set FIRM again. The floorplan check on
+its ``6_final.odb`` passed:
+
+.. code-block:: text
+
+   pass   hold_delay_cells_firm        875 of 875 FIRM, 0 not
+   check_floorplan: all passed
+
+Its ``6_final.def`` differs from R8's only in the status of the two cells
+(``PLACED`` against ``FIXED``), and its ``6_final.v`` equals R8's (MD5
+``d82729269ccd5b548fcf87aa3dad22c1``). R10 was in the clamp revision's ECO
+when this release landed, which stopped it, so it has no sign-off.
 
 
 3. Base Revision
@@ -249,11 +261,12 @@ release runs R4 and R5, so its transition and view figures are theirs. Trial W2'
 6. Not Run or Open
 ==================
 
-* The floorplan check fails in both revisions on two hold delay cells
-  that are PLACED instead of FIRM (section 3). The flow fix is run R10's.
+* The floorplan check fails in both revisions of R8 and R9 on two hold
+  delay cells that are PLACED instead of FIRM (section 3). The flow fix
+  passed the check on R10's base only.
 * No run has made both revisions with the ECO's new stage in one ``make``
   from an empty ``build/``: R9 ran the stage by hand on R8's routed ECO
-  database. R10 does.
+  database, and R10 was stopped before its ECO.
 * ``make release`` was not run.
 * The asynchronous path from ``rst_core_n`` through the clear of the
   sample domain's request synchronizer to ``sample_ready`` is not timed,

@@ -84,8 +84,9 @@ R8     54bb817     release 1.4 from    sign-off, own  +0.432    0.000       +0.0
                                        PASS
 R9     449aab9     R8 with the ECO's   sign-off, own  +0.432    0.000       +0.076   0          0      848,666     ``r8_release.rst``
                    line-end bridges    checks; PASS
-R10    a784fce     FIRM after antenna  running        n/a       n/a         n/a      n/a        n/a    n/a         ``r8_release.rst``
-                   round, clean run
+R10    a784fce     FIRM after antenna  base route,    +0.505    0.000       +0.076   0          0      848,666     ``r8_release.rst``
+                   round, clean run    floorplan
+                                       check
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -107,7 +108,8 @@ detailed route, on R5's base, and W1's row the same on a base rebuilt from
 commit ``d489b91``. R6's row is the base's sign-off. W2's row is the clamp revision's preview sign-off, whose
 worst setup is the reset path of section 2 of its record. The rows of R8
 and R9 are the base's sign-off, R9 on R8's databases with the ECO's new
-stage. R10 had not finished when the table was written.
+stage. R10's row is its base flow's final report, before it was stopped in
+its ECO.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

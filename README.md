@@ -41,9 +41,11 @@ with that stage at commit `449aab9` and signed off both revisions again
 (SIGNOFF PASS for both, 28 and 29 checks passed). One project check fails in both revisions and stands in
 `signoff/pending`: two of the 875 hold delay cells of the SRAM wrappers lost
 their FIRM status, without moving, in the base repair's antenna round. The
-flow sets FIRM again since commit `a784fce`, and run R10, a clean run of
-that commit, started at 07:44 UTC, was still running when this was
-written.
+flow sets FIRM again since commit `a784fce`. Run R10, a clean run of that
+commit from an empty `build/`, built the base to its final database, on
+which the floorplan check passed (875 of 875 FIRM); its DEF differs from
+R8's only in the status of those two cells, and its netlist is the same.
+R10 was stopped by this landing before its ECO and sign-off.
 
 The following table gives each target of the base revision against the
 measured result of run R8, whose base database run R9 signed off again
@@ -158,11 +160,12 @@ Open and weak points:
   (`g_stave[8]` and `g_stave[9]`, `write_delay.g_delay[40]`) are PLACED
   instead of FIRM in the databases of R8 and R9, at their place; the
   floorplan check fails on them in both revisions (`signoff/pending`); the
-  flow fix of commit `a784fce` is laid out by run R10 only;
+  flow fix of commit `a784fce` passed the check on run R10's base, whose
+  ECO, sign-off and other project checks were not run;
 - run R9 signed off R8's databases after the ECO's new stage, run by hand
   on R8's routed ECO database as `flow/eco.mk` runs it; no run has yet made
-  both revisions from an empty `build/` with that stage in one `make`
-  (R10 does); R9's lock check had no copy of the locked limits to compare
+  both revisions from an empty `build/` with that stage in one `make`;
+  R9's lock check had no copy of the locked limits to compare
   with (N/A), where R8's passed;
 - `make release` (the release bars) was not run on release 1.4;
 - the asynchronous path from `rst_core_n` through the clear of the core
