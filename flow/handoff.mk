@@ -19,6 +19,7 @@ HANDOFF_TRANSITIONS       = 0.005 0.01 0.02 0.04 0.07 0.11 0.16 0.23 0.32 0.45 0
 HANDOFF_CLOCK_TRANSITIONS = 0.01 0.02 0.04 0.07 0.11 0.16 0.22
 
 .PHONY: handoff handoff-base handoff-eco handoff-check-sdc handoff-check-sdc-base handoff-check-sdc-eco \
+        report-reset-clear-arc-base report-reset-clear-arc-eco \
         handoff-check-views-base handoff-check-views-eco
 
 handoff: handoff-base handoff-eco
@@ -163,6 +164,21 @@ handoff-check-views-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 	    || { grep FAIL $(2)/reports/handoff_views_check.log | head -n 20; \
 	         sed -n '/^mode .* side /,$$$$p' $(2)/reports/handoff_views_check.log; exit 1; }
 	sed -n '/^mode .* side /,$$$$p' $(2)/reports/handoff_views_check.log
+
+# The delay from rst_core_n to sample_ready through the clear of the core
+# reset's synchronizer in the sample domain, which sign-off does not time,
+# in every mode and corner of the delivered netlist (reset_clear_arc.tcl).
+# A report, not a check: it is run by hand and fails only when the path or
+# a file is missing.
+report-reset-clear-arc-$(1): $(3)/sas_beamformer.v $(3)/sas_beamformer_func.sdc $(3)/sas_beamformer_shift.sdc \
+        $(foreach corner,$(HANDOFF_CORNERS),$(3)/sas_beamformer_$(corner).spef)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $$(call sta_libraries,$(2)) HANDOFF_DIR=$(3) HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
+	    sta -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/reset_clear_arc.tcl \
+	    > $(2)/reports/reset_clear_arc_$(mode)_$(corner).txt 2>&1 \
+	    || { tail -n 5 $(2)/reports/reset_clear_arc_$(mode)_$(corner).txt; exit 1; };))
+	grep -h '^reset_clear_arc:' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(2)/reports/reset_clear_arc_$(mode)_$(corner).txt))
 endef
 
 # -----------------------------------------------------------------------------
