@@ -298,7 +298,7 @@ them), Python 3 and ``PDK_ROOT``.
 3.4 Results
 -----------
 
-Both revisions pass in runs R8 and R9 (123,960 words, 56 status words,
+Both revisions pass in runs R8, R9 and R11 (123,960 words, 56 status words,
 747,499 core cycles, about 13 s with the compile). A sequencer that judges the time-out only at
 the lane slot of beam 0 was run from a scratch copy as the check's bad
 input. It fails at the first load (time-out 112), where the correction of

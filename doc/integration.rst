@@ -88,7 +88,7 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean. Figures are from run R9, measured by the
+registers about that mean. Figures are from run R11, measured by the
 clock comparison of ``make check-eco-base`` on the extracted databases of
 both revisions, with ``sg13g2_buf_4`` driving each clock pin and with 5%
 derates; the typical corner and ``clk_sample`` were not measured by it. The
@@ -166,10 +166,10 @@ block horizontally and land on every TopMetal1 strap of their net through
 TopVia2, at most 200 um apart along it. The block's IR analysis assumes
 exactly that feed, along the full length of every strap (Sonar Line
 Beamformer Front End: Floorplan, section 4). Under that assumption the
-block's static drop is 1.50 mV (0.125% of 1.2 V) on the workload at
-50.2 mW, about 42 mA per net (run R4 of the base; the clamp revision, run R4:
-1.49 mV at 50.3 mW). The specification allows 3% per net, 36 mV, in all.
-The drops of the levels add, so the chip's grid must keep its own drop to
+block's static drop is 1.54 mV (0.128% of 1.2 V, on VSS; 1.44 mV on VDD)
+on the workload at 50.30 mW, about 42 mA per net (run R11 of the base; the
+clamp revision, run R11: 1.54 mV at 50.39 mW). The specification allows
+3% per net, 36 mV, in all. The drops of the levels add, so the chip's grid must keep its own drop to
 the TopMetal1 straps within 34.5 mV. A wider strap
 pitch than 200 um is not covered by the analysis.
 
@@ -214,6 +214,16 @@ to its first registers and no hold check. With ``test_mode`` high the
 synchronizers whose output resets registers are bypassed, and each reset pin
 reaches those registers directly. The core reset's request in the sample
 domain is used only as data and keeps its synchronizer.
+
+The fall of ``rst_core_n`` reaches ``sample_ready`` through the clear of
+that synchronizer's flops in at most 2.93 ns at the slow corner, 1.68 ns at
+the typical and 1.03 ns at the fast corner, in both modes and both
+revisions (``make report-reset-clear-arc-base`` and ``-eco``, run R11).
+Sign-off does not time this path, because its timer traces no clear arc.
+The reset is asynchronous to ``clk_sample``, so a ``clk_sample`` edge that
+comes within that time after the fall can still find ``sample_ready`` high
+at the port while the ingress already flushes; a word taken at that edge
+can then be lost. No timing on the chip's side removes this window.
 
 6. Scan
 =======
@@ -379,8 +389,7 @@ may read at most 5 ps more and at most 0.15 ns less slack than flat timing
 at any port. A missing view or report, a port that only one side times, an
 unread line and a case with no port compared each fail the check. The
 following table gives the largest difference, views minus flat slack, over
-every port, clock, edge, corner and check, in run R9 (on the base database of run R8 and the clamp database that R9
-finished from R8's).
+every port, clock, edge, corner and check, in run R11.
 
 =====  ==========================  ==============  ==============
 Mode   Drivers                     Base            Clamp
@@ -445,28 +454,22 @@ register arrivals for reports and are not compared.
 =================
 
 Release 1.4 mends four functional faults of release 1.3 in the base RTL
-(Run Record: Release 1.4, Run R8). Run R8 laid out both revisions from an
-empty ``build/`` at commit ``54bb817`` and gave SIGNOFF PASS for the base
-revision. Its clamp revision failed on one Metal3 spacing marker at a new
-flop's clock stub, which the ECO stage ``eco/eco_bridge.tcl`` closes. Run R9
-signed off R8's databases again with that stage, at commit ``449aab9``:
-both revisions gave SIGNOFF PASS, and every project check passed but the
-floorplan check. The project's floorplan check fails in both revisions on the
-FIRM status of two hold delay cells (section 9).
+(Run Record: Release 1.4, Run R8). Run R11 made both revisions from an
+empty ``build/`` at commit ``e9952a9`` with one ``make signoff`` (Run
+Record: Release 1.4, Run R11): SIGNOFF PASS for both revisions, and every
+project check of both passed.
+Run R12, ``make release`` at commit ``642b0e6`` on R11's build, gave
+SIGNOFF PASS for both revisions under the release bars and passed every
+project check.
 
 9. Not Signed Off
 =================
 
 The following items are outside sign-off or open.
 
-* Two hold delay cells of the stave memories' address pins
-  (``g_stave[8]`` and ``g_stave[9]``, ``write_delay.g_delay[40]``) are
-  PLACED instead of FIRM in the databases of runs R8 and R9, at their
-  place, so the project's floorplan check fails in both revisions. The flow
-  of commit ``a784fce`` keeps them FIRM; on the base of run R10, a clean run of that
-  commit, the check passed with 875 of 875 FIRM, and the DEF differs from
-  R8's only in the status of the two cells. R10 made neither the clamp
-  revision nor a sign-off.
+* The path from ``rst_core_n`` through the clear of the core reset's
+  synchronizer in the sample domain to ``sample_ready`` is not timed by
+  sign-off (section 5 gives its delay from the project's own report).
 * The timing views were compared with flat timing for drivers from
   ``sg13g2_buf_1`` to ``sg13g2_buf_16`` at the block's pins (section 7.3).
   A slower edge, as a long chip wire brings, is covered by their tables up
@@ -475,6 +478,7 @@ The following items are outside sign-off or open.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's ``clk_core`` arrivals were compared with the base's
-  at slow and fast only (section 3.1): in run R9 the base sinks moved by at most +4.5 ps at slow and +2.2 ps at
+  at slow and fast only (section 3.1): in run R11 the base sinks moved by
+  at most +4.5 ps at slow and +2.2 ps at
   fast, and by +7.3 ps and +3.3 ps on the sinks of the 10 leaves that
   gained a new flop.

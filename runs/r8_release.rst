@@ -261,6 +261,10 @@ release runs R4 and R5, so its transition and view figures are theirs. Trial W2'
 6. Not Run or Open
 ==================
 
+Run R11 and release run R12 (Run Record: Release 1.4, Run R11) closed the
+first three items below and gave the fourth a figure from the project's own
+report.
+
 * The floorplan check fails in both revisions of R8 and R9 on two hold
   delay cells that are PLACED instead of FIRM (section 3). The flow fix
   passed the check on R10's base only.

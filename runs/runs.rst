@@ -87,6 +87,11 @@ R9     449aab9     R8 with the ECO's   sign-off, own  +0.432    0.000       +0.0
 R10    a784fce     FIRM after antenna  base route,    +0.505    0.000       +0.076   0          0      848,666     ``r8_release.rst``
                    round, clean run    floorplan
                                        check
+R11    e9952a9     release 1.4 from    sign-off, own  +0.432    0.000       +0.076   0          0      848,666     ``r11_release.rst``
+                   empty build/        checks; PASS
+R12    642b0e6     make release on     release        +0.432    0.000       +0.076   0          0      848,666     ``r11_release.rst``
+                   R11's build         sign-off, own
+                                       checks; PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -109,7 +114,9 @@ commit ``d489b91``. R6's row is the base's sign-off. W2's row is the clamp revis
 worst setup is the reset path of section 2 of its record. The rows of R8
 and R9 are the base's sign-off, R9 on R8's databases with the ECO's new
 stage. R10's row is its base flow's final report, before it was stopped in
-its ECO.
+its ECO. R11's row is the base's sign-off, from one ``make signoff`` with an
+empty ``build/``. R12's row is the base's release
+sign-off on R11's build.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

@@ -13,11 +13,11 @@ database.
 
 ![Routed layout, run R8](runs/r8_routed.png)
 
-The picture is the routed base revision of run R8: stave memories in a 3
-by 4 array east of the ingress strip, reference and coefficient memories
-along the north edge, lanes and egress in the east region. The thin rows
-along the memories' pin edges hold the hold delay cells of the SRAM
-wrappers.
+The picture is the routed base revision of run R8, which run R11 made
+again with the same placement and wires: stave memories in a 3 by 4 array
+east of the ingress strip, reference and coefficient memories along the
+north edge, lanes and egress in the east region. The thin rows along the
+memories' pin edges hold the hold delay cells of the SRAM wrappers.
 
 ## Status
 
@@ -32,57 +32,52 @@ passes on this one (`reset_sample`, `nav_errors`, `ref_timeout`). The clamp
 revision is the same ECO as before, made from `eco/clamp.patch` alone on
 the new base database.
 
-Run R8 laid out both revisions from an empty `build/` at commit `54bb817`
-(`make signoff`, Run Record: Release 1.4, Run R8). Its base revision gave
-SIGNOFF PASS (29 checks passed). Its clamp revision failed sign-off on one
-Metal3 spacing marker that a new flop's clock stub left on its leaf, which
-the new ECO stage `eco/eco_bridge.tcl` closes. Run R9 continued R8's build
-with that stage at commit `449aab9` and signed off both revisions again
-(SIGNOFF PASS for both, 28 and 29 checks passed). One project check fails in both revisions and stands in
-`signoff/pending`: two of the 875 hold delay cells of the SRAM wrappers lost
-their FIRM status, without moving, in the base repair's antenna round. The
-flow sets FIRM again since commit `a784fce`. Run R10, a clean run of that
-commit from an empty `build/`, built the base to its final database, on
-which the floorplan check passed (875 of 875 FIRM); its DEF differs from
-R8's only in the status of those two cells, and its netlist is the same.
-R10 was stopped by this landing before its ECO and sign-off.
+Run R11 made both revisions from an empty `build/` in a clean clone of
+commit `e9952a9` with one `make -j2 signoff SIGNOFF_FLAGS=--record`
+(Run Record: Release 1.4, Run R11): SIGNOFF PASS for the base (29 checks
+passed) and the clamp revision (30 checks passed), and every project check
+of both revisions passed, so `signoff/pending` is empty. Its figures equal
+those of runs R8 and R9 (Run Record: Release 1.4, Run R8), which had left
+two hold delay cells PLACED instead of FIRM.
+Run R12, `make release` at commit `642b0e6` on R11's build, gave SIGNOFF
+PASS for both revisions under the release bars (30 and 31 checks passed,
+the record among them) and passed every project check.
 
 The following table gives each target of the base revision against the
-measured result of run R8, whose base database run R9 signed off again
-with the same figures. Sign-off's figures are from
+measured result of run R11. Sign-off's figures are from
 `build/signoff/base`, the clock figures from the project's clock report,
 the loop slack from the flow's final report; run records are in `runs/`,
 the run table in `runs/runs.rst`.
 
 | Target | Limit | Measured, base | Run, commit |
 |---|---|---|---|
-| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.432 ns (func, slow); met at slow, typical and fast in both modes | R8, 54bb817 |
-| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.076 ns (func, fast), +0.076 ns (shift, fast) | R8, 54bb817 |
-| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted | R8, 54bb817 |
-| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R8, 54bb817 |
-| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,615 logic cells after layout (sign-off's count), the estimate corrected | C3, c953c67; R8 |
-| Utilization | 52% at RTL freeze | 51.2% (cell area 848,666 um2) | R8, 54bb817 |
-| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R8, 54bb817 |
-| Core insertion delay | <= 3.0 ns | 2.204 ns at slow, 1.043 ns at fast | R8, 54bb817 |
-| Core clock skew | <= 0.6 ns | 0.449 ns at slow, 0.235 ns at fast | R8, 54bb817 |
-| SRAM clock lead | <= 0.1 ns | 0.035 ns | R8, 54bb817 |
-| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.182 ns | R8, 54bb817 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, `_123122_/B`) | R8, 54bb817 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R8, 54bb817 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R8, 54bb817 |
-| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept within 100 um of their pin; 873 FIRM, 2 PLACED at their place (open, listed in `signoff/pending`) | R8, 54bb817 |
-| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS), fed along the TopMetal1 pins | R8, 54bb817 |
-| Power on the workload | none | 50.3 mW | R8, 54bb817 |
-| DRC | clean | passed (3 of 3) | R8, 54bb817 |
-| LVS | clean | passed (12 of 12) | R8, 54bb817 |
-| Antenna | clean | passed | R8, 54bb817 |
-| Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R8, 54bb817 |
-| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R8, 54bb817 |
-| Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R8, 54bb817 |
-| Mutants | 85% all, 70% control | 26 of 30 and 16 of 20 | R8, 54bb817 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R8, 54bb817 |
-| Scan shift through every chain | all chains | 8 chains, 6,242 flops, 1,718 shift cycles, 0 mismatches | R8, 54bb817 |
-| No control output unknown after reset | none | none (6 control outputs checked) | R8, 54bb817 |
+| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.432 ns (func, slow); met at slow, typical and fast in both modes | R11, e9952a9 |
+| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.076 ns (func, fast), +0.076 ns (shift, fast) | R11, e9952a9 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted | R11, e9952a9 |
+| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R11, e9952a9 |
+| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,615 logic cells after layout (sign-off's count), the estimate corrected | C3, c953c67; R11 |
+| Utilization | 52% at RTL freeze | 51.2% (cell area 848,666 um2) | R11, e9952a9 |
+| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R11, e9952a9 |
+| Core insertion delay | <= 3.0 ns | 2.204 ns at slow, 1.043 ns at fast | R11, e9952a9 |
+| Core clock skew | <= 0.6 ns | 0.449 ns at slow, 0.235 ns at fast | R11, e9952a9 |
+| SRAM clock lead | <= 0.1 ns | 0.035 ns | R11, e9952a9 |
+| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.182 ns | R11, e9952a9 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, `_123122_/B`) | R11, e9952a9 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R11, e9952a9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R11, e9952a9 |
+| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept within 100 um of their pin, 875 FIRM | R11, e9952a9 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS), fed along the TopMetal1 pins | R11, e9952a9 |
+| Power on the workload | none | 50.3 mW | R11, e9952a9 |
+| DRC | clean | passed (3 of 3) | R11, e9952a9 |
+| LVS | clean | passed (12 of 12) | R11, e9952a9 |
+| Antenna | clean | passed | R11, e9952a9 |
+| Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R11, e9952a9 |
+| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R11, e9952a9 |
+| Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R11, e9952a9 |
+| Mutants | 85% all, 70% control | 26 of 30 and 16 of 20 | R11, e9952a9 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R11, e9952a9 |
+| Scan shift through every chain | all chains | 8 chains, 6,242 flops, 1,718 shift cycles, 0 mismatches | R11, e9952a9 |
+| No control output unknown after reset | none | none (6 control outputs checked) | R11, e9952a9 |
 
 ## Clamp revision
 
@@ -111,29 +106,28 @@ release 1.3's clamp revision, where it ran after the clamp patch on the
 tree of commit `230f819` (`ECO_PATCHES` in `flow/eco.mk` of that commit),
 and its wait fix is now part of the base RTL.
 
-The following table gives the clamp revision's targets against run R9, which
-signed off R8's ECO database after the new stage.
+The following table gives the clamp revision's targets against run R11.
 
 | Target | Limit | Measured, clamp | Run, commit |
 |---|---|---|---|
-| Instances changed by the ECO | <= 250 | 144 (133 added, 11 removed, 0 resized, 0 moved; 22 antenna diodes not counted) | R9, 449aab9 |
-| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R9, 449aab9 |
-| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | passed: 335 base signal nets changed or removed, no base clock net, 10 of 10 leaves extended; arrivals within +4.5 ps at slow and +2.2 ps at fast, +7.3 ps and +3.3 ps on the listed leaves | R9, 449aab9 |
-| Equivalence to the patched RTL | pass | pass | R9, 449aab9 |
-| Setup, every corner and mode | >= 0 | +0.392 ns (func, slow) | R9, 449aab9 |
-| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.077 ns (func, fast), +0.077 ns (shift, fast) | R9, 449aab9 |
-| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted (ECO final report) | R9, 449aab9 |
-| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.204 ns and 0.449 ns at slow, 1.043 ns and 0.235 ns at fast | R9, 449aab9 |
-| Clock slew at typical | <= 150 ps | 70.6 ps | R9, 449aab9 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, the base pin `_123122_/B`, sign-off's electrical check) | R9, 449aab9 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R9, 449aab9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R9, 449aab9 |
-| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R9, 449aab9 |
-| Power on the workload | none | 50.39 mW | R9, 449aab9 |
-| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R9, 449aab9 |
-| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R9, 449aab9 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R9, 449aab9 |
-| Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R9, 449aab9 |
+| Instances changed by the ECO | <= 250 | 144 (133 added, 11 removed, 0 resized, 0 moved; 22 antenna diodes not counted) | R11, e9952a9 |
+| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R11, e9952a9 |
+| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | passed: 335 base signal nets changed or removed, no base clock net, 10 of 10 leaves extended; arrivals within +4.5 ps at slow and +2.2 ps at fast, +7.3 ps and +3.3 ps on the listed leaves | R11, e9952a9 |
+| Equivalence to the patched RTL | pass | pass | R11, e9952a9 |
+| Setup, every corner and mode | >= 0 | +0.392 ns (func, slow) | R11, e9952a9 |
+| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.077 ns (func, fast), +0.077 ns (shift, fast) | R11, e9952a9 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted (ECO final report) | R11, e9952a9 |
+| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.204 ns and 0.449 ns at slow, 1.043 ns and 0.235 ns at fast | R11, e9952a9 |
+| Clock slew at typical | <= 150 ps | 70.6 ps | R11, e9952a9 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, the base pin `_123122_/B`, sign-off's electrical check) | R11, e9952a9 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R11, e9952a9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R11, e9952a9 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R11, e9952a9 |
+| Power on the workload | none | 50.39 mW | R11, e9952a9 |
+| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R11, e9952a9 |
+| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R11, e9952a9 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R11, e9952a9 |
+| Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R11, e9952a9 |
 
 ## Closed and open
 
@@ -151,27 +145,24 @@ the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per mode and corner that follow
 the input and clock pin transitions, checked against flat timing with
 `sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
-by `make signoff`; integration notes. In run R9 every sign-off check of
-both revisions passed, and every project check but the FIRM status of two
-hold delay cells.
+by `make signoff`; integration notes. In run R11 every sign-off check
+and every project check of both revisions passed, from an empty `build/`
+in one `make`.
 
 Open and weak points:
-- two hold delay cells of the stave memories' address pins
-  (`g_stave[8]` and `g_stave[9]`, `write_delay.g_delay[40]`) are PLACED
-  instead of FIRM in the databases of R8 and R9, at their place; the
-  floorplan check fails on them in both revisions (`signoff/pending`); the
-  flow fix of commit `a784fce` passed the check on run R10's base, whose
-  ECO, sign-off and other project checks were not run;
-- run R9 signed off R8's databases after the ECO's new stage, run by hand
-  on R8's routed ECO database as `flow/eco.mk` runs it; no run has yet made
-  both revisions from an empty `build/` with that stage in one `make`;
-  R9's lock check had no copy of the locked limits to compare
-  with (N/A), where R8's passed;
-- `make release` (the release bars) was not run on release 1.4;
-- the asynchronous path from `rst_core_n` through the clear of the core
-  reset's synchronizer in the sample domain to `sample_ready` is not timed:
-  the timer does not trace clear arcs, and the path has no logic but that
-  synchronizer's flop and the port's gate;
+- the release bars of run R12 ran 590 of the deck's KLayout rules (sign-off
+  leaves the kit's extra rules out of a release over 10,000 cells); run
+  R11 ran all 862 on the same GDS without a marker;
+- the path from `rst_core_n` through the clear of the core reset's
+  synchronizer in the sample domain to `sample_ready` is not timed by
+  sign-off, whose timer traces no clear arc. The project's report
+  (`make report-reset-clear-arc-base`, `-eco`) gives it at most 2.93 ns at
+  slow, 1.68 ns at typical and 1.03 ns at fast in both modes and revisions
+  (run R11). A `clk_sample` edge within that time after the pin falls can
+  still find `sample_ready` high while the ingress flushes, so a word taken
+  at that edge can be lost; the reset is asynchronous, so no timing removes
+  this window (integration notes, section 5). No bench run checks this
+  window;
 - eight mutants of sign-off's draws survive in the base revision (four
   control, four over all modules) and nine in the clamp revision (five
   control); each is listed as not observable at the ports, with a reason
@@ -214,6 +205,7 @@ Nothing is downloaded at build time.
 | `make check-eco-base` | the clamp revision's base wires and `clk_core` arrivals against the base's |
 | `make check-timeout-wait-base`, `-eco` | the wait sweep case `timeout_wait` with the base testbench on each revision's RTL |
 | `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset, correction wait, SDC and timing views, and the clamp revision's base wires and clock arrivals against the base); a failed check listed in `signoff/pending` is reported as open |
+| `make report-reset-clear-arc-base`, `-eco` | the delay from `rst_core_n` to `sample_ready` through the reset synchronizer's clear, which sign-off does not time, in every mode and corner of each revision's delivered netlist (a report, run by hand) |
 | `make release` | as `make signoff`, with `signoff run --release` on both configurations (`build/signoff/release/`) |
 
 `build/` holds every generated file and can be a link to a cache folder.
@@ -233,4 +225,4 @@ from Content).
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`, `runs/r11/`) |
