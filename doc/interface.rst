@@ -234,13 +234,15 @@ word 0 is first offered.
 
 Beam words leave in dispatch order: range samples in order, beams 0 to 127
 within each. A status request is answered by one packet, sent before the next
-beam word that is beam 0 of a range sample, or at once when no beam word
-waits at a range-sample boundary. A request is answered by the first packet
-whose word 0 is first offered at least 2 ``clk_core`` cycles after the cycle
-in which its ``nav_last`` is accepted, and requests answered by one packet
-are merged into it. The position of a status packet among beam words is
-otherwise free. A cut-short mark follows an abandoned ping as described in
-the block specification, section 4.4.
+beam word that is beam 0 of a range sample and is first offered at least 3
+``clk_core`` cycles after the cycle in which the request's ``nav_last`` is
+accepted, or at once when no beam word waits at a range-sample boundary. A
+beam-0 word first offered earlier may go first. A request is answered by the
+first packet whose word 0 is first offered at least 2 ``clk_core`` cycles
+after the cycle in which its ``nav_last`` is accepted, and requests answered
+by one packet are merged into it. The position of a status packet among beam
+words is otherwise free. A cut-short mark follows an abandoned ping as
+described in the block specification, section 4.4.
 
 6. Shared Resources
 ===================

@@ -181,6 +181,13 @@ The output register is loaded in the following order of priority:
   a range sample;
 * the FIFO head.
 
+A request's pending flag is set in the second cycle after its ``nav_last``
+is accepted: the configuration registers the request, and the egress sets its
+flag from that register.
+Since the word to load is chosen one cycle before it is offered, word 0 is
+first offered 3 cycles after ``nav_last`` at the earliest, and a beam-0 word
+chosen before the flag is set leaves first.
+
 The status fields are taken in the cycle in which word 0 is loaded, and words
 1 to 3 are sent from a copy taken in the same cycle. The copy is loaded in
 every cycle in which word 0 is on offer, so its last load is in the cycle that

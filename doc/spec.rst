@@ -259,10 +259,11 @@ cycles.
 
 Lane results leave in dispatch order through a 16-word FIFO. Status packets
 and cut-short marks share the output (interface specification, section
-"Beam port"). A requested status packet is sent before the next beam word
-that is beam 0 of a range sample, or at once when no beam word waits at a
-range-sample boundary, so the 128 words of one range sample are never split
-by a status packet.
+"Beam port"). A requested status packet is sent before a beam word that is
+beam 0 of a range sample, or when no beam word waits at a range-sample
+boundary, so the 128 words of one range sample are never split by a status
+packet. The interface specification, section 5.2, gives the beam-0 word that
+it precedes.
 
 3. Configuration
 ================

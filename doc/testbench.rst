@@ -309,9 +309,9 @@ case of at least 12 ping starts.
 
 Conflicts inside the block, such as two requesters on one stave memory read
 port, cannot be seen at the ports. They are covered by the assertion in the
-read network and by the bit-exact comparison. The position of a status packet
-among beam words is free in the interface, so only the order of status words
-among themselves is checked.
+read network and by the bit-exact comparison. The bench checks the order of
+status words among themselves but not the position of a status packet among
+beam words, which the interface specification, section 5.2, bounds.
 
 The ports show neither the cycle in which a correction becomes ready nor the
 one in which the time-out expires. The loads of ``ref_timeout`` rest on the

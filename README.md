@@ -172,6 +172,9 @@ Open and weak points:
   testbench; a change of the correlator's latency or the lane slots fails
   `ref_timeout` until it is measured again, and the sweep varies the
   time-out against the slots, not the ready cycle itself;
+- the bench checks the order of status words but not where a status
+  packet falls among beam words, which the interface specification,
+  section 5.2, bounds (testbench description, section 7);
 - the ECO's list of removed base cells in `signoff/sas_beamformer_eco.toml`
   holds for this base only; a base built differently needs the list
   written again from `build/eco/flow/reports/eco_removed.txt`;
