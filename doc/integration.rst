@@ -460,7 +460,10 @@ Record: Release 1.4, Run R11): SIGNOFF PASS for both revisions, and every
 project check of both passed.
 Run R12, ``make release`` at commit ``642b0e6`` on R11's build, gave
 SIGNOFF PASS for both revisions under the release bars and passed every
-project check.
+project check. Run R13 built commit ``e99b707`` from an empty ``build/``
+with ``make signoff`` and then ``make release`` (Run Record: Release 1.4,
+Run R13): SIGNOFF PASS for both revisions under both bars, every project
+check passed, and its netlists, views and DEF equal R11's.
 
 9. Not Signed Off
 =================

@@ -139,7 +139,10 @@ within 2% of ``runs/signoff.csv``; ``runs/r11/release_base.txt`` and
 ``release_eco.txt``). Its DRC ran 590 KLayout rules, with the note that the
 kit's extra rules are not run for a release of over 10,000 cells; R11's
 sign-off ran all 862 rules on the same GDS and found no marker. Every
-figure of the release runs equals R11's. The project checks of ``make
+figure of the release runs equals R11's but one: the clamp revision's
+control mutant score is 80% (16 of 20), since sign-off's proof of mutant
+90 found it equivalent in R12, where R11's ended without a result and left
+it a survivor (Run Record: Release 1.4, Run R13, section 3). The project checks of ``make
 release`` passed (``runs/r11/release_project_checks.txt``).
 
 7. Not Run or Open

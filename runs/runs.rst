@@ -92,6 +92,9 @@ R11    e9952a9     release 1.4 from    sign-off, own  +0.432    0.000       +0.0
 R12    642b0e6     make release on     release        +0.432    0.000       +0.076   0          0      848,666     ``r11_release.rst``
                    R11's build         sign-off, own
                                        checks; PASS
+R13    e99b707     status placement    sign-off and   +0.432    0.000       +0.076   0          0      848,666     ``r13_release.rst``
+                   documents, empty    release, own
+                   build/              checks; PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -116,7 +119,8 @@ and R9 are the base's sign-off, R9 on R8's databases with the ECO's new
 stage. R10's row is its base flow's final report, before it was stopped in
 its ECO. R11's row is the base's sign-off, from one ``make signoff`` with an
 empty ``build/``. R12's row is the base's release
-sign-off on R11's build.
+sign-off on R11's build. R13's row is the base's sign-off from an empty
+``build/``, followed by the release bars on the same build.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

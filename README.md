@@ -13,8 +13,8 @@ database.
 
 ![Routed layout, run R8](runs/r8_routed.png)
 
-The picture is the routed base revision of run R8, which run R11 made
-again with the same placement and wires: stave memories in a 3 by 4 array
+The picture is the routed base revision of run R8, which runs R11 and R13
+made again with the same placement and wires: stave memories in a 3 by 4 array
 east of the ingress strip, reference and coefficient memories along the
 north edge, lanes and egress in the east region. The thin rows along the
 memories' pin edges hold the hold delay cells of the SRAM wrappers.
@@ -42,42 +42,51 @@ two hold delay cells PLACED instead of FIRM.
 Run R12, `make release` at commit `642b0e6` on R11's build, gave SIGNOFF
 PASS for both revisions under the release bars (30 and 31 checks passed,
 the record among them) and passed every project check.
+Commit `e99b707` corrects the documents on where a status packet falls
+among beam words (interface specification, section 5.2) and changes no
+RTL, test or flow file; the clamp patch changes in context lines only. Run
+R13 built it from an empty `build/` in a clean clone with `make -j2
+signoff SIGNOFF_FLAGS=--record` and then `make -j2 release` (Run Record:
+Release 1.4, Run R13): SIGNOFF PASS for both revisions under both bars,
+every project check passed, and every netlist, view, DEF and sign-off
+figure but the bench's simulation time equal to R11's. The tables below
+give R13's figures; later commits change documents and run records only.
 
 The following table gives each target of the base revision against the
-measured result of run R11. Sign-off's figures are from
+measured result of run R13. Sign-off's figures are from
 `build/signoff/base`, the clock figures from the project's clock report,
 the loop slack from the flow's final report; run records are in `runs/`,
 the run table in `runs/runs.rst`.
 
 | Target | Limit | Measured, base | Run, commit |
 |---|---|---|---|
-| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.432 ns (func, slow); met at slow, typical and fast in both modes | R11, e9952a9 |
-| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.076 ns (func, fast), +0.076 ns (shift, fast) | R11, e9952a9 |
-| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted | R11, e9952a9 |
-| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R11, e9952a9 |
-| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,615 logic cells after layout (sign-off's count), the estimate corrected | C3, c953c67; R11 |
-| Utilization | 52% at RTL freeze | 51.2% (cell area 848,666 um2) | R11, e9952a9 |
-| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R11, e9952a9 |
-| Core insertion delay | <= 3.0 ns | 2.204 ns at slow, 1.043 ns at fast | R11, e9952a9 |
-| Core clock skew | <= 0.6 ns | 0.449 ns at slow, 0.235 ns at fast | R11, e9952a9 |
-| SRAM clock lead | <= 0.1 ns | 0.035 ns | R11, e9952a9 |
-| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.182 ns | R11, e9952a9 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, `_123122_/B`) | R11, e9952a9 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R11, e9952a9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R11, e9952a9 |
-| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept within 100 um of their pin, 875 FIRM | R11, e9952a9 |
-| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS), fed along the TopMetal1 pins | R11, e9952a9 |
-| Power on the workload | none | 50.3 mW | R11, e9952a9 |
-| DRC | clean | passed (3 of 3) | R11, e9952a9 |
-| LVS | clean | passed (12 of 12) | R11, e9952a9 |
-| Antenna | clean | passed | R11, e9952a9 |
-| Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R11, e9952a9 |
-| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R11, e9952a9 |
-| Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R11, e9952a9 |
-| Mutants | 85% all, 70% control | 26 of 30 and 16 of 20 | R11, e9952a9 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R11, e9952a9 |
-| Scan shift through every chain | all chains | 8 chains, 6,242 flops, 1,718 shift cycles, 0 mismatches | R11, e9952a9 |
-| No control output unknown after reset | none | none (6 control outputs checked) | R11, e9952a9 |
+| Core clock at slow, 1.08 V 125 C, setup | 8.333 ns, WNS >= 0 | +0.432 ns (func, slow); met at slow, typical and fast in both modes | R13, e99b707 |
+| Hold, every corner and mode, 50 ps uncertainty in | >= 0 (aim 50 ps at fast) | +0.076 ns (func, fast), +0.076 ns (shift, fast) | R13, e99b707 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted | R13, e99b707 |
+| Range-sample interval | <= 800 cycles, <= 1536/LANES + 24 | 768 cycles measured by the workload, overhead 0 | R13, e99b707 |
+| Lane count | 2 to 4, nearest 32,000 cells | 2; 42,615 logic cells after layout (sign-off's count), the estimate corrected | C3, c953c67; R13 |
+| Utilization | 52% at RTL freeze | 51.2% (cell area 848,666 um2) | R13, e99b707 |
+| Outline, 1.5:1 rectangle | die 6,063,000 to 6,064,100 um2, 1.49 to 1.51 | 6,063,562 um2, 1.494 | R13, e99b707 |
+| Core insertion delay | <= 3.0 ns | 2.204 ns at slow, 1.043 ns at fast | R13, e99b707 |
+| Core clock skew | <= 0.6 ns | 0.449 ns at slow, 0.235 ns at fast | R13, e99b707 |
+| SRAM clock lead | <= 0.1 ns | 0.035 ns | R13, e99b707 |
+| Port budgets (sample 11.3, nav 3.3, ref 3.75, beam 4.2 ns) | met | met; port register skew 0.182 ns | R13, e99b707 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, `_123122_/B`) | R13, e99b707 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R13, e99b707 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R13, e99b707 |
+| Hold delay cells of the SRAM wrappers | all kept, FIRM at their SRAM pins | 875 of 875 kept within 100 um of their pin, 875 FIRM | R13, e99b707 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS), fed along the TopMetal1 pins | R13, e99b707 |
+| Power on the workload | none | 50.3 mW | R13, e99b707 |
+| DRC | clean | passed (3 of 3) | R13, e99b707 |
+| LVS | clean | passed (12 of 12) | R13, e99b707 |
+| Antenna | clean | passed | R13, e99b707 |
+| Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R13, e99b707 |
+| Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R13, e99b707 |
+| Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R13, e99b707 |
+| Mutants | 85% all, 70% control | 26 of 30 and 16 of 20 | R13, e99b707 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R13, e99b707 |
+| Scan shift through every chain | all chains | 8 chains, 6,242 flops, 1,718 shift cycles, 0 mismatches | R13, e99b707 |
+| No control output unknown after reset | none | none (6 control outputs checked) | R13, e99b707 |
 
 ## Clamp revision
 
@@ -106,28 +115,28 @@ release 1.3's clamp revision, where it ran after the clamp patch on the
 tree of commit `230f819` (`ECO_PATCHES` in `flow/eco.mk` of that commit),
 and its wait fix is now part of the base RTL.
 
-The following table gives the clamp revision's targets against run R11.
+The following table gives the clamp revision's targets against run R13.
 
 | Target | Limit | Measured, clamp | Run, commit |
 |---|---|---|---|
-| Instances changed by the ECO | <= 250 | 144 (133 added, 11 removed, 0 resized, 0 moved; 22 antenna diodes not counted) | R11, e9952a9 |
-| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R11, e9952a9 |
-| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | passed: 335 base signal nets changed or removed, no base clock net, 10 of 10 leaves extended; arrivals within +4.5 ps at slow and +2.2 ps at fast, +7.3 ps and +3.3 ps on the listed leaves | R11, e9952a9 |
-| Equivalence to the patched RTL | pass | pass | R11, e9952a9 |
-| Setup, every corner and mode | >= 0 | +0.392 ns (func, slow) | R11, e9952a9 |
-| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.077 ns (func, fast), +0.077 ns (shift, fast) | R11, e9952a9 |
-| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted (ECO final report) | R11, e9952a9 |
-| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.204 ns and 0.449 ns at slow, 1.043 ns and 0.235 ns at fast | R11, e9952a9 |
-| Clock slew at typical | <= 150 ps | 70.6 ps | R11, e9952a9 |
-| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, the base pin `_123122_/B`, sign-off's electrical check) | R11, e9952a9 |
-| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R11, e9952a9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R11, e9952a9 |
-| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R11, e9952a9 |
-| Power on the workload | none | 50.39 mW | R11, e9952a9 |
-| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R11, e9952a9 |
-| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R11, e9952a9 |
-| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R11, e9952a9 |
-| Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R11, e9952a9 |
+| Instances changed by the ECO | <= 250 | 144 (133 added, 11 removed, 0 resized, 0 moved; 22 antenna diodes not counted) | R13, e99b707 |
+| Frozen base: clock tree cells, pins, pin order, outline, placement | unchanged but the listed | unchanged (6 of 6) | R13, e99b707 |
+| Base wires and clock arrivals (project's check) | only listed leaves, by gaining wire; < 500 signal nets; 5 ps, 15 ps on those leaves | passed: 335 base signal nets changed or removed, no base clock net, 10 of 10 leaves extended; arrivals within +4.5 ps at slow and +2.2 ps at fast, +7.3 ps and +3.3 ps on the listed leaves | R13, e99b707 |
+| Equivalence to the patched RTL | pass | pass | R13, e99b707 |
+| Setup, every corner and mode | >= 0 | +0.392 ns (func, slow) | R13, e99b707 |
+| Hold, every corner and mode | >= 0 (aim 50 ps at fast) | +0.077 ns (func, fast), +0.077 ns (shift, fast) | R13, e99b707 |
+| Delay recursion loop, worst slack | >= 0 | +1.594 ns at slow, extracted (ECO final report) | R13, e99b707 |
+| Core insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.204 ns and 0.449 ns at slow, 1.043 ns and 0.235 ns at fast | R13, e99b707 |
+| Clock slew at typical | <= 150 ps | 70.6 ps | R13, e99b707 |
+| Data transition (SDC, both modes) | <= 1.1 ns | 1.026 ns worst (slow, the base pin `_123122_/B`, sign-off's electrical check) | R13, e99b707 |
+| Clock path transition (SDC, clock report) | <= 0.3 ns | 0.273 ns (input of a trunk repeater) | R13, e99b707 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R13, e99b707 |
+| Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R13, e99b707 |
+| Power on the workload | none | 50.39 mW | R13, e99b707 |
+| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R13, e99b707 |
+| Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R13, e99b707 |
+| Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R13, e99b707 |
+| Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R13, e99b707 |
 
 ## Closed and open
 
@@ -145,14 +154,15 @@ the transition limit, with its loop slack reported; hand-off views of both
 revisions, with late and early timing views per mode and corner that follow
 the input and clock pin transitions, checked against flat timing with
 `sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
-by `make signoff`; integration notes. In run R11 every sign-off check
-and every project check of both revisions passed, from an empty `build/`
-in one `make`.
+by `make signoff`; integration notes. In runs R11 and R13 every sign-off
+check and every project check of both revisions passed, from an empty
+`build/` in one `make`.
 
 Open and weak points:
-- the release bars of run R12 ran 590 of the deck's KLayout rules (sign-off
-  leaves the kit's extra rules out of a release over 10,000 cells); run
-  R11 ran all 862 on the same GDS without a marker;
+- the release bars of runs R12 and R13 ran 590 of the deck's KLayout rules
+  (sign-off leaves the kit's extra rules out of a release over 10,000
+  cells); the sign-off runs R11 and R13 ran all 862 on the same GDS without
+  a marker;
 - the path from `rst_core_n` through the clear of the core reset's
   synchronizer in the sample domain to `sample_ready` is not timed by
   sign-off, whose timer traces no clear arc. The project's report
@@ -228,4 +238,4 @@ from Content).
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`, `runs/r11/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`, `runs/r11/`, `runs/r13/`) |
