@@ -6,7 +6,8 @@
 # checks on each revision's database. make release does the same with the
 # release bars. Every check runs even after one has failed, and the target
 # fails at the end if any of them did. The signoff calls have lines of their
-# own, so that make -n only prints them.
+# own, so that make -n only prints them. The GDS antenna check of each
+# revision starts beside them, and its project check reads the report.
 
 .PHONY: signoff release
 
@@ -31,6 +32,8 @@ ECO_SIGNOFF_HOLD = -o $(ECO_FLOW_DIR)/6_final.odb $(addprefix -o ,$(ECO_HANDOFF_
 define signoff_runs
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p $(2)
+	$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR),$(PYTHON) scripts/antenna_gds.py $(flow)/6_final.gds $(flow)/antenna \
+	    --threads $(ANTENNA_THREADS) > $(flow)/antenna.log 2>&1 &) \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run $(word 2,$(subst :, ,$(config))) -j $(SIGNOFF_CORES) $(1) \
 	    --out $(2)/$(firstword $(subst :, ,$(config))) > $(2)/$(firstword $(subst :, ,$(config))).log 2>&1 \
 	    || echo $(firstword $(subst :, ,$(config))):signoff >> $(SIGNOFF_FAILED) &) wait
@@ -50,7 +53,7 @@ define project_checks
 	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$check CHECK_ODB=$(FLOW_DIR)/6_final.odb \
 	        || echo base:$$check >> $(SIGNOFF_FAILED); \
 	done
-	@for check in check-floorplan check-clock check-scan; do \
+	@for check in check-floorplan check-clock check-scan check-antenna; do \
 	    $(MAKE) --no-print-directory $(ECO_SIGNOFF_HOLD) $$check FLOW_DIR=$(ECO_FLOW_DIR) \
 	        HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_ODB=$(ECO_FLOW_DIR)/6_final.odb \
 	        || echo eco:$$check >> $(SIGNOFF_FAILED); \

@@ -85,6 +85,134 @@ if {!$hold_cells} {
 puts "hold delay cells placed at their SRAM pins: $hold_cells"
 
 # -----------------------------------------------------------------------------
+# Antenna diodes at the SRAM inputs
+# -----------------------------------------------------------------------------
+# The antenna check of the flow reads an SRAM as its LEF abstract, so the
+# wires and gates inside the macro are not counted, and the GDS can break the
+# rule where the router joins a pin's driver only on a higher metal. Every
+# SRAM input therefore gets a diode in the rows at the halo edge in front of
+# its pin, next to the hold delay cells, and the stub across the halo joins
+# it. The clock pins get theirs after the tree is built (route.tcl).
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_sites  [expr {[$diode_master getWidth] / $site_width}]
+
+# The first four rows clear of the halo in front of each pin
+set sram_inputs {}
+set diode_rows  [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_iterms [sram_clock_iterms $inst]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {$iterm in $clock_iterms} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set rows {}
+        if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+            foreach bottom [lreverse $row_bottoms] {
+                if {$bottom + $row_height <= [$box yMin] - $halo && [llength $rows] < 4} {
+                    lappend rows $bottom
+                }
+            }
+        } else {
+            foreach bottom $row_bottoms {
+                if {$bottom >= [$box yMax] + $halo && [llength $rows] < 4} {
+                    lappend rows $bottom
+                }
+            }
+        }
+        lappend sram_inputs [list $iterm $pin_x $pin_y $rows]
+        foreach y $rows {
+            dict set diode_rows $y 1
+        }
+    }
+}
+
+# Free sites of those rows, as the cut rows and the FIRM cells leave them
+array set row_sites {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {![dict exists $diode_rows $row_y]} {
+        continue
+    }
+    set first [expr {$row_x / $site_width}]
+    for {set site $first} {$site < $first + [$row getSiteCount]} {incr site} {
+        set row_sites($row_y,$site) 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set site [expr {[$box xMin] / $site_width}]} {$site < [$box xMax] / $site_width} {incr site} {
+        unset -nocomplain row_sites([$box yMin],$site)
+    }
+}
+
+proc sites_free {y site count} {
+    for {set offset 0} {$offset < $count} {incr offset} {
+        if {![info exists ::row_sites($y,[expr {$site + $offset}])]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# In pin order, each diode takes the free slot nearest its pin, up to 40 um
+# along those rows.
+set search_sites [expr {round(40.0 * $dbu) / $site_width}]
+set input_diodes 0
+foreach entry [lsort -integer -index 1 $sram_inputs] {
+    lassign $entry iterm pin_x pin_y rows
+    set target [expr {($pin_x - [$diode_master getWidth] / 2) / $site_width}]
+    set best {}
+    foreach y $rows {
+        set rise [expr {abs($y - $pin_y)}]
+        for {set step 0} {$step <= $search_sites} {incr step} {
+            set cost [expr {$step * $site_width + $rise}]
+            if {[llength $best] && $cost >= [lindex $best 0]} {
+                break
+            }
+            set found ""
+            foreach site [list [expr {$target + $step}] [expr {$target - $step}]] {
+                if {[sites_free $y $site $diode_sites]} {
+                    set found $site
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set best [list $cost $y $found]
+                break
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no free site for a diode at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best cost y site
+    for {set offset 0} {$offset < $diode_sites} {incr offset} {
+        unset row_sites($y,[expr {$site + $offset}])
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_input_diode_$input_diodes]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setOrient [dict get $row_orient $y]
+    $diode setLocation [expr {$site * $site_width}] $y
+    $diode setPlacementStatus FIRM
+    incr input_diodes
+}
+puts "antenna diodes placed at SRAM inputs: $input_diodes"
+array unset row_sites
+
+set diode_nets [hold_diode_nets]
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 # Timing driven, with the resizer's changes kept. The scan flops are not
@@ -114,6 +242,7 @@ set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
+release_nets $diode_nets
 
 # back to the functional values of func.sdc
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
