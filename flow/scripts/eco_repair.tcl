@@ -112,13 +112,34 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 
-# Nets over the fanout limit only through their antenna diodes are held
-# while repair_design runs, because the buffers it would add get wires that
-# this session cannot see (trial: 1.5 ns of slew on four stave memory data
-# pins).
-set held_nets [hold_diode_nets]
+# Antenna diodes count against the Liberty fanout limit of 8 but not at
+# sign-off. Nets over it only through their diodes are held while
+# repair_design runs, or it splits them with small buffers whose new wires
+# this session cannot see (trial: 1.5 ns of slew on four stave memory
+# data pins).
+set held_nets {}
+foreach net [$block getNets] {
+    set loads  0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+    }
+    if {$loads > 8 && $loads - $diodes <= 8 && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
-release_nets $held_nets
+
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Load pins still over their slew limit get a buffer at the pin. A hold
 # delay cell on a stave memory address pin is left alone by repair_design.
