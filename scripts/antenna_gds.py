@@ -124,6 +124,8 @@ def main():
 
     if not os.path.isfile(arguments.gds):
         sys.exit("antenna: no GDS at %s" % arguments.gds)
+    # KLayout takes a relative report path from the GDS's folder.
+    arguments.out_dir = os.path.abspath(arguments.out_dir)
     os.makedirs(arguments.out_dir, exist_ok=True)
     report = os.path.join(arguments.out_dir, "antenna.lyrdb")
     stamp = os.path.join(arguments.out_dir, "inputs.md5")
