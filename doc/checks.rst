@@ -1,17 +1,19 @@
 .. ===========================================================================
-.. checks.rst : scan shift, reset and correction wait checks, sas_beamformer
+.. checks.rst : scan shift, reset, correction wait and antenna checks, sas_beamformer
 .. ===========================================================================
 
-======================================================
-Sonar Line Beamformer Front End: Scan and Reset Checks
-======================================================
+===================================================================
+Sonar Line Beamformer Front End: Scan, Reset and Antenna Checks
+===================================================================
 
 The sign-off command neither traces scan chains nor simulates in four
-states. The block therefore has checks of its own, run by ``make signoff``
-beside the command: a shift simulation through every scan chain of the
-placed or routed layout, a four-state simulation of the RTL in which no
-control output may be unknown after reset, and a run of the correction wait
-sweep on the RTL of each revision (section 3). Each check prints one verdict
+states, and its antenna check sees each SRAM only as its LEF abstract. The
+block therefore has checks of its own, run by ``make signoff`` beside the
+command: a shift simulation through every scan chain of the placed or
+routed layout, a four-state simulation of the RTL in which no control
+output may be unknown after reset, a run of the correction wait sweep on
+the RTL of each revision (section 3), and the antenna rules on the GDS of
+each revision, SRAMs included (section 4). Each check prints one verdict
 line and exits non-zero when it fails or cannot run (a missing tool, file or
 database, a compile error, a crash or a time-out).
 
@@ -311,3 +313,94 @@ input. It fails at the first load (time-out 112), where the correction of
 
 A missing argument, a missing file and a ``design.json`` whose paths count
 from the project root each fail the check as well.
+
+4. GDS Antenna Check
+====================
+
+4.1 Method
+----------
+
+Sign-off's antenna check, like the flow's ``check_antennas``, reads an SRAM
+as its LEF abstract. It counts the gate area that the LEF gives for each
+input, but not the wires inside the macro, and a net whose driver the
+router joins only on a high metal can break the rule in the layout while
+both pass. The kit's KLayout antenna deck reads the GDS with the macros'
+own layout, but it takes a gate as protected once any diode or driver lies
+on its net, however high the metal that joins them.
+
+The check runs a copy of the kit's deck, made at run time from the PDK's
+file, with these changes:
+
+* the metal of a layer counts for a gate until a diode or driver (active
+  area over 0.16 um2) joins the gate's net on that layer or a lower one;
+* every gate is judged against the limits for a gate without a diode
+  (rule Ant.b, 200 for metal, and Ant.d, 20 for vias);
+* gates at 90% of the Ant.b limit or more are listed as ``Near.b``, to
+  show the margin.
+
+Each marker of the metal rules carries the gate's ratios, so the check
+reports each gate shape once, with its highest cumulative ratio and the
+layer at which it is reached.
+
+4.2 Pass rule
+-------------
+
+The check fails on a gate shape whose cumulative metal ratio is 220 or
+more, and on any marker of the other rules. The limit is 200, and the check is
+specified to let a ratio of up to 220 on this deck stand. Every gate shape
+from 200 to 220 is listed with its ratio and position, and the README
+gives their count. KLayout must end normally and its report must hold every
+rule of the deck (Ant.a to Ant.i and the ``Near.b`` lists). A missing GDS,
+a deck that lacks one of the lines that the copy changes, a KLayout error, a
+time-out of 2 hours, a marker without its shape or ratio, and a report
+without one of the rules fail the check.
+
+4.3 Command
+-----------
+
+``make check-antenna`` runs ``scripts/antenna_gds.py`` on
+``build/flow/6_final.gds`` into ``build/flow/antenna/``, and ``make
+check-antenna FLOW_DIR=build/eco/flow`` on the clamp revision. The deck
+runs on 4 threads and takes about 12 minutes. A report is kept while the
+MD5 sums of the GDS and of the deck's copy are unchanged.
+``make signoff`` and ``make release`` start it for both revisions beside
+the two sign-off runs and judge it among the project checks.
+
+4.4 Results
+-----------
+
+The following table gives the runs of the check. A gate shape is one
+polysilicon finger over active area, so a gate of two fingers is counted
+twice. Run A1 is the base GDS of commit ``7959578``, whose flow equals this
+commit's. Runs R14 and T1 laid out the base with antenna diodes at the SRAM
+pins and are trials whose flow changes were not kept (Run Record: SRAM
+Antennas on the GDS).
+
+=====  ===============================  ===========  ===========  ===========  ======
+Run    GDS                              220 or more  200 to 220   180 to 200   Result
+=====  ===============================  ===========  ===========  ===========  ======
+A1     base, commit ``7959578``         4            8            63           fail
+A1e    clamp, commit ``7959578``        4            14           65           fail
+R14    base, diodes at every SRAM pin   2            0            41           fail
+T1     base, R14 and a tie cell for     0            0            49           pass
+       each tied SRAM pin
+=====  ===============================  ===========  ===========  ===========  ======
+
+In run A1 the four shapes over 220 are gates inside stave memory 6 behind
+the input ``A_BIST_ADDR[5]`` (by the labels of the SRAM's GDS), at 241.7
+and 239.4 up to Metal4. Their net, ``g_stave[6].memory.a_bist_address[3]``,
+ties eight SRAM pins low, ``A_BIST_ADDR[4]`` among them, and no diode or
+driver joins the gates on Metal4 or below. The shapes from 200 to 220
+are two further gates inside stave memories 8 and 4 (215.0 and 201.1) and
+the inputs of two hold delay cells on one net (203.7). The clamp revision (run A1e) fails on the same
+four shapes, and has six more from 200 to 220 (200.3, up to Metal2). The
+check took 12 and 17 minutes on 4 threads.
+
+4.5 Limits
+----------
+
+The check reads the deck's ratios on drawn gates. It does not name the net
+or pin of a marker, so a marker is traced by hand from its position. A gate
+inside an SRAM is judged with the SRAM's own wires of every pin that the
+route joins to it below the layer at which a diode or driver joins, which
+the LEF abstract cannot describe.

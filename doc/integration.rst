@@ -256,7 +256,7 @@ scan port has a budget of 12 ns of the 40 ns period. A load takes at least
 simulation through every chain passed with no mismatch on both databases
 (1,716 cycles on the base in runs C4, R3 and R4, 1,730 on the clamp
 revision in run E5 and 1,728 in runs R3 and R4) (Sonar Line Beamformer Front End:
-Scan and Reset Checks, section 1).
+Scan, Reset and Antenna Checks, section 1).
 
 7. Views
 ========

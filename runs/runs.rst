@@ -95,6 +95,14 @@ R12    642b0e6     make release on     release        +0.432    0.000       +0.0
 R13    e99b707     status placement    sign-off and   +0.432    0.000       +0.076   0          0      848,666     ``r13_release.rst``
                    documents, empty    release, own
                    build/              checks; PASS
+A1     7959578     GDS antenna check   base GDS, own  +0.505    0.000       +0.076   0          0      n/a         ``r14_antenna.rst``
+                   on R13's flow       check; FAIL
+R14    270ce63 to  diodes at every     base GDS, own  +0.470    0.000       +0.082   0          0      n/a         ``r14_antenna.rst``
+       7c0090e     SRAM pin            check FAIL;
+                                       ECO stopped
+T1     7c0090e+    R14 and a tie cell  base GDS, own  +0.547    0.000       +0.081   0          0      n/a         ``r14_antenna.rst``
+                   for each tied SRAM  check PASS
+                   pin
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -120,7 +128,10 @@ stage. R10's row is its base flow's final report, before it was stopped in
 its ECO. R11's row is the base's sign-off, from one ``make signoff`` with an
 empty ``build/``. R12's row is the base's release
 sign-off on R11's build. R13's row is the base's sign-off from an empty
-``build/``, followed by the release bars on the same build.
+``build/``, followed by the release bars on the same build. The rows of A1,
+R14 and T1 are the base's flow final report (OpenRCX extraction), with the
+GDS antenna check (Scan, Reset and Antenna Checks, section 4); R14 and T1
+are trials whose flow changes were not kept.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's

@@ -21,6 +21,20 @@ memories' pin edges hold the hold delay cells of the SRAM wrappers.
 
 ## Status
 
+**Not signed off: antennas inside the SRAMs.** The GDS of both revisions
+breaks the antenna rule on one net, which sign-off does not see, because
+its antenna check reads each SRAM as its LEF abstract. The project's GDS
+antenna check (`make check-antenna`; Scan, Reset and Antenna Checks,
+section 4) counts the SRAMs' own wires and gates, and a diode or driver
+only from the metal that joins it. On the base GDS of commit `7959578`
+(run A1) it fails on gates inside stave memory 6 behind `A_BIST_ADDR[5]`,
+on a tie net of eight SRAM pins, at a cumulative ratio of 241.7 against
+200. The item stands in `signoff/pending`. Antenna diodes at every SRAM
+pin (run R14) left one gate inside stave memory 11 at 230.8 and stopped
+the clamp revision's ECO route, so they are not in the flow (Run Record:
+SRAM Antennas on the GDS).
+The clamp revision's GDS of that commit (run A1e) fails on the same gates.
+
 **Release 1.4** mends four functional faults of release 1.3 in the base
 RTL, and both revisions are laid out again from it: a cut-short mark that
 could name a ping that never ran, a sample word lost when `rst_core_n` fell
@@ -50,7 +64,9 @@ signoff SIGNOFF_FLAGS=--record` and then `make -j2 release` (Run Record:
 Release 1.4, Run R13): SIGNOFF PASS for both revisions under both bars,
 every project check passed, and every netlist, view, DEF and sign-off
 figure but the bench's simulation time equal to R11's. The tables below
-give R13's figures; later commits change documents and run records only.
+give R13's figures. Later commits add the GDS antenna check to `make
+signoff` and `make release` and change no RTL, test, constraint or flow
+stage, so both revisions build as in R13.
 
 The following table gives each target of the base revision against the
 measured result of run R13. Sign-off's figures are from
@@ -79,7 +95,8 @@ the run table in `runs/runs.rst`.
 | Power on the workload | none | 50.3 mW | R13, e99b707 |
 | DRC | clean | passed (3 of 3) | R13, e99b707 |
 | LVS | clean | passed (12 of 12) | R13, e99b707 |
-| Antenna | clean | passed | R13, e99b707 |
+| Antenna, sign-off (SRAMs as LEF abstracts) | clean | passed | R13, e99b707 |
+| Antenna on the GDS, SRAMs included (project check) | no gate at 200 or more; up to 220 stands | **fails**: 4 gate shapes at 241.7 and 239.4 (stave memory 6, `A_BIST_ADDR[5]`), 8 from 200 to 220, 63 from 180 to 200 | A1, 7959578 |
 | Equivalence, RTL comparison, gate-level simulation | pass | pass (gate-level: 11 runs on the synthesized and the final netlist) | R13, e99b707 |
 | Testbench on RTL | every run passes | 11 runs, 15 of 15 items | R13, e99b707 |
 | Coverage | 90% lines and branches | 99.54% lines, 99.30% branches | R13, e99b707 |
@@ -133,7 +150,8 @@ The following table gives the clamp revision's targets against run R13.
 | Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19) | R13, e99b707 |
 | Static IR drop | <= 3% per rail | 0.128% (1.54 mV, VSS) | R13, e99b707 |
 | Power on the workload | none | 50.39 mW | R13, e99b707 |
-| DRC, LVS, antenna | clean | passed (3 of 3, 12 of 12, 1 of 1) | R13, e99b707 |
+| DRC, LVS, antenna (sign-off) | clean | passed (3 of 3, 12 of 12, 1 of 1) | R13, e99b707 |
+| Antenna on the GDS, SRAMs included (project check) | no gate at 200 or more; up to 220 stands | **fails**: the base's 4 gate shapes at 241.7 and 239.4, 14 from 200 to 220, 65 from 180 to 200 | A1e, 7959578 |
 | Testbench, coverage, mutants | as the base | 12 runs with the `clamp` case; bench 16 of 16, gate-level 24 of 24, lines 99.54%, branches 99.30%, mutants 26 of 30 and 15 of 20 | R13, e99b707 |
 | Timing views against flat timing | <= 5 ps optimistic, <= 0.15 ns pessimistic | within +2.6 and -2.8 ps in both modes, every corner and the three driver cases (15,354 port slacks); within 0.1 ps with `sg13g2_buf_4` | R13, e99b707 |
 | Scan shift through every chain | all chains | 8 chains, 6,252 flops, 1,728 shift cycles, 0 mismatches | R13, e99b707 |
@@ -156,9 +174,22 @@ the input and clock pin transitions, checked against flat timing with
 `sg13g2_buf_4` and `sg13g2_buf_1` drivers, and stand-alone SDC, all checked
 by `make signoff`; integration notes. In runs R11 and R13 every sign-off
 check and every project check of both revisions passed, from an empty
-`build/` in one `make`.
+`build/` in one `make`. The GDS antenna check, added since, fails in
+both revisions.
 
 Open and weak points:
+- the GDS antenna check fails in both revisions (see the status above and
+  `signoff/pending`). In run A1 the gate carries 32.6 um2 of Metal3,
+  almost all of it the route's, and no diode or driver joins its tie net
+  on Metal4 or below. In run
+  R14, with a diode beside each pin, the router joined three adjacent SRAM
+  pins of one tie net by Metal2 at the pin edge, so one gate carried the
+  SRAM's own Metal2 wires of all three (16.2 um2 for its own pin, on a gate
+  of 0.2 um2) until the diodes joined on Metal4.
+  A trial that also gave every tied SRAM pin a tie cell of its own in
+  front of it (run T1, base only) passed the check, with no gate at 200 or
+  more and 49 shapes from 180 to 200. Its clamp revision and sign-off were
+  not run, so it is not in the flow;
 - the release bars of runs R12 and R13 ran 590 of the deck's KLayout rules
   (sign-off leaves the kit's extra rules out of a release over 10,000
   cells); the sign-off runs R11 and R13 ran all 862 on the same GDS without
@@ -215,9 +246,10 @@ Nothing is downloaded at build time.
 | `make place` | synthesis and the flow through placement into `build/flow/` |
 | `make handoff` | both revisions to GDS and their hand-off views (GDS, LEF, pin order, netlist, SPEF per corner, late and early Liberty per mode and corner, SDC per mode) in `build/handoff/` and `build/eco/handoff/` |
 | `make eco` | the clamp revision: patched copy, its synthesis, the ECO on the base's routed database and its final timing report, into `build/eco/` |
+| `make check-antenna` | the kit's antenna deck on `build/flow/6_final.gds` with the SRAMs' own layout, counting a diode or driver only from the metal that joins it (`FLOW_DIR=build/eco/flow` for the clamp revision); about 12 minutes |
 | `make check-eco-base` | the clamp revision's base wires and `clk_core` arrivals against the base's |
 | `make check-timeout-wait-base`, `-eco` | the wait sweep case `timeout_wait` with the base testbench on each revision's RTL |
-| `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset, correction wait, SDC and timing views, and the clamp revision's base wires and clock arrivals against the base); a failed check listed in `signoff/pending` is reported as open |
+| `make signoff` | both revisions to GDS and their views, `signoff run` on both configurations side by side (`build/signoff/base`, `build/signoff/eco`), then the project's own checks on each revision (floorplan, clock, scan shift, reset, correction wait, antennas on the GDS, SDC and timing views, and the clamp revision's base wires and clock arrivals against the base); a failed check listed in `signoff/pending` is reported as open |
 | `make report-reset-clear-arc-base`, `-eco` | the delay from `rst_core_n` to `sample_ready` through the reset synchronizer's clear, which sign-off does not time, in every mode and corner of each revision's delivered netlist (a report, run by hand) |
 | `make release` | as `make signoff`, with `signoff run --release` on both configurations (`build/signoff/release/`) |
 
@@ -238,4 +270,4 @@ from Content).
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
 | `doc/` | specification, interface, microarchitecture, floorplan, layout, integration notes, verification, checks and review |
-| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`, `runs/r11/`, `runs/r13/`) |
+| `runs/` | run table, run records, layout pictures and the release runs' sign-off excerpts (`runs/r1/`, `runs/r4/`, `runs/r5/`, `runs/r6/`, `runs/r7/`, `runs/r8/`, `runs/r11/`, `runs/r13/`), and the GDS antenna runs' excerpts (`runs/r14/`) |
