@@ -93,9 +93,13 @@ foreach item $joins {
 # sink. For the route the pin is moved to a stub net whose other end is a
 # temporary pin on that via's Metal2 pad, so the router draws only the stub.
 # The stub must start exactly at the via: a via of its own on the shared
-# sink pin left the leaf in two pieces after extraction.
+# sink pin left the leaf in two pieces after extraction. New flops whose
+# nearest sink is the same share one stub net and one pin: the global
+# router stops (GRT-0080) on two block pins at one place, which it reads
+# when the antenna round repairs.
 set metal2 [$tech findLayer Metal2]
 set stubs {}
+set stub_at [dict create]
 set index 0
 foreach item $joins {
     lassign $item leaf_name flop_name sink_name sink_pin
@@ -117,6 +121,15 @@ foreach item $joins {
         error "eco_route: no Via1 of $leaf_name on $sink_name/$sink_pin"
     }
     $flop_clock disconnect
+    set key [list $leaf_name {*}[lrange $pad 0 1]]
+    if {[dict exists $stub_at $key]} {
+        set position [dict get $stub_at $key]
+        set entry [lindex $stubs $position]
+        $flop_clock connect [lindex $entry 0]
+        lset stubs $position 2 [concat [lindex $entry 2] [list $flop_clock]]
+        puts "eco_route: $flop_name shares [[lindex $entry 0] getName]"
+        continue
+    }
     set stub [odb::dbNet_create $block eco_clock_stub_$index]
     $flop_clock connect $stub
     set terminal [odb::dbBTerm_create $stub eco_clock_stub_pin_$index]
@@ -125,7 +138,8 @@ foreach item $joins {
     lassign [lindex $pad 2] x1 y1 x2 y2
     odb::dbBox_create $pin $metal2 $x1 $y1 $x2 $y2
     $pin setPlacementStatus FIRM
-    lappend stubs [list $stub $terminal $flop_clock $leaf [lindex $pad 0] [lindex $pad 1]]
+    dict set stub_at $key [llength $stubs]
+    lappend stubs [list $stub $terminal [list $flop_clock] $leaf [lindex $pad 0] [lindex $pad 1]]
     incr index
 }
 
@@ -137,13 +151,23 @@ set guide_file [open $reports_dir/eco_route.guide w]
 puts -nonewline $guide_file [read [set source [open $flow_dir/eco_grt.guide]]]
 close $source
 foreach item $stubs {
-    lassign $item stub terminal flop_clock
-    set pin_box [$flop_clock getBBox]
+    lassign $item stub terminal flop_clocks
     set pad_box [[lindex [$terminal getBPins] 0] getBBox]
-    set x1 [expr {min([$pin_box xMin], [$pad_box xMin]) / $gcell * $gcell}]
-    set y1 [expr {min([$pin_box yMin], [$pad_box yMin]) / $gcell * $gcell}]
-    set x2 [expr {(max([$pin_box xMax], [$pad_box xMax]) / $gcell + 1) * $gcell}]
-    set y2 [expr {(max([$pin_box yMax], [$pad_box yMax]) / $gcell + 1) * $gcell}]
+    set x1 [$pad_box xMin]
+    set y1 [$pad_box yMin]
+    set x2 [$pad_box xMax]
+    set y2 [$pad_box yMax]
+    foreach flop_clock $flop_clocks {
+        set pin_box [$flop_clock getBBox]
+        set x1 [expr {min($x1, [$pin_box xMin])}]
+        set y1 [expr {min($y1, [$pin_box yMin])}]
+        set x2 [expr {max($x2, [$pin_box xMax])}]
+        set y2 [expr {max($y2, [$pin_box yMax])}]
+    }
+    set x1 [expr {$x1 / $gcell * $gcell}]
+    set y1 [expr {$y1 / $gcell * $gcell}]
+    set x2 [expr {($x2 / $gcell + 1) * $gcell}]
+    set y2 [expr {($y2 / $gcell + 1) * $gcell}]
     puts $guide_file "[$stub getName]\n("
     foreach layer {Metal1 Metal2 Metal3} {
         puts $guide_file "$x1 $y1 $x2 $y2 $layer"
@@ -169,7 +193,7 @@ read_guides $reports_dir/eco_route.guide
 # two nets there. They are back once the stub joins the leaf.
 set pads [dict create]
 foreach item $stubs {
-    lassign $item stub terminal flop_clock leaf
+    lassign $item stub terminal flop_clocks leaf
     set box [[lindex [$terminal getBPins] 0] getBBox]
     dict lappend pads [$leaf getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -340,7 +364,7 @@ proc path_points {net} {
     return $points
 }
 foreach item $stubs {
-    lassign $item stub terminal flop_clock leaf x y
+    lassign $item stub terminal flop_clocks leaf x y
     if {[$stub getWire] eq "NULL"} {
         error "eco_route: [$stub getName] was not routed"
     }
@@ -351,8 +375,10 @@ foreach item $stubs {
     }
     [$leaf getWire] append [$stub getWire]
     odb::dbWire_destroy [$stub getWire]
-    $flop_clock disconnect
-    $flop_clock connect $leaf
+    foreach flop_clock $flop_clocks {
+        $flop_clock disconnect
+        $flop_clock connect $leaf
+    }
     odb::dbBTerm_destroy $terminal
     odb::dbNet_destroy $stub
 }

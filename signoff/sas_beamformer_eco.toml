@@ -141,8 +141,8 @@ start  = "$base/6_final.odb"
 keep   = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = ["config_unit.correction_limit*", "sequencer_unit.correction_clamped*", "egress.status_held_3*",
           "_138826_", "_138877_", "_151453_", "_151454_", "_151455_", "_151459_", "_151460_", "_151464_",
-          "_151465_", "_151470_", "place9226"]
-reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 11 base cells (10 gates, 1 placement buffer) that only the replaced logic of the clamp change reads"
+          "_151465_", "_151470_"]
+reason = "registers of the clamp change, each on a clk_core leaf of the base tree, and the 10 base gates that only the replaced logic of the clamp change reads"
 
 # At most 250 instances added, removed, resized or moved by the change
 [[goal]]

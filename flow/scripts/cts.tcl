@@ -99,7 +99,9 @@ report_checks -path_delay max -scenes [get_scenes slow] -format end -group_path_
 # Slew first, to the SDC's data limit, on the nets that the tree's legalization
 # moved as well as those that placement left long.
 set_max_fanout 8 [current_design]
+set diode_nets [hold_diode_nets]
 repair_design -slew_margin 20 -cap_margin 20
+release_nets $diode_nets
 
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold  -hold_margin 0.08

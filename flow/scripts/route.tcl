@@ -44,6 +44,76 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # -----------------------------------------------------------------------------
+# Antenna diodes at the SRAM clock pins and outputs
+# -----------------------------------------------------------------------------
+# As at the SRAM inputs (place.tcl), the clock pins that the tree now drives
+# get a diode in the first row clear of the halo in front of the pin, and
+# every cell input that an SRAM output drives gets one beside its cell. The
+# legalizer then finds each a free site.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set halo         [expr {round(40.0 * $dbu)}]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set row_bottoms {}
+foreach row [$block getRows] {
+    lappend row_bottoms [lindex [$row getOrigin] 1]
+}
+set row_bottoms [lsort -integer -unique $row_bottoms]
+
+set output_diodes 0
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create $::block $::diode_master sram_output_diode_$::output_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr ::output_diodes
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [sram_clock_iterms $inst] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set y [lindex $row_bottoms 0]
+        if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+            foreach bottom $row_bottoms {
+                if {$bottom + $row_height <= [$box yMin] - $halo} {
+                    set y $bottom
+                }
+            }
+        } else {
+            foreach bottom [lreverse $row_bottoms] {
+                if {$bottom >= [$box yMax] + $halo} {
+                    set y $bottom
+                }
+            }
+        }
+        add_diode [$iterm getNet] $pin_x $y
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]
+                    || [[$load_inst getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            lassign [$load_inst getLocation] x y
+            add_diode [$iterm getNet] $x $y
+        }
+    }
+}
+puts "antenna diodes placed at SRAM clock pins and outputs: $output_diodes"
+detailed_placement
+global_connect
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 pin_access
@@ -68,7 +138,6 @@ global_route -start_incremental
 # The resizer sets some of them PLACED while it repairs (33 of 875 in run R3),
 # so each is set FIRM again once the repaired design is legal, before the
 # antenna round legalizes again.
-set block [ord::get_db_block]
 set firm_insts {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
@@ -89,7 +158,9 @@ proc keep_firm {} {
 # The Liberty fanout limit of 8 reaches repair_design only when it is set on
 # the design.
 set_max_fanout 8 [current_design]
+set diode_nets [hold_diode_nets]
 repair_design -slew_margin 20 -cap_margin 20
+release_nets $diode_nets
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold  -hold_margin 0.08
 detailed_placement
