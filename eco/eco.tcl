@@ -529,10 +529,14 @@ check_placement
 set core_root [[$block findBTerm clk_core] getNet]
 set core_tree [clock_nets $core_root]
 # A leaf keeps its routed wire: the route joins each new flop to it by a
-# stub from the leaf's via on the nearest sink (eco/eco_route.tcl). The
-# incremental global route destroys the wire of a net whose pins changed, so
-# a copy of each leaf's wire waits on a net without pins until the route.
+# stub from the leaf's via on its nearest pin (eco/eco_route.tcl). The
+# leaf's buffer counts, because a flop can stand beside the buffer with
+# every sink of the leaf over 100 um away. The incremental global route
+# destroys the wire of a net whose pins changed, so a copy of each leaf's
+# wire waits on a net without pins until the route. A flop joined before
+# has no wire yet, so it is no join point.
 set clock_joins {}
+set joined [dict create]
 foreach item $new_flops {
     set inst [lindex $item 0]
     set leaf [dict get $leaf_choice [$inst getName]]
@@ -543,7 +547,7 @@ foreach item $new_flops {
     }
     set sink ""
     foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $joined [$iterm getInst]]} {
             continue
         }
         set box [$iterm getBBox]
@@ -554,6 +558,7 @@ foreach item $new_flops {
         }
     }
     [$inst findITerm CLK] connect $leaf
+    dict set joined $inst 1
     lappend clock_joins [list [$leaf getName] [$inst getName] [[$sink getInst] getName] [[$sink getMTerm] getName]]
     puts [format "eco: %s on %s, %.1f um from its buffer, %.1f um from its nearest other pin" [$inst getName] \
         [$leaf getName] [expr {[distance [driver_location $leaf] [$inst getLocation]] / double($dbu)}] \
