@@ -111,8 +111,116 @@ foreach name $leaves {
         }
     }
 }
-close $report
 puts "eco_bridge: $bridges gaps closed on [llength $leaves] leaves"
+
+# -----------------------------------------------------------------------------
+# Notches on the joined leaves
+# -----------------------------------------------------------------------------
+# A stub that leaves its leaf's via through a jog of a few nanometres gives
+# the joined leaf a notch narrower than the layer's spacing (M2.b at the
+# buffer of clknet_tree_160 in run R16). Each routing layer of a joined leaf
+# is closed by half the spacing, and what the closing adds is drawn as
+# patches, so the leaf only gains metal. The path iterator leaves out a
+# wire's RECT patches, so they are read from the route's DEF.
+set leaf_names [dict create]
+foreach name $leaves {
+    dict set leaf_names $name 1
+}
+set patches [dict create]
+set def_file [open $flow_dir/6_final.def]
+set net_name ""
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^    - (\S+)} $line -> name]} {
+        set net_name $name
+        continue
+    }
+    if {[string first RECT $line] < 0 || ![dict exists $leaf_names $net_name]} {
+        continue
+    }
+    if {![regexp {(?:ROUTED|NEW) (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+            $line -> layer x y dx1 dy1 dx2 dy2]} {
+        error "eco_bridge: unread patch of $net_name: $line"
+    }
+    dict lappend patches $net_name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+}
+close $def_file
+
+proc leaf_shapes {net} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set point [$piece cget -point]
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} {
+                    continue
+                }
+                lappend shapes [list [$layer getName] [expr {[$point x] + [$box xMin]}] [expr {[$point y] + [$box yMin]}] \
+                    [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+set notches 0
+foreach name $leaves {
+    set net [$block findNet $name]
+    set shapes [leaf_shapes $net]
+    if {[dict exists $patches $name]} {
+        lappend shapes {*}[dict get $patches $name]
+    }
+    set layer_sets [dict create]
+    foreach shape $shapes {
+        lassign $shape layer_name x1 y1 x2 y2
+        set rect [odb::newSetFromRect $x1 $y1 $x2 $y2]
+        if {[dict exists $layer_sets $layer_name]} {
+            set rect [odb::orSet [dict get $layer_sets $layer_name] $rect]
+        }
+        dict set layer_sets $layer_name $rect
+    }
+    dict for {layer_name metal} $layer_sets {
+        set layer  [$tech findLayer $layer_name]
+        set half   [expr {([$layer getSpacing] + 1) / 2}]
+        set closed [odb::shrinkSet [odb::bloatSet $metal $half] $half]
+        foreach rect [odb::getRectangles [odb::subtractSet $closed $metal]] {
+            set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            set temporary [odb::dbNet_create $block eco_notch_$notches]
+            set wire      [odb::dbWire_create $temporary]
+            set encoder   [odb::dbWireEncoder]
+            $encoder begin $wire
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect [expr {[$rect xMin] - $x}] [expr {[$rect yMin] - $y}] \
+                [expr {[$rect xMax] - $x}] [expr {[$rect yMax] - $y}]
+            $encoder end
+            [$net getWire] append $wire
+            odb::dbWire_destroy $wire
+            odb::dbNet_destroy $temporary
+            set place [format "x %.3f to %.3f, y %.3f to %.3f" [expr {[$rect xMin] / double($dbu)}] \
+                [expr {[$rect xMax] / double($dbu)}] [expr {[$rect yMin] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
+            puts $report "$name $layer_name $place notch filled"
+            puts "eco_bridge: notch of $name $layer_name $place"
+            incr notches
+        }
+    }
+}
+close $report
+puts "eco_bridge: $notches notches filled on [llength $leaves] leaves"
 
 # -----------------------------------------------------------------------------
 # Final database, DEF and netlist
