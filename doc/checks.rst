@@ -371,10 +371,11 @@ the two sign-off runs and judge it among the project checks.
 
 The following table gives the runs of the check. A gate shape is one
 polysilicon finger over active area, so a gate of two fingers is counted
-twice. Run A1 is the base GDS of commit ``7959578``, whose flow equals this
-commit's. Runs R14 and T1 laid out the base with antenna diodes at the SRAM
-pins and are trials whose flow changes were not kept (Run Record: SRAM
-Antennas on the GDS).
+twice. Runs A1 and A1e are the GDS of commit ``7959578``, laid out without
+diodes at the SRAM pins, and R14 a trial with the diodes alone (Run
+Record: SRAM Antennas on the GDS). T1 added the tie cells of the SRAM pins,
+and its base equals the flow of this commit. Run R17 is the delivered
+layout of both revisions (Run Record: Release 1.5, Runs R15 to R17).
 
 =====  ===============================  ===========  ===========  ===========  ======
 Run    GDS                              220 or more  200 to 220   180 to 200   Result
@@ -384,17 +385,19 @@ A1e    clamp, commit ``7959578``        4            14           65           f
 R14    base, diodes at every SRAM pin   2            0            41           fail
 T1     base, R14 and a tie cell for     0            0            49           pass
        each tied SRAM pin
+R17    base, commit ``df86a73``         0            0            49           pass
+R17    clamp, commit ``df86a73``        0            0            47           pass
 =====  ===============================  ===========  ===========  ===========  ======
 
 In run A1 the four shapes over 220 are gates inside stave memory 6 behind
 the input ``A_BIST_ADDR[5]`` (by the labels of the SRAM's GDS), at 241.7
 and 239.4 up to Metal4. Their net, ``g_stave[6].memory.a_bist_address[3]``,
 ties eight SRAM pins low, ``A_BIST_ADDR[4]`` among them, and no diode or
-driver joins the gates on Metal4 or below. The shapes from 200 to 220
-are two further gates inside stave memories 8 and 4 (215.0 and 201.1) and
-the inputs of two hold delay cells on one net (203.7). The clamp revision (run A1e) fails on the same
-four shapes, and has six more from 200 to 220 (200.3, up to Metal2). The
-check took 12 and 17 minutes on 4 threads.
+driver joins the gates on Metal4 or below. With a diode at every SRAM pin
+(run R14) the router still joined three adjacent pins of one tie net by
+Metal2 at the pin edge, so that one gate carried the SRAM's own Metal2 of
+all three up to 230.8. With a tie cell of its own for each tied pin no
+gate reaches 200. The check took 12 to 17 minutes on 4 threads.
 
 4.5 Limits
 ----------

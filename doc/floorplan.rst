@@ -221,6 +221,21 @@ new tie cell (``NAME_partN``) drives a net named ``NAME_partN_net``, because
 a SPEF reader takes the nodes of a net that shares an instance's name for
 that instance's pins, and sign-off then found no parasitics on 275 tie nets.
 
+An SRAM's own wires and gates stand behind each of its pins, and neither
+sign-off's antenna check nor the flow's reads them, since both see the SRAM
+as its LEF abstract (Scan, Reset and Antenna Checks, section 4). Before
+global placement, every SRAM input therefore gets an ``sg13g2_antennanp``
+diode (``sram_input_diode_N``), and every SRAM input that a tie cell holds
+gets a tie cell of its own (``sram_pin_tie_N``, on net
+``sram_pin_tie_N_net``). Each is placed FIRM at the free site nearest its
+pin in the first four rows clear of the halo, beside the hold delay cells,
+ties first and then diodes, in pin order. A tie cell of its own keeps the
+router from joining adjacent pins of one tie net by Metal2 at the pin edge,
+which would put the SRAM's wires behind several pins on one gate until the
+net reached the diode's layer. Tie cells that then drive nothing are
+removed; those that drive a port stay. The clock pins get their diodes
+after the tree is built (Clock Tree, Routing and Hand-off, section 3).
+
 The fanout limit of 8 from the Liberty files is set on the design before
 the electrical repair after placement, as it is before the repair on the
 global routes.

@@ -88,7 +88,7 @@ registers, so a neighbour that exchanges data with the block must be clocked
 at that mean. The chip's tree must therefore feed the block's clock pin
 earlier than the neighbour's registers by the mean arrival of the following
 table, and its skew budget must allow for the spread of the block's port
-registers about that mean. Figures are from run R11, measured by the
+registers about that mean. Figures are from run R16, measured by the
 clock comparison of ``make check-eco-base`` on the extracted databases of
 both revisions, with ``sg13g2_buf_4`` driving each clock pin and with 5%
 derates; the typical corner and ``clk_sample`` were not measured by it. The
@@ -101,14 +101,14 @@ Figure                          ``clk_core``,     ``clk_core``,
 ==============================  ================  ================
 Period, func                    8.333 ns          8.333 ns
 Period, shift                   40 ns             40 ns
-Mean arrival, slow              1.954 ns          1.955 ns
-Mean arrival, fast              0.929 ns          0.929 ns
-Earliest to latest, slow        1.754 to 2.204    1.755 to 2.204
+Mean arrival, slow              1.943 ns          1.944 ns
+Mean arrival, fast              0.918 ns          0.918 ns
+Earliest to latest, slow        1.811 to 2.093    1.813 to 2.094
                                 ns                ns
-Earliest to latest, fast        0.807 to 1.043    0.808 to 1.043
+Earliest to latest, fast        0.819 to 1.017    0.819 to 1.018
                                 ns                ns
-Skew, slow                      0.449 ns          0.449 ns
-Skew, fast                      0.235 ns          0.235 ns
+Skew, slow                      0.283 ns          0.281 ns
+Skew, fast                      0.198 ns          0.199 ns
 Sinks                           5,968             5,978
 ==============================  ================  ================
 
@@ -166,11 +166,11 @@ block horizontally and land on every TopMetal1 strap of their net through
 TopVia2, at most 200 um apart along it. The block's IR analysis assumes
 exactly that feed, along the full length of every strap (Sonar Line
 Beamformer Front End: Floorplan, section 4). Under that assumption the
-block's static drop is 1.54 mV (0.128% of 1.2 V, on VSS; 1.44 mV on VDD)
-on the workload at 50.30 mW, about 42 mA per net (run R11 of the base; the
-clamp revision, run R11: 1.54 mV at 50.39 mW). The specification allows
+block's static drop is 1.64 mV (0.137% of 1.2 V, on VSS; 1.48 mV on VDD)
+on the workload at 50.19 mW, about 42 mA per net (run R16 of the base; the
+clamp revision, run R17: 1.64 mV at 50.29 mW. The specification allows
 3% per net, 36 mV, in all. The drops of the levels add, so the chip's grid must keep its own drop to
-the TopMetal1 straps within 34.5 mV. A wider strap
+the TopMetal1 straps within 34.3 mV. A wider strap
 pitch than 200 um is not covered by the analysis.
 
 5. Resets
@@ -216,9 +216,10 @@ reaches those registers directly. The core reset's request in the sample
 domain is used only as data and keeps its synchronizer.
 
 The fall of ``rst_core_n`` reaches ``sample_ready`` through the clear of
-that synchronizer's flops in at most 2.93 ns at the slow corner, 1.68 ns at
-the typical and 1.03 ns at the fast corner, in both modes and both
-revisions (``make report-reset-clear-arc-base`` and ``-eco``, run R11).
+that synchronizer's flops in at most 2.93 ns at the slow corner, 1.71 ns at
+the typical and 1.07 ns at the fast corner, in both modes and both
+revisions (``make report-reset-clear-arc-base`` and ``-eco``, on the
+databases of run R16).
 Sign-off does not time this path, because its timer traces no clear arc.
 The reset is asynchronous to ``clk_sample``, so a ``clk_sample`` edge that
 comes within that time after the fall can still find ``sample_ready`` high
@@ -389,25 +390,25 @@ may read at most 5 ps more and at most 0.15 ns less slack than flat timing
 at any port. A missing view or report, a port that only one side times, an
 unread line and a case with no port compared each fail the check. The
 following table gives the largest difference, views minus flat slack, over
-every port, clock, edge, corner and check, in run R11.
+every port, clock, edge, corner and check, in run R16.
 
 =====  ==========================  ==============  ==============
 Mode   Drivers                     Base            Clamp
 =====  ==========================  ==============  ==============
 func   ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
-func   ``sg13g2_buf_1`` on data,   +1.5 / -2.4 ps  +1.4 / -2.3 ps
+func   ``sg13g2_buf_1`` on data,   +1.8 / -2.5 ps  +1.7 / -2.6 ps
        ``sg13g2_buf_4`` on clocks
-func   ``sg13g2_buf_1``            +1.5 / -2.4 ps  +1.5 / -2.3 ps
+func   ``sg13g2_buf_1``            +1.8 / -2.5 ps  +1.8 / -2.6 ps
 shift  ``sg13g2_buf_4``            +0.1 / -0.1 ps  +0.1 / -0.1 ps
-shift  ``sg13g2_buf_1`` on data,   +2.6 / -2.8 ps  +2.6 / -2.8 ps
+shift  ``sg13g2_buf_1`` on data,   +2.3 / -2.7 ps  +2.4 / -2.6 ps
        ``sg13g2_buf_4`` on clocks
-shift  ``sg13g2_buf_1``            +2.5 / -2.8 ps  +2.5 / -2.8 ps
+shift  ``sg13g2_buf_1``            +2.4 / -2.7 ps  +2.3 / -2.6 ps
 =====  ==========================  ==============  ==============
 
 Each revision compares 15,354 port slacks. In the base, the largest optimism
-with ``sg13g2_buf_1`` is at a ``ref_data`` hold (func) and ``scan_in[3]``
-(shift), and the largest pessimism at ``rst_sample_n`` (func) and
-``scan_in[3]`` (shift). On release run R5's databases, with
+with ``sg13g2_buf_1`` is at a ``nav_first`` setup (func) and a
+``scan_in[5]`` hold (shift), and the largest pessimism at ``rst_sample_n``
+(func) and ``scan_in[3]`` (shift). On release run R5's databases, with
 ``sg13g2_buf_2``, ``sg13g2_buf_8`` or ``sg13g2_buf_16`` on every input and
 clock pin, outside the check, the views stayed within
 2.5 ps of flat timing in both revisions, both modes and every corner. The
@@ -453,17 +454,17 @@ register arrivals for reports and are not compared.
 8. Sign-off State
 =================
 
-Release 1.4 mends four functional faults of release 1.3 in the base RTL
-(Run Record: Release 1.4, Run R8). Run R11 made both revisions from an
-empty ``build/`` at commit ``e9952a9`` with one ``make signoff`` (Run
-Record: Release 1.4, Run R11): SIGNOFF PASS for both revisions, and every
-project check of both passed.
-Run R12, ``make release`` at commit ``642b0e6`` on R11's build, gave
-SIGNOFF PASS for both revisions under the release bars and passed every
-project check. Run R13 built commit ``e99b707`` from an empty ``build/``
-with ``make signoff`` and then ``make release`` (Run Record: Release 1.4,
-Run R13): SIGNOFF PASS for both revisions under both bars, every project
-check passed, and its netlists, views and DEF equal R11's.
+Release 1.5 lays out both revisions of release 1.4 again with antenna
+diodes and tie cells at the SRAM pins, so that the GDS meets the antenna
+rule with the SRAMs' own wires and gates counted (Scan, Reset and Antenna
+Checks, section 4). Run R15 built commit ``d9379b1`` from an empty
+``build/`` with ``make signoff``: SIGNOFF PASS for both revisions, but the
+clamp revision's clock arrival check failed on one leaf. Run R16 built
+commit ``ec252f7`` on R15's build with ``make signoff``. Its clamp revision failed sign-off on one Metal2 notch at a
+clock stub. Run R17 built commit ``df86a73`` on the same build with ``make
+signoff`` (Run Record: Release 1.5, Runs R15 to R17): SIGNOFF PASS for both
+revisions, and every project check of both passed. ``make release`` was not
+run on release 1.5.
 
 9. Not Signed Off
 =================
@@ -481,7 +482,5 @@ The following items are outside sign-off or open.
 * The IR figure assumes the TopMetal2 feed of section 4.2 along every
   strap; sign-off was not given the chip's own feed points.
 * The clamp revision's ``clk_core`` arrivals were compared with the base's
-  at slow and fast only (section 3.1): in run R11 the base sinks moved by
-  at most +4.5 ps at slow and +2.2 ps at
-  fast, and by +7.3 ps and +3.3 ps on the sinks of the 10 leaves that
-  gained a new flop.
+  at slow and fast only (section 3.1): in run R16 the base sinks moved by
+  at most +4.6 ps at slow and +1.8 ps at fast, and by +10.1 ps and +4.3 ps on the sinks of the 9 leaves that gained a new flop.

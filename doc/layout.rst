@@ -333,6 +333,14 @@ move the gated subtrees against each other, and the nets from the read
 network hub to the stave channels run about a millimetre, which the
 placement estimate understates.
 
+Before global routing, an ``sg13g2_antennanp`` diode is added at each SRAM
+clock pin that the tree drives, in the first row clear of the halo in front
+of the pin, and beside every cell input that an SRAM output drives
+(``sram_output_diode_N``), and the legalizer finds each a free site. With
+the diodes at the SRAM inputs (Floorplan, section 5) every net across an
+SRAM's edge then has a diode near the SRAM, which its antenna ratio in the
+GDS needs (Scan, Reset and Antenna Checks, section 4).
+
 Antennas are repaired on the global routes with ``sg13g2_antennanp``
 diodes, up to five rounds at a ratio margin of 30%. The detailed router runs
 on exactly 8 threads, because its result depends on the thread count. Nets

@@ -94,10 +94,15 @@ minutes, and its antenna round stopped with GRT-0080
    [WARNING GRT-0031] At least 2 pins in position (851.38um, 1763.43um), layer Metal2, port eco_clock_stub_pin_8.
    [ERROR GRT-0080] Invalid pin placement.
 
-The position is beside the capture flop of ``read_data[56]`` of reference
-bank 0 in the row at the halo edge. The cause was not found. Commit
-``0de65ac`` takes the diodes out of the flow again, so that both revisions
-build as in run R13, and keeps the check.
+The position is the via of clock leaf ``clknet_tree_160`` on the capture
+flop of ``read_data[56]`` of reference bank 0. Two new flops of the ECO had
+that flop as their nearest sink (``build/eco/flow/reports/eco_route_plan.txt``),
+so the temporary pins of their two clock stubs lay on the same via. The
+detailed router takes that, but the global router that the antenna round
+starts rejects two block pins at one place. Commit ``0de65ac`` took the diodes out of
+the flow for the time; commit ``d9379b1`` puts them back, with the tie cells
+of trial T1, and gives new flops with the same nearest sink one stub and
+one pin (Run Record: Release 1.5, Runs R15 to R17).
 
 4. Trial T1: a tie cell for each tied SRAM pin
 ==============================================
@@ -130,21 +135,18 @@ Loop slack, slow, final               +1.936 ns    +1.367 ns
 Global route overflow                 0            0
 ====================================  ===========  ===========
 
-The clamp revision was not built on T1, and sign-off was not run on
-either revision. T1 keeps every diode of R14, whose ECO route stopped for
-a cause not found, so the change is not in the flow. The architecture's
-rule of at most eight pins for each tie cell holds with one.
+The architecture's rule of at most eight pins for each tie cell holds with
+one. T1's change and R14's diodes are in the flow from commit ``d9379b1``,
+whose placement, tree and routes equal T1's (the same databases, DEF and
+final report in run R15). The clamp revision built on T1's base with that
+commit's ECO route, and the check passed on its GDS (47 shapes from 180 to
+200); runs R15 to R17 then built and signed off both revisions (Run
+Record: Release 1.5, Runs R15 to R17).
 
 5. Not Run or Open
 ==================
 
-* The GDS antenna check fails in both revisions and stands in
-  ``signoff/pending``. The layout is that of run R13.
-* ``make signoff`` was not run on the commits of this record. The flow
-  stages equal run R13's, whose sign-off and project checks stand; the GDS
-  antenna check is the only new item.
 * The check reports positions, not nets. Each net named here was traced by
   hand from the SRAM's GDS and the DEF.
-* The cause of the ECO route's stop in run R14 was not found.
-* Trial T1's change is not committed. Taking it up needs the clamp
-  revision's route on its base and a full ``make signoff``.
+* The layouts of runs A1, A1e and R14 are not delivered; run R15 replaces
+  them.

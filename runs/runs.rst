@@ -103,6 +103,14 @@ R14    270ce63 to  diodes at every     base GDS, own  +0.470    0.000       +0.0
 T1     7c0090e+    R14 and a tie cell  base GDS, own  +0.547    0.000       +0.081   0          0      n/a         ``r14_antenna.rst``
                    for each tied SRAM  check PASS
                    pin
+R15    d9379b1     release 1.5 from    sign-off, own  +0.547    0.000       +0.081   0          0      898,418     ``r15_release.rst``
+                   empty build/        checks; clamp
+                                       arrival FAIL
+R16    ec252f7     ECO stub at the     sign-off, own  +0.547    0.000       +0.081   0          0      898,418     ``r15_release.rst``
+                   leaf's buffer, on   checks; clamp
+                   R15's build         notch FAIL
+R17    df86a73     ECO notch fill, on  sign-off, own  +0.547    0.000       +0.081   0          0      898,418     ``r15_release.rst``
+                   R15's build         checks; PASS
 =====  ==========  ==================  =============  ========  ==========  =======  =========  =====  ==========  ================================
 
 A commit with ``+`` had uncommitted edits of the day on top (RTL for the P
@@ -130,8 +138,10 @@ empty ``build/``. R12's row is the base's release
 sign-off on R11's build. R13's row is the base's sign-off from an empty
 ``build/``, followed by the release bars on the same build. The rows of A1,
 R14 and T1 are the base's flow final report (OpenRCX extraction), with the
-GDS antenna check (Scan, Reset and Antenna Checks, section 4); R14 and T1
-are trials whose flow changes were not kept.
+GDS antenna check (Scan, Reset and Antenna Checks, section 4). R14 is a
+trial whose ECO stopped, and T1 the trial that this flow took up. The rows
+of R15 to R17 are the base's sign-off, which R16 and R17 made again on
+R15's unchanged base.
 S1's area is the synthesized cell area at two lanes. From run d on, setup and
 hold are sign-off's (or the flow's with sign-off's extraction scaling) at
 the slow and fast corners, and DRC counts the router's markers; run F1's
